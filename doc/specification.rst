@@ -1,0 +1,405 @@
+Rockling-QRD specification
+==========================
+
+Rockling-QRD selects up to eight users out of 32 candidate channel columns of a
+64-antenna array by greedy incremental QR decomposition. The channel estimator
+streams the 32 candidate columns and their priority weights into the block. The
+block picks the user with the largest weighted residual norm, orthogonalizes the
+remaining candidates against it with a chain of complex Givens rotations, and
+repeats until USERS users are chosen. It then streams the chosen indices and the
+upper triangle of R to the precoder-weight unit.
+
+The block is one top, ``rockling_qrd``, holding eight copies of the hardened
+rotation tile ``qrd_tile`` (``u_tile0`` to ``u_tile7``) and eight 128x64 1R1W
+register-file banks (``u_bank0`` to ``u_bank7``). It runs on core_clk at
+1.125 GHz (888.8 ps) in the slow corner. The AHB-Lite registers run on fab_clk
+at 500 MHz, asynchronous to core_clk.
+
+Ports and registers are specified in the interface description, which is the
+reference for verification. This document covers the algorithm, arithmetic,
+schedule, clocking, resets, floorplan and budgets.
+
+Algorithm
+---------
+
+Row ``i`` of the channel matrix is antenna ``i`` (0 to 63) and column ``c`` is
+candidate ``c`` (0 to 31). Tile ``t`` owns rows ``8t`` to ``8t+7``, and its bank
+holds those rows for every candidate.
+
+For user ``k`` from 0 to USERS-1:
+
+#. The score engine picks ``j``, the unselected candidate with the largest
+   ``weight[c] * norm[c]``. On equal scores the lower index wins.
+#. For every row ``i`` from ``k`` to 63, the phase engine vectors ``x[i][j]``
+   to the real value ``m[i] = |x[i][j]|`` and records its direction bits
+   ``phi[i]``.
+#. Rotator A derotates every candidate of row ``i`` by ``phi[i]``:
+   ``xp[i][c] = x[i][c] * exp(-j*angle(x[i][j]))``.
+#. Row ``k`` is an exact swap. The pivot magnitude is ``r = m[k]`` and the
+   pivot-row entry of each candidate is ``y[c] = xp[k][c]``. No Givens pass is
+   made, because a CORDIC vectoring of (0, 0) turns by the full 99.88 degree
+   range and would leave part of row ``k`` behind.
+#. Each later row ``i`` vectors ``(r, m[i])`` to a new ``r`` (Givens
+   vectoring), with direction bits ``g[i]``. Rotators B and C rotate the pairs
+   ``(Re y[c], Re xp[i][c])`` and ``(Im y[c], Im xp[i][c])`` by ``g[i]``. The
+   first output of each pair is the new ``y[c]``, the second is the new
+   ``x[i][c]``, which is written back to the bank.
+#. After row 63, ``y[c]`` is ``R[k][c]``. It returns to the top, is written
+   into row ``k`` of bank 0, and ``norm[c]`` is reduced by ``|R[k][c]|^2``,
+   clamped at 0.
+
+Rows above ``k`` are never touched again, so after the selection R stands in
+rows 0 to USERS-1 of bank 0 for all 32 candidates. Row ``k`` always lies in
+tile 0, because ``k`` is at most 7.
+
+Number formats
+--------------
+
+Every value of the chain (``r``, ``y``, rotated rows, R) is bounded by a column
+norm. With inputs below 1 in magnitude, a column norm is at most
+8 x sqrt(2) = 11.31, which sets the formats below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - width
+   * - input entry (real, imaginary)
+     - Q1.15, signed
+     - 16
+   * - weight
+     - Q0.16, unsigned
+     - 16
+   * - bank entry (real, imaginary), R
+     - Q5.11, signed
+     - 16
+   * - rotator datapath, ``r``, ``y``
+     - Q5.13, signed
+     - 18
+   * - norm
+     - unsigned integer in units of 2^-22 (Q14.22)
+     - 36
+   * - score
+     - unsigned product of weight and norm
+     - 52
+
+Rounding is always half up: add half an output LSB, then shift right
+arithmetically (floor). Saturation clamps to the output format's range. Every
+rounding point saturates, although no legal input reaches the limit.
+
+- Ingest: ``bank = sat16((q15 + 8) >>> 4)``.
+- Bank to datapath: ``v = bank <<< 2`` (exact).
+- Datapath to bank: ``bank = sat16((v + 2) >>> 2)``.
+- Norm of an entry: ``re*re + im*im`` of the Q5.11 integers, which is already
+  in units of 2^-22.
+
+CORDIC operations
+-----------------
+
+Every CORDIC operation is a fixed shift-add multiply by 1/K at its input,
+followed by MICRO_ROTATIONS micro-rotations. MICRO_ROTATIONS and the gain
+constant are parameters of the package ``qrd_pkg``, which the reference model
+reads. MICRO_ROTATIONS is 14 (12 to 14 are allowed). The CORDIC range is then
+99.88 degrees.
+
+Gain correction
+   ``gc(v) = sat18((v * 39797 + 2^15) >>> 16)``. The constant 39797/65536 =
+   0.6072540 approximates 1/K = 0.6072529 for 12 to 14 micro-rotations within
+   1.8e-6. The multiply is built as the canonical signed-digit sum
+   ``2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 2^0`` of shifted copies of ``v``
+   at full width, so the shift-add result equals the exact product.
+
+Micro-rotation ``n`` (0 to MICRO_ROTATIONS-1) with direction bit ``d``
+   If ``d = 1`` (clockwise): ``x' = x + (y >>> n)``, ``y' = y - (x >>> n)``.
+   If ``d = 0``: ``x' = x - (y >>> n)``, ``y' = y + (x >>> n)``.
+   Shifts are arithmetic (floor). Sums are 18 bits wide and are not
+   saturated. Because the gain is corrected at the input, no intermediate value
+   exceeds the true magnitude of the vector, so a legal input never wraps. The
+   reference model flags a wrap as an error.
+
+Vectoring
+   ``d = 1`` when ``y >= 0``, else ``d = 0``, so ``y`` is driven towards 0 and
+   ``x`` ends at the magnitude. A vectoring of (0, 0) takes ``d = 1`` in every
+   step.
+
+Phase vectoring (phase engine, one row)
+   Input ``x[i][j]`` as (real, imaginary). ``gc`` both parts. Quadrant
+   pre-rotation: if the real part is negative, both parts are negated with
+   saturation and the quadrant bit ``q`` is 1. Then MICRO_ROTATIONS vectoring
+   steps. Outputs: ``m[i]``, the final real part, and ``phi[i] = {q, d0 ...
+   dN-1}``.
+
+Rotation A (one candidate entry)
+   Input ``x[i][c]``. ``gc`` both parts, negate both if ``q`` of ``phi[i]`` is
+   1, then MICRO_ROTATIONS steps driven by ``d0 ... dN-1`` of ``phi[i]``.
+   Output ``xp[i][c]``. For ``c = j`` this repeats the phase vectoring exactly,
+   so ``Re xp[i][j] = m[i]``.
+
+Givens vectoring (Givens engine, one row)
+   Input ``(r, m[i])``, both non-negative, so no pre-rotation is needed. ``gc``
+   both, then MICRO_ROTATIONS vectoring steps. Outputs the new ``r`` (the final
+   ``x``) and ``g[i]``.
+
+Rotation B and C (one candidate entry)
+   B takes ``(Re y[c], Re xp[i][c])``, C takes ``(Im y[c], Im xp[i][c])``.
+   Each is ``gc`` on both parts, then MICRO_ROTATIONS steps driven by ``g[i]``.
+   The first output is the new ``y`` part, the second the new ``x[i][c]``
+   part. For ``c = j``, B repeats the Givens vectoring exactly, so
+   ``Re y[j]`` follows ``r``.
+
+Row ``k`` (swap)
+   ``r = m[k]`` and ``y[c] = xp[k][c]``. Rotators B and C pass ``xp[k][c]``
+   through unchanged with their normal latency. Row ``k`` is not written back
+   during the pass.
+
+Rows below ``k`` are written back as ``sat16((x + 2) >>> 2)`` of the B and C
+second outputs. ``r`` and ``y`` stay in Q5.13 along the whole chain, so the
+only rounding inside the Givens recurrence is the gain correction.
+
+Selection and norms
+-------------------
+
+Initial norms are computed at ingest from the rounded Q5.11 bank values:
+``norm[c] = sum over i of (re^2 + im^2)``, at most 2^29. After user ``k``,
+``R[k][c] = sat16((y[c] + 2) >>> 2)`` and ``norm[c] = max(0, norm[c] -
+(Re R^2 + Im R^2))``. The selected candidate's own norm is updated the same way,
+although it is never picked again.
+
+The score is ``weight[c] * norm[c]``, compared at its full 52 bits. A candidate
+with a zero weight or a zero norm scores 0 and is picked only when every
+unselected candidate scores 0, in which case the lowest unselected index wins.
+
+Bank layout
+-----------
+
+Each bank word holds two candidates of one row:
+
+- address = 16 x (row within the tile) + c / 2, for 8 rows and 16 word
+  columns, 128 words;
+- bits 31:0 hold even candidate ``c`` and bits 63:32 hold ``c + 1``;
+- each entry is {imaginary[15:0], real[15:0]} in Q5.11.
+
+A word holds two candidates of one row, which is the order in which the rotation
+cell produces results, so the tile writes whole words. Ingest delivers columns
+and writes one half of a word at a time through the write mask. No cycle reads
+and writes the same address of a bank, because the macro's read-during-write
+behaviour is not relied on. The bank wrapper asserts this.
+
+The banks are interleaved in the sense of the FACOM-230-75 array processor
+report (part I, section 2.1, interleaving): a column's 16 ingest beats visit the
+eight banks in turn, two beats each, so each bank takes 8 entries in 2 cycles
+and then has 14 cycles to write them before its next pair of beats.
+
+Tile chain
+----------
+
+The tiles form a chain from ``u_tile0`` (west) to ``u_tile7`` (east). Each tile
+has one landing register behind each ``chain_in_*`` pin and one launch register
+in front of each ``chain_out_*`` pin, so a hop between neighbours is register to
+register in one cycle. The chain carries three fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - pins
+     - content
+   * - command
+     - ``chain_*_cmd_valid``, ``_start``, ``_pivot[4:0]``, ``_skip[2:0]``
+     - one-cycle pulse: pivot index ``j``, rows to skip, and the start-pivot bit
+   * - pivot magnitude
+     - ``chain_*_r_valid``, ``chain_*_r[17:0]``
+     - one-cycle pulse: ``r`` after the tile's last row, Q5.13
+   * - pivot row
+     - ``chain_*_y_valid``, ``chain_*_y[35:0]``
+     - ``y[c]`` as {imaginary[17:0], real[17:0]}, Q5.13, one candidate a cycle
+
+The sequencer sends the command for user ``k`` to ``u_tile0`` with
+``start = 1`` and ``skip = k``. A tile with ``start = 1`` skips ``skip`` rows,
+treats its next row as the swap and the rest as Givens rows. A tile with
+``start = 0`` treats all 8 rows as Givens rows, taking ``r`` and ``y`` from its
+neighbour. Every tile forwards the command with ``start = 0`` and ``skip = 0``.
+The start bit is needed because ``skip = 0`` alone cannot tell tile 0 of user 0
+(swap on row 0) from tile 1 (Givens step on row 8).
+
+The return feedthrough carries ``y`` after row 63 back west:
+``u_tile7``'s ``chain_out_y`` passes a turnaround register in the top's east
+margin into ``u_tile7``'s ``return_in``, then one register in each tile, and
+leaves ``u_tile0`` at ``return_out`` into the top's west cluster. The return
+stream is ``return_*_valid`` and ``return_*_data[35:0]`` in the chain's
+format.
+
+Tile schedule
+-------------
+
+Times are in core_clk cycles. Let ``C`` be the cycle in which a tile's command
+landing register holds a valid command. The tile's group timing counts from
+``L = C + D``, where ``D`` is a fixed latency of the tile (at most 48) that
+covers the pivot-column reads and the phase engine.
+
+- Candidates go in two groups of 16, candidates 0 to 15 (group 0) and 16 to 31
+  (group 1). Within a group, the tile rotates row ``8t+s`` for all 16
+  candidates, one a cycle, in row slot ``s`` (0 to 7), then the next row.
+- Every tile spends exactly 8 row slots of 16 cycles on each group, skipped
+  rows included, and starts group 1 exactly 128 cycles after group 0.
+  Otherwise tile 0, which skips ``k`` rows, would send group 1 into tile 1
+  while tile 1 still works on group 0, and the single landing register would
+  lose it.
+- Candidate ``n`` of group 0 sits in the tile's ``y`` landing register in
+  cycle ``L + n`` and in its ``chain_out_y`` launch register in cycle
+  ``L + 129 + n``. Group 1 follows 128 cycles later. The next tile's ``y``
+  landing register holds it one cycle later, so ``L`` advances by 130 cycles
+  a tile. The command is launched 129 cycles after it landed, so ``C`` also
+  advances by 130 cycles a tile.
+- The B/C loop (a ``y`` value back to the B and C inputs for the next row)
+  takes exactly 16 cycles: an input register, the gain stage and
+  MICRO_ROTATIONS micro-rotation stages, each one register.
+- The Givens recurrence, from the Givens engine's input register to its output
+  register, takes at most 15 cycles: one for the gain stage with its rounding,
+  then one for each micro-rotation with its sign-driven add-subtract. A row
+  then takes 15 cycles inside a tile and 17 across a tile boundary. Over eight
+  rows that is 122 cycles against the 128 of the rotation, so ``r`` keeps
+  ahead of ``y``. The tile asserts that the Givens bits of row slot ``s`` are
+  ready before the first candidate of slot ``s`` enters B and C.
+- The phase engine does not depend on ``r``. It reads the 8 pivot entries of
+  the tile in the cycles after ``C`` and runs ahead of rotator A.
+- The tile asserts that no ``y`` value lands while it is still rotating
+  another group.
+
+A tile writes every Givens row back, two candidates a word, and never writes a
+skipped row or the swap row.
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - load, 516 beats and the last norm
+     - 530
+   * - one user: argmax 50, group 0 through 8 tiles (D + 8 x 130), group 1
+       drain 128, return and norm update 40
+     - about 1,300
+   * - 8 users
+     - about 10,400
+   * - result, index beat and 36 R entries, each in its own bank word
+     - 40
+   * - total, against 18,000
+     - about 11,000
+
+The testbench prints ``FIGURE selection_cycles N``, the largest count from the
+first accepted ingest beat to the result's last beat over all selections of the
+workload run, which sends packets back to back with ``m_axis_tready`` high.
+
+Operation
+---------
+
+A selection starts on each complete ingest packet while ENABLE is set. USERS
+and ENABLE are the core's copies of the AHB registers and are sampled at the
+first beat of a packet. ``s_axis_tready`` is low while ENABLE is clear, while
+the core has not yet received the configuration after a reset of either domain,
+and from the last beat of a packet until that packet's result has been sent
+(the banks are in use). A packet offered with ENABLE clear therefore waits; it
+is not discarded.
+
+A packet is 516 beats ending with ``tlast``: 4 weight beats, then 512 column
+beats, column-major, 16 beats a column. A packet whose ``tlast`` comes early, or
+whose 516th beat lacks ``tlast``, is malformed. Beats are then taken and dropped
+up to and including the next ``tlast``, no selection runs, and a packet-error
+event is raised. Bank contents are undefined after a malformed packet.
+
+When all users are chosen, the result is streamed: an index beat, then the
+upper triangle of R over the chosen columns, row by row. Then the done event is
+raised with the chosen indices.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - hold / setup uncertainty
+     - domain
+   * - core_clk
+     - 0.8888 ns
+     - 10 ns
+     - 10 / 27 ps
+     - everything but the registers
+   * - fab_clk
+     - 2.0 ns
+     - 10 ns
+     - 10 / 60 ps
+     - ``qrd_ahb_regs`` and its synchronizers
+
+The clocks are asynchronous. Every crossing is a two-flop synchronizer behind
+``qrd_sync``, carrying a four-phase request and acknowledge with the data held
+stable until the acknowledge:
+
+- ENABLE and USERS, fab to core. An AHB write to CONTROL or USERS while a
+  transfer is outstanding waits with HREADYOUT low.
+- Events (selection done with the chosen indices, packet error), core to fab.
+  The core keeps a pending flag for each event kind, so events that occur while
+  a transfer is outstanding merge into the next transfer.
+- Each domain's in-reset level, to the other domain.
+
+Modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 by case analysis
+and both clocks run at 100 MHz. Every flop is a scan flop (SDFH, which has only
+QN, so chains invert). Clock gates are ICGx1 cells behind ``qrd_clock_gate``
+with the test enable tied to ``scan_en``.
+
+Resets
+------
+
+Each reset input (``core_rst_n``, ``fab_rst_n``, active low) is asynchronous
+and enters only its own ``qrd_reset_sync``, two flops deep. Every other flop
+has a synchronous reset. The tiles' ``core_rst_n`` pins are synchronous inputs,
+driven by one pipeline register near each tile, so a tile enters and leaves
+reset one cycle after the top's synchronizer output. Control state and valid
+flags have a synchronous reset. Datapath registers whose contents only matter
+under a valid flag have none.
+
+Minimum length: each reset input must be held low for at least 20 ns (22
+core_clk cycles, 10 fab_clk cycles). That covers both synchronizers, the tile
+reset pipeline, and the peer's synchronizer for the in-reset level with a
+margin of more than 3 cycles of the slower clock.
+
+Core reset alone
+   The core returns to idle and any packet being loaded or selection in
+   progress is abandoned without a result or event. Bank contents are kept but
+   undefined. ``s_axis_tready`` and ``m_axis_tvalid`` are low during reset.
+   The fab side sees the core in reset, drops any outstanding configuration
+   transfer, and sends ENABLE and USERS again once the core is out of reset.
+   ``s_axis_tready`` stays low until that transfer has completed, so the first
+   packet after a core reset uses the configuration that the registers show.
+
+Fab reset alone
+   The registers return to their reset values and HREADYOUT is high. The core
+   sees the fab side in reset, drops any outstanding event transfer (events
+   raised during the fab reset are lost), and marks its configuration invalid,
+   so no new packet starts. A packet already started completes and its result
+   is streamed. Once the fab side is out of reset it sends its configuration
+   (after reset, ENABLE = 0), so the core's copy always agrees with the
+   registers.
+
+Both together
+   Both sides return to idle. The configuration transfer follows the later of
+   the two reset releases.
+
+Sizes
+-----
+
+The estimates below are checked against the first synthesis of each level in
+the run records.
+
+- Tile: about 24,000 cells. The rotation cell's three rotators and the vector
+  cell's two engines are five unrolled CORDICs of MICRO_ROTATIONS stages of
+  two 18-bit add-subtracts and their registers, plus the six gain correctors.
+- Top: about 18,000 cells of its own, most of them in the ingest landing and
+  distribution, the per-bank staging, the norms and the score engine.
+- Whole design: about 210,000 placed cells.
