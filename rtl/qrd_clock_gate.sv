@@ -1,0 +1,16 @@
+// Integrated clock gate for register groups that idle between users.
+module qrd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .GCLK(gated_clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .CLK(clk)
+  );
+
+endmodule
