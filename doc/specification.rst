@@ -104,18 +104,24 @@ reads. MICRO_ROTATIONS is 14 (12 to 14 are allowed). The CORDIC range is then
 99.88 degrees.
 
 Gain correction
-   ``gc(v) = sat18((v * 39797 + 2^15) >>> 16)``. The constant 39797/65536 =
+   ``gc(v) = sat18((v * 39797 + 2^15) >>> 16)``. The gain is below 1, so the
+   saturation can never act and needs no logic. The constant 39797/65536 =
    0.6072540 approximates 1/K = 0.6072529 for 12 to 14 micro-rotations within
    1.8e-6. The multiply is built as the canonical signed-digit sum
    ``2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 2^0`` of shifted copies of ``v``
    at full width, so the shift-add result equals the exact product.
 
 Micro-rotation ``n`` (0 to MICRO_ROTATIONS-1) with direction bit ``d``
-   If ``d = 1`` (clockwise): ``x' = x + (y >>> n)``, ``y' = y - (x >>> n)``.
-   If ``d = 0``: ``x' = x - (y >>> n)``, ``y' = y + (x >>> n)``.
-   Shifts are arithmetic (floor). Sums are 18 bits wide and are not
-   saturated. Because the gain is corrected at the input, no intermediate value
-   exceeds the true magnitude of the vector, so a legal input never wraps. The
+   With the shifted operand rounded half up, ``s(v) = (v + 2^(n-1)) >>> n``
+   for ``n`` of 1 or more and ``s(v) = v`` for ``n = 0``:
+   if ``d = 1`` (clockwise), ``x' = x + s(y)`` and ``y' = y - s(x)``;
+   if ``d = 0``, ``x' = x - s(y)`` and ``y' = y + s(x)``.
+   The rounding bit is the operand's bit ``n-1``, added as the adder's
+   carry-in (inverted for a subtraction), so it costs no extra adder. Plain
+   floor shifts would bias ``r`` upwards by a few LSB a row, about 0.7% over
+   63 rows. Sums are 18 bits wide and are not saturated. Because the gain is
+   corrected at the input, no intermediate value exceeds the true magnitude of
+   the vector by more than a few LSB, so a legal input never wraps. The
    reference model flags a wrap as an error.
 
 Vectoring

@@ -89,15 +89,20 @@ def zero_pivot_row_packet():
 
 
 def clamp_packet():
-    """Column 30 copies the pivot 20, so its norm drops below zero and is clamped.
+    """Columns 20 and 30 are the same tiny column, so norm 30 drops below zero.
 
+    Both hold (2, 0) and (2, 2) Q5.11 LSB in rows 0 and 1, a norm of 12.
+    At this size the gain correction's rounding dominates and R[0][30] comes
+    out as 4 LSB, so the update subtracts 16 and must clamp.
     Every other weight is zero, so a clamped norm makes user 1 the lowest free
     index (0), while a norm that wrapped or stayed positive would pick 30.
     """
     rng = random.Random(341)
     columns = random_columns(rng)
     weights = [0] * CANDIDATES
-    columns[30] = list(columns[20])
+    tiny = [(32, 0), (32, 32)] + [(0, 0)] * (len(columns[20]) - 2)
+    columns[20] = list(tiny)
+    columns[30] = list(tiny)
     weights[20] = 0xFFFF
     weights[30] = 0x8000
     return weights, columns

@@ -25,6 +25,12 @@ ROTATOR_MAX = (1 << (ROTATOR_WIDTH - 1)) - 1
 PACKAGE_NAMES = ("MICRO_ROTATIONS", "GAIN_NUMERATOR", "GAIN_SHIFT")
 
 
+def _shift_round(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
 class PackageError(Exception):
     pass
 
@@ -164,9 +170,9 @@ class Model:
 
     def micro_rotate(self, x, y, n, d):
         if d:
-            x, y = x + (y >> n), y - (x >> n)
+            x, y = x + _shift_round(y, n), y - _shift_round(x, n)
         else:
-            x, y = x - (y >> n), y + (x >> n)
+            x, y = x - _shift_round(y, n), y + _shift_round(x, n)
         if not (ROTATOR_MIN <= x <= ROTATOR_MAX and ROTATOR_MIN <= y <= ROTATOR_MAX):
             x, y = self._wrapped(x, y, n)
         return x, y
@@ -174,9 +180,9 @@ class Model:
     def _rotate(self, x, y, directions):
         for n, d in enumerate(directions):
             if d:
-                x, y = x + (y >> n), y - (x >> n)
+                x, y = x + _shift_round(y, n), y - _shift_round(x, n)
             else:
-                x, y = x - (y >> n), y + (x >> n)
+                x, y = x - _shift_round(y, n), y + _shift_round(x, n)
             if x > ROTATOR_MAX or x < ROTATOR_MIN or y > ROTATOR_MAX or y < ROTATOR_MIN:
                 x, y = self._wrapped(x, y, n)
         return x, y
@@ -186,10 +192,10 @@ class Model:
         for n in range(self.micro_rotations):
             if y >= 0:
                 directions.append(1)
-                x, y = x + (y >> n), y - (x >> n)
+                x, y = x + _shift_round(y, n), y - _shift_round(x, n)
             else:
                 directions.append(0)
-                x, y = x - (y >> n), y + (x >> n)
+                x, y = x - _shift_round(y, n), y + _shift_round(x, n)
             if x > ROTATOR_MAX or x < ROTATOR_MIN or y > ROTATOR_MAX or y < ROTATOR_MIN:
                 x, y = self._wrapped(x, y, n)
         return x, y, directions

@@ -66,6 +66,10 @@ module qrd_cordic_rotator
     logic signed [W-1:0] y_shifted;
     logic [W-1:0]        x_operand;
     logic [W-1:0]        y_operand;
+    logic                x_round;
+    logic                y_round;
+    logic                x_carry;
+    logic                y_carry;
 
     if (VECTORING) begin : g_vector
       assign clockwise = ~y_q[n][W-1];
@@ -87,7 +91,20 @@ module qrd_cordic_rotator
     assign x_operand = x_shifted & {W{~hold_q[n]}};
     assign y_operand = y_shifted & {W{~hold_q[n]}};
 
-    assign x_next = x_q[n] + (x_operand ^ {W{subtract_x}}) + W'(subtract_x);
+    // The shifted operand is rounded half up. The bit below the shift is
+    // added as the carry-in, inverted for a subtraction, so the rounding
+    // costs no extra adder and r gains no truncation bias along the chain.
+    if (n == 0) begin : g_exact
+      assign x_round = 1'b0;
+      assign y_round = 1'b0;
+    end else begin : g_round
+      assign x_round = y_q[n][n-1] & ~hold_q[n];
+      assign y_round = x_q[n][n-1] & ~hold_q[n];
+    end
+
+    assign x_carry = subtract_x ^ x_round;
+    assign y_carry = subtract_y ^ y_round;
+    assign x_next = x_q[n] + (x_operand ^ {W{subtract_x}}) + W'(x_carry);
 
     // A new r enters the Givens loop here rather than at the gain stage,
     // where the select would lengthen the slowest stage of the recurrence.
@@ -102,7 +119,7 @@ module qrd_cordic_rotator
     end
 
     always_ff @(posedge clk) begin
-      y_q[n+1] <= y_q[n] + (y_operand ^ {W{subtract_y}}) + W'(subtract_y);
+      y_q[n+1] <= y_q[n] + (y_operand ^ {W{subtract_y}}) + W'(y_carry);
       direction_q[n+1] <= direction_next;
       negate_q[n+1] <= negate_q[n];
     end

@@ -14,18 +14,17 @@ from qrd_model import CANDIDATES, Model, PackageError, WrapError
 REPOSITORY = Path(__file__).resolve().parent.parent
 GEN_CASES = REPOSITORY / "model" / "gen_cases.py"
 
-# The 18-bit datapath drifts: every micro-rotation shift floors, so r grows by a
-# few Q5.13 LSB each Givens row. Over 330 random selections of 8 users, compared
-# up to the first pick that differs, the worst R error was 0.0254 (52 Q5.11 LSB)
-# and the worst relative error of an unselected norm was 1.34%.
-R_TOLERANCE = 0.04
-NORM_TOLERANCE = 0.03
+# Over 8 random selections of 8 users without near-ties, the worst R error was
+# 0.0076 (16 Q5.11 LSB) and the worst relative error of an unselected norm was
+# 0.39%. The tolerances allow about twice that.
+R_TOLERANCE = 0.02
+NORM_TOLERANCE = 0.01
 
 # Picks are compared only where every float score leads the next by 5%.
 TIE_MARGIN = 0.05
 
-# Worst single vectoring over 20,000 random vectors was 9.9 Q5.13 LSB.
-MAGNITUDE_TOLERANCE = 16
+# Worst single vectoring over 20,000 random vectors was 4.0 Q5.13 LSB.
+MAGNITUDE_TOLERANCE = 8
 
 FULL_SCALE_NORM = 8 * math.sqrt(2)
 
