@@ -1,0 +1,2 @@
+set qrd_mode func
+source flow/qrd_tile/constraints.sdc

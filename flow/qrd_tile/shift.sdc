@@ -1,0 +1,2 @@
+set qrd_mode shift
+source flow/qrd_tile/constraints.sdc

@@ -1,0 +1,2 @@
+set qrd_mode func
+source flow/rockling_qrd/constraints.sdc

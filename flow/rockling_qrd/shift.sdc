@@ -1,0 +1,2 @@
+set qrd_mode shift
+source flow/rockling_qrd/constraints.sdc
