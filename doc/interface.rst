@@ -171,11 +171,12 @@ on the last.
      - antennas ``4b`` to ``4b+3`` of candidate ``c``, antenna ``4b+e`` in bits
        ``32e+31:32e`` as {imaginary[15:0], real[15:0]}, Q1.15
 
-``s_axis_tready`` is low while ``core_rst_n`` acts, while ENABLE is clear,
-until the configuration has reached the core after a reset of either domain,
-and from the accepted last beat of a packet until the last beat of its result
-has been accepted. It is high otherwise, including between the beats of a
-packet, so a packet never waits inside the block.
+``s_axis_tready`` is low while ``core_rst_n`` acts, and from the accepted last
+beat of a packet until the last beat of its result has been accepted. Between
+packets it is also low while ENABLE is clear and until the configuration has
+reached the core after a reset of either domain. Inside a packet that has
+started it stays high, whatever happens to ENABLE or to the fab domain, so a
+packet never waits inside the block.
 
 A packet whose ``tlast`` comes before beat 515, or whose beat 515 lacks
 ``tlast``, is malformed. Beats are then taken and dropped up to and including
@@ -293,8 +294,18 @@ the value is unchanged. A write to either while CONFIG_BUSY is set waits with
 effect and starts the next transfer. The core applies a new configuration from
 the next packet, never to a packet already started.
 
-During ``fab_rst_n`` the slave ignores transfers and drives ``ahb_hreadyout``
-high, as AHB-Lite requires of a slave in reset.
+During ``fab_rst_n`` the slave drives ``ahb_hreadyout`` high, as AHB-Lite
+requires of a slave in reset, and the AHB master, which shares the reset,
+issues only IDLE transfers. The slave leaves reset two fab_clk cycles after
+``fab_rst_n`` rises, when the reset has passed its synchronizer. A transfer
+whose address phase falls before that gets the two-cycle ERROR response and
+changes nothing, so a master that starts in the first cycle after the reset
+sees an ERROR and must repeat the access.
+
+DONE_COUNT and ERROR_COUNT count event transfers from the core. Events of one
+kind that occur while a transfer is outstanding merge into the next transfer
+and count once. The SELECTED registers hold the indices of the last done
+transfer.
 
 Where requests meet
 -------------------

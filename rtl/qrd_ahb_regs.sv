@@ -91,10 +91,23 @@ module qrd_ahb_regs
   logic       phase_done;
   logic       write_done;
 
+  // RESET TAIL
+  // fab_rst_n leaves the synchronizer two cycles after it rises, and a master
+  // on the same reset may start a transfer in that time. Such a transfer gets
+  // the two-cycle ERROR response instead of an OKAY for a dropped access.
+  logic       transfer_offered;
+  logic [1:0] tail_error;
+
+  assign transfer_offered = ahb_hsel && ahb_hready && ahb_htrans[1];
+
+  always_ff @(posedge clk) begin
+    tail_error <= {tail_error[0], !rst_n && transfer_offered};
+  end
+
   assign phase_config = phase_word == ADDR_CONTROL || phase_word == ADDR_USERS;
   assign phase_wait = phase_valid && !phase_error && phase_write && phase_config && config_busy;
-  assign ahb_hreadyout = !((phase_valid && phase_error && !error_second) || phase_wait);
-  assign ahb_hresp = phase_valid && phase_error;
+  assign ahb_hreadyout = !((phase_valid && phase_error && !error_second) || phase_wait || tail_error[0]);
+  assign ahb_hresp = (phase_valid && phase_error) || (|tail_error);
   assign phase_done = !phase_valid || ahb_hreadyout;
   assign write_done = phase_valid && phase_write && !phase_error && !phase_wait;
 
@@ -106,7 +119,7 @@ module qrd_ahb_regs
     end else if (phase_valid && phase_error && !error_second) begin
       error_second <= 1'b1;
     end else if (phase_done) begin
-      phase_valid <= ahb_hsel && ahb_hready && ahb_htrans[1];
+      phase_valid <= transfer_offered;
       phase_error <= ahb_hsize != 3'b010 || ahb_haddr[1:0] != 2'b00;
       error_second <= 1'b0;
     end
@@ -218,7 +231,7 @@ module qrd_ahb_regs
   function automatic logic [31:0] selected_word(input logic [3:0][5:0] users);
     logic [31:0] word;
     for (int m = 0; m < 4; m++) begin
-      word[8*m +: 8] = {users[m][5], 2'b00, users[m][4:0]};
+      word[8*m +: 8] = users[m][5] ? {1'b1, 2'b00, users[m][4:0]} : 8'd0;
     end
     return word;
   endfunction
