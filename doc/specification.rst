@@ -100,8 +100,10 @@ CORDIC operations
 Every CORDIC operation is a fixed shift-add multiply by 1/K at its input,
 followed by MICRO_ROTATIONS micro-rotations. MICRO_ROTATIONS and the gain
 constant are parameters of the package ``qrd_pkg``, which the reference model
-reads. MICRO_ROTATIONS is 14 (12 to 14 are allowed). The CORDIC range is then
-99.88 degrees.
+reads. 12 to 14 are allowed. MICRO_ROTATIONS is 12, the value that brings the
+tile nearest its planned size (see Sizes). The CORDIC range is then 99.85
+degrees, and the worst R error against a floating-point QR over the model's
+test packets is 14 Q5.11 LSB.
 
 Gain correction
    ``gc(v) = sat18((v * 39797 + 2^15) >>> 16)``. The gain is below 1, so the

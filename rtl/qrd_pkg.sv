@@ -2,7 +2,7 @@
 package qrd_pkg;
 
   // CORDIC
-  localparam int MICRO_ROTATIONS = 14;
+  localparam int MICRO_ROTATIONS = 12;
   localparam int GAIN_NUMERATOR = 39797;   // 1/K as GAIN_NUMERATOR / 2**GAIN_SHIFT
   localparam int GAIN_SHIFT = 16;
 

@@ -103,11 +103,13 @@ def test_micro_rotations_come_from_the_package(tmp_path):
     _, (_, directions) = qrd_model.phase_vector(1000, 300)
     assert len(directions) == qrd_model.MICRO_ROTATIONS
 
-    path = package_copy(tmp_path, "MICRO_ROTATIONS = 14", "MICRO_ROTATIONS = 12")
+    current = f"MICRO_ROTATIONS = {qrd_model.MICRO_ROTATIONS};"
+    other = 14 if qrd_model.MICRO_ROTATIONS != 14 else 12
+    path = package_copy(tmp_path, current, f"MICRO_ROTATIONS = {other};")
     model = Model(path)
-    assert model.micro_rotations == 12
+    assert model.micro_rotations == other
     magnitude, (_, directions) = model.phase_vector(1000, 300)
-    assert len(directions) == 12
+    assert len(directions) == other
     assert abs(magnitude - math.hypot(1000, 300)) < MAGNITUDE_TOLERANCE
 
     weights, columns = gen_cases.random_packet(7)
@@ -119,7 +121,7 @@ def test_package_errors_are_loud(tmp_path):
     with pytest.raises(PackageError, match="GAIN_SHIFT"):
         Model(path)
 
-    path = package_copy(tmp_path, "MICRO_ROTATIONS = 14", "MICRO_ROTATIONS = ROTATOR_WIDTH - 4")
+    path = package_copy(tmp_path, f"MICRO_ROTATIONS = {qrd_model.MICRO_ROTATIONS};", "MICRO_ROTATIONS = ROTATOR_WIDTH - 4;")
     with pytest.raises(PackageError, match="MICRO_ROTATIONS"):
         Model(path)
 

@@ -46,7 +46,7 @@ clean:
 	rm -rf $(BUILD)/obj $(VECTORS) $(BUILD)/cases.txt $(BUILD)/*.log
 
 # The same cases with 12 and 13 micro-rotations, from a copy of the package
-MICRO_VARIANTS := 12 13
+MICRO_VARIANTS := 13 14
 
 micro: $(addprefix micro-,$(MICRO_VARIANTS))
 
