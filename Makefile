@@ -1,0 +1,66 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+BUILD := $(CURDIR)/build
+
+# QRD_TILE
+TILE_WORK := $(BUILD)/qrd_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/qrd_tile/base
+TILE_VIEWS := $(TILE_WORK)/views
+TILE_VIEW_SOURCE ?= 3_place
+TILE_SDC ?= $(CURDIR)/flow/qrd_tile/constraints.sdc
+
+# The platform bars slow and scan cells with '=', which only the command line
+# overrides. DFFHQx4 is barred too because it has no scan twin, and scan
+# flops stay free so that the resizer can size them.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/qrd_tile/config.mk \
+  WORK_HOME=$(TILE_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+  SDC_FILE=$(TILE_SDC) DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-views tile-check check-floorplan-negative
+
+tile-synth:
+	$(TILE_ORFS) synth
+
+tile-floorplan: tile-synth
+	mkdir -p $(TILE_WORK)/floorplan
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/pins.py RUN_LOG_NAME_STEM=2_0_pins
+	$(TILE_ORFS) floorplan
+
+tile-place: tile-floorplan
+	$(TILE_ORFS) place
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+	$(OPENROAD) -exit -no_splash -python flow/common/utilization.py $(TILE_RESULTS)/3_place.odb
+	$(OPENROAD) -exit -no_splash -python flow/common/slvt_share.py $(TILE_RESULTS)/3_place.odb
+
+tile-cts: tile-place
+	$(TILE_ORFS) cts
+
+# Each view is written in a session of its own, with one corner loaded.
+tile-views: tile-place
+	mkdir -p $(TILE_VIEWS)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEW_CORNER=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEW_CORNER=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
+
+tile-check:
+	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py \
+	  --config flow/qrd_tile/config.mk $(TILE_RESULTS)/3_place.odb
+
+# The floorplan database has no placed cells and no chains, so the check must
+# fail on it, and fail by its own verdict rather than by a crash.
+check-floorplan-negative:
+	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py \
+	  --config flow/qrd_tile/config.mk $(TILE_RESULTS)/2_floorplan.odb \
+	  > $(TILE_WORK)/check_negative.log 2>&1; \
+	status=$$?; cat $(TILE_WORK)/check_negative.log; \
+	test $$status -eq 1 && grep -q "^FAIL chains" $(TILE_WORK)/check_negative.log \
+	  && grep -q "^FAIL placement" $(TILE_WORK)/check_negative.log
+
+include flow/rockling_qrd/rules.mk
+include tests/tests.mk

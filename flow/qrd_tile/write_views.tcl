@@ -1,0 +1,48 @@
+# ONE CORNER
+# With two corners loaded, the fast view would get the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+source $::env(PLATFORM_TCL)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+
+# CONSTRAINTS WITHOUT DRIVING CELLS
+# write_timing_model folds the clock port's driving cell into every arc, so
+# set_driving_cell is ignored while the constraints are read.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell { args } {}
+source $::env(TILE_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+# PARASITICS AND CLOCKS
+source $::env(PLATFORM_DIR)/setRC.tcl
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if { ![string match {[23]_*} $::env(VIEW_SOURCE)] } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# TIMING MODEL
+write_timing_model -library_name qrd_tile_$corner -cell_name qrd_tile $::env(VIEWS_DIR)/qrd_tile_$corner.lib
+
+# ABSTRACT
+# The placed tile has no signal wires yet, so every layer up to the tile's
+# top routing layer is blocked over the whole die before the abstract is
+# written. The top then routes over the tile only above it.
+if { $corner eq "slow" } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  foreach layer_name {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/qrd_tile.lef
+}

@@ -1,0 +1,31 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CI_OUT := $(CURDIR)/build/ci
+
+.PHONY: ci test-model test-units function-tile function-top early-tile early-top
+
+# MODEL
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# UNIT TESTS
+test-units:
+	$(MAKE) -C tests/tile all
+	$(MAKE) -C tests/top_unit
+
+# FUNCTION AT BOTH LEVELS
+function-top:
+	$(SIGNOFF) run signoff/rockling_qrd.toml --only lock,design,bench,mutants --out $(CI_OUT)/rockling_qrd_function
+
+function-tile:
+	$(SIGNOFF) run signoff/qrd_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/qrd_tile_function
+
+# CONSTRAINTS BEFORE ROUTING
+early-tile: tile-place
+	$(SIGNOFF) run signoff/qrd_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/qrd_tile_early
+
+early-top: rockling_qrd-synth
+	$(SIGNOFF) run signoff/rockling_qrd.toml --early $(ROCKLING_QRD_RESULTS)/1_2_yosys.v --out $(CI_OUT)/rockling_qrd_early
+
+ci: test-model test-units function-top function-tile tile-place tile-check check-floorplan-negative early-tile early-top
