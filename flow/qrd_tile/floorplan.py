@@ -14,8 +14,8 @@ HEIGHT_STEP = 2.16
 
 # TILE SIZE
 # Derived in the tile's flow notes from the first synthesis and its growth.
-WIDTH = 220 * WIDTH_STEP                 # 95.04
-HEIGHT = 44 * HEIGHT_STEP                # 95.04
+WIDTH = 212 * WIDTH_STEP                 # 91.584
+HEIGHT = 42 * HEIGHT_STEP                # 90.72
 CORE_MARGIN = 1.08                       # 20 sites, 4 rows
 
 # PINS
