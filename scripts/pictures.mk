@@ -1,0 +1,18 @@
+# Layout pictures for the README, drawn by OpenROAD's GUI offscreen and
+# reduced to 16 colours with ImageMagick.
+PICTURE_SOURCE_TILE ?= $(TILE_RESULTS)/3_place.odb
+PICTURE_SOURCE_TOP ?= $(ROCKLING_QRD_RESULTS)/3_place.odb
+
+.PHONY: pictures
+
+doc/images/%.png: | doc/images
+	LAYOUT_DB=$(PICTURE_SOURCE) LAYOUT_PNG=$(CURDIR)/build/$*.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+	convert $(CURDIR)/build/$*.png -colors 16 -strip $@
+
+doc/images/qrd_tile.png: PICTURE_SOURCE = $(PICTURE_SOURCE_TILE)
+doc/images/rockling_qrd.png: PICTURE_SOURCE = $(PICTURE_SOURCE_TOP)
+
+pictures:
+	rm -f doc/images/qrd_tile.png doc/images/rockling_qrd.png
+	$(MAKE) doc/images/qrd_tile.png doc/images/rockling_qrd.png
