@@ -405,12 +405,45 @@ Both together
 Sizes
 -----
 
-The estimates below are checked against the first synthesis of each level in
-the run records.
+The plan estimated the tile at about 24,000 cells and the top at about
+18,000 of its own, about 210,000 placed cells in all. The first syntheses,
+with the flow's settings (no ABC, LVT, RVT and SLVT, ASAP7 at SS), gave more.
 
-- Tile: about 24,000 cells. The rotation cell's three rotators and the vector
-  cell's two engines are five unrolled CORDICs of MICRO_ROTATIONS stages of
-  two 18-bit add-subtracts and their registers, plus the six gain correctors.
-- Top: about 18,000 cells of its own, most of them in the ingest landing and
-  distribution, the per-bank staging, the norms and the score engine.
-- Whole design: about 210,000 placed cells.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - area (um2)
+     - flops
+   * - ``qrd_tile``, 14 micro-rotations
+     - 24,000
+     - 33,275
+     - 4,485
+     - 4,632
+   * - ``qrd_tile``, 12 micro-rotations
+     - 24,000
+     - 30,364
+     - 4,080
+     - 4,141
+   * - ``rockling_qrd`` own logic, banks and tiles excluded
+     - 18,000
+     - about 40,800 with buffers
+     - about 64,300 with the banks
+     - 6,580
+
+MICRO_ROTATIONS moves the tile's size most, so it is set to 12, the value in
+the allowed range nearest the plan. The tile is then still 27% over, and we
+take about 30,000 cells as its planned size. Five unrolled CORDICs of 12
+stages, each stage two 18-bit add-subtracts and 36 or more pipeline flops, and
+ten gain correctors of seven terms make up 85% of it, so the excess is in the
+arithmetic that the function needs.
+
+The top is about twice its estimate. Its flops are the main cause: 2,048 in
+the eight per-bank stagings (two beats of 128 bits each), 1,664 in the norms
+and weights, about 600 in the distribution stages along the strip, and the
+pipelines of the eight squarers and the score multiplier. The corrected
+planned size of the top is about 40,000 cells, still within the 1.5 times the
+locked 36,000 that the size check allows. The whole design is then about
+280,000 placed cells.
