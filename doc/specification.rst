@@ -437,7 +437,7 @@ MICRO_ROTATIONS moves the tile's size most, so it is set to 12, the value in
 the allowed range nearest the plan. The tile is then still 27% over, and we
 take about 30,000 cells as its planned size. Five unrolled CORDICs of 12
 stages, each stage two 18-bit add-subtracts and 36 or more pipeline flops, and
-ten gain correctors of seven terms make up 85% of it, so the excess is in the
+ten gain correctors of seven terms make up nearly 90% of it, so the excess is in the
 arithmetic that the function needs.
 
 The top is about twice its estimate. Its flops are the main cause: 2,048 in
