@@ -402,6 +402,71 @@ Both together
    Both sides return to idle. The configuration transfer follows the later of
    the two reset releases.
 
+Floorplan
+---------
+
+The top is long and narrow, as wide as the tile row.
+
+- The tiles ``u_tile0`` (west) to ``u_tile7`` (east) sit in one row, all R0,
+  with plain channels of 4.32 um between them. A channel holds no cells, so
+  every chain and return wire crosses it straight on one M4 track, which the
+  identical pin offsets on the two edges of a tile allow.
+- West and east margins of 6.48 um beside the row hold the launch register
+  stage for ``u_tile0`` and the turnaround from ``u_tile7``'s ``chain_out_y``
+  to its ``return_in``.
+- Below the row is the bank strip. Each bank ``u_bank<t>`` (8.36 x 33.6 um,
+  R0) sits flush with the core's south edge under its own tile, its pins (west
+  edge, M4) facing that bank's wrapper and staging logic. The rest of the strip
+  holds the top's logic: the ingest distribution with a register stage every
+  two tiles, the per-bank staging, and at the west end the ingest landing,
+  score engine, sequencer, result stream and registers.
+- ``s_axis_*`` and ``m_axis_*`` enter on the west edge at the strip's height.
+  ``ahb_*``, ``irq``, ``fab_clk``, ``fab_rst_n`` and ``scan_*`` are on the
+  south edge under the west cluster, and ``core_clk`` and ``core_rst_n`` at
+  the middle of the south edge.
+- The tile is 91.584 x 90.72 um, sized in the tile flow's notes for 60%
+  utilization after routing. Its width is a multiple of 0.432 um and its height
+  of 2.16 um, so a tile placed on that grid keeps its rows and pin tracks on
+  the top's grid. The die of the top follows from the tile: 8 tiles, 7
+  channels, two margins and the core inset make it about 780 um wide, and the
+  tile, the bank strip and a band of rows between them about 136 um high.
+- Tiles route M1 to M6 and have their supply pins on M6. The top routes to M7,
+  which is vertical, so over the tiles it routes only north-south. M8 and M9
+  carry the power mesh, joined to the tiles' M6 straps through M7.
+
+Clock tree
+----------
+
+core_clk enters at the middle of the south edge. The top builds a balanced
+trunk along the strip with a tap under each tile's clock pin. The banks' clock
+pins hang on the register tree, not on a macro tree, so that they are clocked
+with the logic that reads and writes them. The top's own flops are clocked
+late by about the tile's internal insertion, so that the whole array lands
+within 100 ps, which the chain hops and the bank ports need.
+
+The port registers of the top (the ingest landing and ``s_axis_tready``, the
+result stream's outputs) are the exception. They sit on an early branch of the
+trunk, because a register clocked as late as the tiles would change its output
+about 590 ps after the core_clk pin, past the 284 ps that ``s_axis_tready``
+has and the 507 ps that ``m_axis_*`` have. Port budgets count from the mean
+clock arrival at the port registers. The integration notes give that arrival
+at SS and FF for the SoC's timing once the tree is built.
+
+Budgets at SS: tile pin to tile flop at most 350 ps, root to tile pin at most
+245 ps, root to any flop at most 595 ps, skew across the array at most 100 ps.
+fab_clk has a small local tree in the west cluster. Skew and insertion are
+measured by the project's own script on the flat netlist.
+
+Power
+-----
+
+The static IR-drop limit of 2% a rail is shared between the levels, because
+their drops add: 1.0% inside the tile, fed at its M6 pins, and 1.0% at the top,
+fed at its M9 pins. Each bank counts 2.0 mW. At the top each tile instance is
+loaded with the power of the tile's own workload run, so the top's drop
+includes the current that the tiles draw through the mesh. SLVT cells stay at
+or below 32% of the cells of the tile and of the top.
+
 Sizes
 -----
 
