@@ -230,8 +230,10 @@ module qrd_ahb_regs
   // READ DATA
   function automatic logic [31:0] selected_word(input logic [3:0][5:0] users);
     logic [31:0] word;
+    logic [5:0]  user;
     for (int m = 0; m < 4; m++) begin
-      word[8*m +: 8] = users[m][5] ? {1'b1, 2'b00, users[m][4:0]} : 8'd0;
+      user = users[m];
+      word[8*m +: 8] = user[5] ? {1'b1, 2'b00, user[4:0]} : 8'd0;
     end
     return word;
   endfunction

@@ -208,17 +208,18 @@ module qrd_ingest
       .gated_clk (dist_clk[d])
     );
 
-    always_ff @(posedge clk) begin
-      if (!bank_rst_n[2*d]) begin
-        dist_valid[d] <= 1'b0;
-      end else begin
-        dist_valid[d] <= dist_valid[d-1];
-      end
-    end
-
+    logic                    valid;
     logic [4:0]              column;
     logic [3:0]              beat;
     logic [INGEST_WIDTH-1:0] entries;
+
+    always_ff @(posedge clk) begin
+      if (!bank_rst_n[2*d]) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= dist_valid[d-1];
+      end
+    end
 
     always_ff @(posedge dist_clk[d]) begin
       column <= dist_column[d-1];
@@ -226,6 +227,7 @@ module qrd_ingest
       entries <= dist_entries[d-1];
     end
 
+    assign dist_valid[d] = valid;
     assign dist_column[d] = column;
     assign dist_beat[d] = beat;
     assign dist_entries[d] = entries;

@@ -169,10 +169,16 @@ module qrd_rotation_cell
   assign pad_trail[0] = {c_trail, b_trail};
 
   for (genvar p = 0; p < LOOP_PAD; p++) begin : g_pad
+    logic [2*W-1:0] lead;
+    logic [2*W-1:0] trail;
+
     always_ff @(posedge bc_clk) begin
-      pad_lead[p+1] <= pad_lead[p];
-      pad_trail[p+1] <= pad_trail[p];
+      lead <= pad_lead[p];
+      trail <= pad_trail[p];
     end
+
+    assign pad_lead[p+1] = lead;
+    assign pad_trail[p+1] = trail;
   end
 
   assign loop_y = pad_lead[LOOP_PAD];

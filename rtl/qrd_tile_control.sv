@@ -389,20 +389,20 @@ module qrd_tile_control
 
   // y lands exactly in the first slot of each group of a chained pass
   y_lands_in_slot: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    y_valid |-> bc_from_chain);
+    !y_valid || bc_from_chain);
   y_lands_when_due: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    bc_from_chain |-> y_valid);
+    !bc_from_chain || y_valid);
 
   givens_ready_before_slot: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    bc_load && givens_rows[bc_row] |-> givens_ready[bc_row]);
+    !(bc_load && givens_rows[bc_row]) || givens_ready[bc_row]);
 
   r_landed_before_use: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    givens_seed && !start_q |-> r_pending || r_valid);
+    !(givens_seed && !start_q) || r_pending || r_valid);
 
   one_r_per_pass: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    r_valid |-> !r_pending);
+    !r_valid || !r_pending);
 
   no_command_in_pass: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    cmd_valid |-> !pass_active);
+    !cmd_valid || !pass_active);
 
 endmodule

@@ -1,0 +1,171 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_TILE := $(CHECKS_ROOT)/build/qrd_tile/results/asap7/qrd_tile/base
+CHECKS_TOP := $(CHECKS_ROOT)/build/rockling_qrd/results/asap7/rockling_qrd/base
+CHECKS_VIEWS := $(CHECKS_ROOT)/build/qrd_tile/views
+CHECKS_PYTHON ?= python3
+OPENROAD ?= openroad
+STA ?= sta
+
+# The chains are stitched at placement. Sign-off runs pass SCAN_STAGE=6_final,
+# so that the hold buffers on shift paths are simulated too.
+SCAN_STAGE ?= 3_place
+CLOCK_STAGE ?= 4_cts
+CHANNEL_STAGE ?= 3_place
+
+# Final netlists and parasitics of both levels. The ASAP7 kit has one set of
+# extraction rules, so one SPEF a level serves both corners.
+FLAT_DIR ?= $(CHECKS_BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(CHECKS_TOP)/6_final.v
+FLAT_TILE_NETLIST ?= $(CHECKS_TILE)/6_final.v
+FLAT_TOP_SPEF ?= $(CHECKS_TOP)/6_final.spef
+FLAT_TILE_SPEF ?= $(CHECKS_TILE)/6_final.spef
+FLAT_STAGE ?= final
+
+.PHONY: check-four-state check-four-state-negative check-scan-tile check-scan-top check-scan-negative \
+  check-pin-offsets check-pin-offsets-negative check-clock-tile check-clock-top check-clock-negative \
+  check-channels check-channels-negative check-flat-timing check-flat-timing-placed check-flat-timing-negative
+
+# FOUR-STATE RESET
+check-four-state:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/run_four_state.py --out $(CHECKS_BUILD)/four_state
+
+# The result stream's valid flag loses its reset, so m_axis_tvalid stays unknown.
+check-four-state-negative:
+	mkdir -p $(CHECKS_BUILD)/four_state_negative
+	sed -z "s/if (!rst_n) begin\n      out_valid <= 1'b0;/if (1'b0) begin\n      out_valid <= 1'b0;/" \
+	  $(CHECKS_ROOT)/rtl/qrd_result.sv > $(CHECKS_BUILD)/four_state_negative/qrd_result.sv
+	! cmp -s $(CHECKS_ROOT)/rtl/qrd_result.sv $(CHECKS_BUILD)/four_state_negative/qrd_result.sv
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/run_four_state.py --out $(CHECKS_BUILD)/four_state_negative \
+	  --replace rtl/qrd_result.sv=$(CHECKS_BUILD)/four_state_negative/qrd_result.sv \
+	  > $(CHECKS_BUILD)/four_state_negative/check.log 2>&1; \
+	status=$$?; tail -5 $(CHECKS_BUILD)/four_state_negative/check.log; \
+	test $$status -eq 1 && grep -q "^ERROR four_state: m_axis_tvalid is x" $(CHECKS_BUILD)/four_state_negative/check.log
+
+# SCAN SHIFT
+check-scan-tile:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/scan_shift.py $(CHECKS_TILE)/$(SCAN_STAGE).odb --out $(CHECKS_BUILD)/scan_tile
+
+check-scan-top:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/scan_shift.py $(CHECKS_TOP)/$(SCAN_STAGE).odb --out $(CHECKS_BUILD)/scan_top
+
+# The first SI in the tile's netlist is tied low, which cuts one chain.
+check-scan-negative:
+	mkdir -p $(CHECKS_BUILD)/scan_negative
+	cd $(CHECKS_ROOT) && SCAN_DATABASE=$(CHECKS_TILE)/$(SCAN_STAGE).odb SCAN_NETLIST=$(CHECKS_BUILD)/scan_negative/intact.v \
+	  $(OPENROAD) -exit -no_splash scripts/scan_netlist.tcl > $(CHECKS_BUILD)/scan_negative/netlist.log 2>&1
+	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(CHECKS_BUILD)/scan_negative/intact.v > $(CHECKS_BUILD)/scan_negative/cut.v
+	! cmp -s $(CHECKS_BUILD)/scan_negative/intact.v $(CHECKS_BUILD)/scan_negative/cut.v
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/scan_shift.py $(CHECKS_TILE)/$(SCAN_STAGE).odb \
+	  --out $(CHECKS_BUILD)/scan_negative --netlist $(CHECKS_BUILD)/scan_negative/cut.v \
+	  > $(CHECKS_BUILD)/scan_negative/check.log 2>&1; \
+	status=$$?; cat $(CHECKS_BUILD)/scan_negative/check.log; \
+	test $$status -eq 1 && grep -q "^ERROR scan_shift qrd_tile: chain [01]: .* bits wrong" $(CHECKS_BUILD)/scan_negative/check.log
+
+# PIN OFFSETS
+check-pin-offsets:
+	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/check_pin_offsets.py \
+	  --lef $(CHECKS_VIEWS)/qrd_tile.lef --top $(CHECKS_TOP)/$(CHANNEL_STAGE).odb
+
+# Two east pins trade places, so each sits one pitch off its partner.
+check-pin-offsets-negative:
+	mkdir -p $(CHECKS_BUILD)/pin_offsets_negative
+	sed -e 's/chain_out_r\[0\]/SWAPPED/g; s/chain_out_r\[1\]/chain_out_r[0]/g; s/SWAPPED/chain_out_r[1]/g' \
+	  $(CHECKS_VIEWS)/qrd_tile.lef > $(CHECKS_BUILD)/pin_offsets_negative/qrd_tile.lef
+	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/check_pin_offsets.py \
+	  --lef $(CHECKS_BUILD)/pin_offsets_negative/qrd_tile.lef > $(CHECKS_BUILD)/pin_offsets_negative/check.log 2>&1; \
+	status=$$?; cat $(CHECKS_BUILD)/pin_offsets_negative/check.log; \
+	test $$status -eq 1 && grep -q "^FAIL pin_offsets tile: .* largest offset 0\.[0-9]* um at chain_in_r\[[01]\]" \
+	  $(CHECKS_BUILD)/pin_offsets_negative/check.log
+
+# CLOCK TREE
+# Each corner is timed in its own session. Both run before the verdict.
+check-clock-tile:
+	mkdir -p $(CHECKS_BUILD)/clock
+	cd $(CHECKS_ROOT) && status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CHECKS_TILE)/$(CLOCK_STAGE).odb \
+	  CLOCK_REPORT=$(CHECKS_BUILD)/clock/qrd_tile_$$corner.txt \
+	  $(OPENROAD) -exit -no_splash scripts/clock_tree_report.tcl > $(CHECKS_BUILD)/clock/qrd_tile_$$corner.log 2>&1 || status=1; \
+	  grep "^clock_tree\|^PASS\|^FAIL\|rror" $(CHECKS_BUILD)/clock/qrd_tile_$$corner.log; \
+	done; exit $$status
+
+check-clock-top:
+	mkdir -p $(CHECKS_BUILD)/clock
+	cd $(CHECKS_ROOT) && status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS_BUILD)/clock/rockling_qrd_$$corner.txt \
+	  CLOCK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CLOCK_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  CLOCK_TOP_SPEF=$(FLAT_TOP_SPEF) CLOCK_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  $(STA) -no_splash -exit scripts/clock_tree_report.tcl > $(CHECKS_BUILD)/clock/rockling_qrd_$$corner.log 2>&1 || status=1; \
+	  grep "^clock_tree\|^PASS\|^FAIL\|^Error" $(CHECKS_BUILD)/clock/rockling_qrd_$$corner.log; \
+	done; exit $$status
+
+# The placed tile has no tree, so its skew is far over the limit.
+check-clock-negative:
+	mkdir -p $(CHECKS_BUILD)/clock_negative
+	cd $(CHECKS_ROOT) && CLOCK_CORNER=slow CLOCK_DATABASE=$(CHECKS_TILE)/3_place.odb \
+	  CLOCK_REPORT=$(CHECKS_BUILD)/clock_negative/qrd_tile_slow.txt \
+	  $(OPENROAD) -exit -no_splash scripts/clock_tree_report.tcl > $(CHECKS_BUILD)/clock_negative/check.log 2>&1; \
+	status=$$?; grep "^clock_tree\|^PASS\|^FAIL" $(CHECKS_BUILD)/clock_negative/check.log; \
+	test $$status -eq 1 && grep -q "^clock_tree qrd_tile slow: core_clk skew [0-9.]* ps, limit 100" \
+	  $(CHECKS_BUILD)/clock_negative/check.log && grep -q "^FAIL clock_tree" $(CHECKS_BUILD)/clock_negative/check.log
+
+# CHANNELS AND TILE UTILIZATION
+check-channels:
+	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/check_channels.py \
+	  --top $(CHECKS_TOP)/$(CHANNEL_STAGE).odb --tile $(CHECKS_TILE)/6_final.odb
+
+# u_tile7 moves 8 um east, which widens its channel to over 10 um.
+check-channels-negative:
+	mkdir -p $(CHECKS_BUILD)/channels_negative
+	cd $(CHECKS_ROOT) && MOVE_DATABASE=$(CHECKS_TOP)/$(CHANNEL_STAGE).odb MOVE_INSTANCE=u_tile7 MOVE_DBU=8000 \
+	  MOVE_OUTPUT=$(CHECKS_BUILD)/channels_negative/moved.odb \
+	  $(OPENROAD) -exit -no_splash scripts/move_tile.tcl > $(CHECKS_BUILD)/channels_negative/move.log 2>&1
+	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/check_channels.py \
+	  --top $(CHECKS_BUILD)/channels_negative/moved.odb > $(CHECKS_BUILD)/channels_negative/check.log 2>&1; \
+	status=$$?; cat $(CHECKS_BUILD)/channels_negative/check.log; \
+	test $$status -eq 1 && grep -q "^ERROR channels: u_tile6 to u_tile7 is 1[0-9.]* um wide" \
+	  $(CHECKS_BUILD)/channels_negative/check.log
+
+# FLAT TIMING
+# Four sessions: flat and with the tile's views, each at SS for setup and at
+# FF for hold. The comparison runs only when all four have written their
+# endpoints.
+check-flat-timing:
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/*_slow.txt $(FLAT_DIR)/*_fast.txt
+	cd $(CHECKS_ROOT) && status=0; for corner in slow fast; do for mode in flat model; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_STAGE=$(FLAT_STAGE) FLAT_ENDPOINTS=$(FLAT_DIR)/$${mode}_$$corner.txt \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TILE_LIB=$(CHECKS_VIEWS)/qrd_tile_$$corner.lib \
+	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^flat_timing\|^FAIL\|^Error" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	  grep -q "^DONE flat_timing $$mode $$corner" $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
+	done; done; test $$status -eq 0 || { echo "FAIL flat_timing: a timing session did not finish"; exit 1; }
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/compare_timing.py $(FLAT_DIR)
+
+# A trial before routing: netlists and estimated parasitics of the placed
+# databases, with ideal clocks.
+check-flat-timing-placed:
+	mkdir -p $(CHECKS_BUILD)/flat_placed
+	cd $(CHECKS_ROOT) && for level in qrd_tile rockling_qrd; do \
+	  PLACED_DATABASE=$(CHECKS_ROOT)/build/$$level/results/asap7/$$level/base/3_place.odb \
+	  PLACED_SPEF=$(CHECKS_BUILD)/flat_placed/$$level.spef PLACED_NETLIST=$(CHECKS_BUILD)/flat_placed/$$level.v \
+	  $(OPENROAD) -exit -no_splash scripts/write_placed_views.tcl > $(CHECKS_BUILD)/flat_placed/$$level.log 2>&1 || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing FLAT_STAGE=placed \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat_placed/timing \
+	  FLAT_TOP_NETLIST=$(CHECKS_BUILD)/flat_placed/rockling_qrd.v FLAT_TILE_NETLIST=$(CHECKS_BUILD)/flat_placed/qrd_tile.v \
+	  FLAT_TOP_SPEF=$(CHECKS_BUILD)/flat_placed/rockling_qrd.spef FLAT_TILE_SPEF=$(CHECKS_BUILD)/flat_placed/qrd_tile.spef
+
+# The flat endpoints of the last run are compared with a copy of themselves in
+# which one setup slack is 20 ps better.
+check-flat-timing-negative:
+	mkdir -p $(CHECKS_BUILD)/flat_timing_negative
+	for corner in slow fast; do cp $(FLAT_DIR)/flat_$$corner.txt $(CHECKS_BUILD)/flat_timing_negative/; done
+	awk '!done && $$3 != "INF" { $$3 = sprintf("%.2f", $$3 + 20); done = 1 } { print }' \
+	  $(FLAT_DIR)/flat_slow.txt > $(CHECKS_BUILD)/flat_timing_negative/model_slow.txt
+	cp $(FLAT_DIR)/flat_fast.txt $(CHECKS_BUILD)/flat_timing_negative/model_fast.txt
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/compare_timing.py $(CHECKS_BUILD)/flat_timing_negative \
+	  > $(CHECKS_BUILD)/flat_timing_negative/check.log 2>&1; \
+	status=$$?; cat $(CHECKS_BUILD)/flat_timing_negative/check.log; \
+	test $$status -eq 1 && grep -q "^FAIL flat_timing: 1 endpoints differ" $(CHECKS_BUILD)/flat_timing_negative/check.log
