@@ -279,12 +279,12 @@ wait. ``ahb_hrdata`` is 0 outside the data phase of a read.
      - DONE_COUNT
      - RO
      - 0
-     - [15:0] done events received, wrapping
+     - [15:0] done event transfers received, wrapping
    * - 0x20
      - ERROR_COUNT
      - RO
      - 0
-     - [15:0] packet-error events received, wrapping
+     - [15:0] packet-error event transfers received, wrapping
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register.
 
@@ -296,11 +296,16 @@ the next packet, never to a packet already started.
 
 During ``fab_rst_n`` the slave drives ``ahb_hreadyout`` high, as AHB-Lite
 requires of a slave in reset, and the AHB master, which shares the reset,
-issues only IDLE transfers. The slave leaves reset two fab_clk cycles after
-``fab_rst_n`` rises, when the reset has passed its synchronizer. A transfer
-whose address phase falls before that gets the two-cycle ERROR response and
-changes nothing, so a master that starts in the first cycle after the reset
-sees an ERROR and must repeat the access.
+issues only IDLE transfers. The reset passes a two-flop synchronizer, so the
+slave is still in reset on the first two rising edges of fab_clk after
+``fab_rst_n`` rises. A transfer whose address phase is sampled on one of those
+two edges gets the two-cycle ERROR response and changes nothing. Transfers
+sampled from the third edge on are served. A master that starts in the first
+cycle after the reset therefore sees an ERROR and must repeat the access.
+
+A write to CONTROL or USERS reaches the core through a two-flop synchronizer
+and a request and acknowledge, so it can affect a packet whose first beat is
+taken at the earliest three core_clk edges after the write's data phase.
 
 DONE_COUNT and ERROR_COUNT count event transfers from the core. Events of one
 kind that occur while a transfer is outstanding merge into the next transfer

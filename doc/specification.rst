@@ -310,11 +310,12 @@ Operation
 
 A selection starts on each complete ingest packet while ENABLE is set. USERS
 and ENABLE are the core's copies of the AHB registers and are sampled at the
-first beat of a packet. ``s_axis_tready`` is low while ENABLE is clear, while
-the core has not yet received the configuration after a reset of either domain,
-and from the last beat of a packet until that packet's result has been sent
-(the banks are in use). A packet offered with ENABLE clear therefore waits; it
-is not discarded.
+first beat of a packet. Between packets, ``s_axis_tready`` is low while ENABLE
+is clear and while the core has not yet received the configuration after a
+reset of either domain. It is also low from the last beat of a packet until
+that packet's result has been sent, because the banks are in use. A packet
+offered with ENABLE clear therefore waits. It is not discarded. Inside a packet
+that has started, ``s_axis_tready`` stays high.
 
 A packet is 516 beats ending with ``tlast``: 4 weight beats, then 512 column
 beats, column-major, 16 beats a column. A packet whose ``tlast`` comes early, or
