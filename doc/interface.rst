@@ -304,8 +304,8 @@ sampled from the third edge on are served. A master that starts in the first
 cycle after the reset therefore sees an ERROR and must repeat the access.
 
 A write to CONTROL or USERS reaches the core through a two-flop synchronizer
-and a request and acknowledge, so it can affect a packet whose first beat is
-taken at the earliest three core_clk edges after the write's data phase.
+and a request and acknowledge, so it can only affect a packet whose first beat
+is taken more than two core_clk edges after the write's data phase.
 
 DONE_COUNT and ERROR_COUNT count event transfers from the core. Events of one
 kind that occur while a transfer is outstanding merge into the next transfer
