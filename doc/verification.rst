@@ -1,0 +1,125 @@
+Verification
+============
+
+The design is checked against a bit-exact Python reference model at three
+levels: the model's own tests against a floating-point QR, unit tests of the
+tile and of the top's units, and the self-checking top-level testbench, which
+sign-off runs on the RTL, on the netlists and with mutants.
+
+Reference model
+---------------
+
+``model/qrd_model.py`` reads MICRO_ROTATIONS and the gain constant from
+``rtl/qrd_pkg.sv``. ``tests/test_model.py`` compares it with a floating-point
+greedy QR on packets without near-ties (worst R error 14 Q5.11 LSB at 12
+micro-rotations, tolerance 0.02), and covers ties, USERS of 1 and 8, full-scale
+columns without a wrap, the zero pivot row, zero weights, a norm clamped at
+zero, and the package parameters. ``model/gen_cases.py`` writes the bench's
+cases into ``tests/cases`` and checks that every corner packet still hits its
+corner; ``--check`` fails when the committed cases differ from the model.
+
+Unit tests
+----------
+
+- ``tests/tile``: one tile driven to the specification's schedule from the
+  model's traces, for tiles 0 to 7, users 0 to 6 and 12 to 14
+  micro-rotations, compared on the chain outputs and the bank contents. A
+  negative target sends the y stream 10 cycles early and passes only when the
+  landing assertion fires.
+- ``tests/top_unit``: the ingest against the model's norms and bank contents,
+  malformed packets, the registers and crossings with each reset alone, and the
+  result stream under backpressure.
+
+Testbench
+---------
+
+``tb/rockling_qrd_tb.sv`` is written from the interface and the
+specification. It checks every result beat bit-exactly against the cases, and
+the port rules of the interface in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - three packets of 8 users back to back, ``FIGURE selection_cycles``
+   * - ``test=users``
+     - USERS 1, 3 and 2, with the next USERS written during a selection
+   * - ``test=corners``
+     - ties, zero weights, full-scale columns (R2), the zero pivot row (R3), a
+       clamped norm
+   * - ``test=stalls +seed=1``
+     - ingest gaps, result backpressure, a packet offered during a result
+   * - ``test=malformed``
+     - early, missing and late tlast, a wrapped beat count, event merging
+   * - ``test=ahb``
+     - every register, ERROR responses, wait states, irq
+   * - ``test=core_reset +seed=2``
+     - core reset alone mid-packet, mid-selection and mid-result, in every
+       cycle of the crossings, and an ingest beat in the first cycle after
+   * - ``test=fab_reset +seed=3``
+     - fab reset alone likewise, and an AHB access on each of the first four
+       edges after release
+   * - ``test=both_reset +seed=4``
+     - both resets with staggered releases
+   * - ``test=config +seed=5``
+     - back-to-back USERS writes racing packet starts, ENABLE cleared inside a
+       packet
+
+Results of the bench of commit 019dd24 on the RTL of commit 07029ee (``signoff run --only design,bench``):
+all ten runs pass, 3.2 s of simulation together, selection_cycles 10,823.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. With the
+bench of commit 019dd24 on the RTL of commit 07029ee, the bench catches 28 of 30 and 16 of 20 at the top (bars 26 and 14), and
+26 of 30 and 19 of 20 at the tile (the tile tested where it stands in the top).
+The tile's overall score sits exactly at its bar. The survivors change no port
+of the block under its own schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - why no port shows it
+   * - top
+     - ``qrd_sequencer`` LOAD qualifier of ``result_users`` stuck at 1
+     - the register is reloaded at every real load
+   * - top
+     - ``qrd_result`` index not held after start
+     - the output registers are always empty at start
+   * - top
+     - ``qrd_tile_control`` rotator A enable one cycle early or always on
+     - only unused values move through rotator A earlier
+   * - top
+     - ``qrd_chain_link`` r landing register loads while valid is low
+     - the neighbour's launch register holds r between launches
+   * - top
+     - ``qrd_core_crossing`` configuration copy loads outside the take cycle
+     - it only makes a configuration visible about two cycles earlier, inside
+       the latency that the interface allows
+   * - tile
+     - ``bc_slot`` bit stuck at 1 in the B/C enable
+     - entries in flight carry their own row
+   * - tile
+     - Givens clock gate test enable stuck at 1
+     - the clock runs always, which costs only power
+   * - tile
+     - pivot entry load active while idle
+     - the extra loads are overwritten before use
+   * - tile
+     - Givens seed one cycle early in a chained tile
+     - r has already landed, so the same value is seeded
+   * - tile
+     - command fields captured in every cycle
+     - the landed fields do not change during a pass
+
+Not yet run
+-----------
+
+- Coverage (joins CI at RTL freeze).
+- Gate-level simulation of the synthesized and final netlists, which needs the
+  routed databases.
