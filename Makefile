@@ -8,7 +8,7 @@ BUILD := $(CURDIR)/build
 TILE_WORK := $(BUILD)/qrd_tile
 TILE_RESULTS := $(TILE_WORK)/results/asap7/qrd_tile/base
 TILE_VIEWS := $(TILE_WORK)/views
-TILE_VIEW_SOURCE ?= 3_place
+TILE_VIEW_SOURCE ?= 6_final
 TILE_SDC ?= $(CURDIR)/flow/qrd_tile/constraints.sdc
 
 # The platform bars slow and scan cells with '=', which only the command line
@@ -16,12 +16,15 @@ TILE_SDC ?= $(CURDIR)/flow/qrd_tile/constraints.sdc
 # flops stay free so that the resizer can size them.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# The tile's results repeat exactly only at one thread count.
+TILE_NUM_CORES := 6
+
 TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/qrd_tile/config.mk \
-  WORK_HOME=$(TILE_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(TILE_WORK) FLOW_VARIANT=base NUM_CORES=$(TILE_NUM_CORES) \
   SDC_FILE=$(TILE_SDC) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-views tile-check check-floorplan-negative
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-check check-floorplan-negative
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -37,16 +40,36 @@ tile-place: tile-floorplan
 	$(OPENROAD) -exit -no_splash -python flow/common/utilization.py $(TILE_RESULTS)/3_place.odb
 	$(OPENROAD) -exit -no_splash -python flow/common/slvt_share.py $(TILE_RESULTS)/3_place.odb
 
+# Slack at both corners, clock arrival by branch, area and SLVT share of a
+# stage's database. The report fails when the insertion delay at SS passes
+# INSERTION_LIMIT_PS.
+INSERTION_LIMIT_PS ?= 350
+define tile_report
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report \
+	  REPORT_STAGE=$(1) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS)
+	$(OPENROAD) -exit -no_splash -python flow/common/utilization.py $(TILE_RESULTS)/$(1).odb
+	$(OPENROAD) -exit -no_splash -python flow/common/slvt_share.py $(TILE_RESULTS)/$(1).odb
+endef
+
 tile-cts: tile-place
 	$(TILE_ORFS) cts
+	$(call tile_report,4_cts)
+
+tile-route: tile-cts
+	$(TILE_ORFS) route
+
+tile-final: tile-route
+	$(TILE_ORFS) finish
+	$(call tile_report,6_final)
 
 # Each view is written in a session of its own, with one corner loaded.
-tile-views: tile-place
+tile-views: tile-final
 	mkdir -p $(TILE_VIEWS)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  VIEW_CORNER=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_CORNER=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/qrd_tile.gds
 
 tile-check:
 	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py \
@@ -64,3 +87,5 @@ check-floorplan-negative:
 
 include flow/rockling_qrd/rules.mk
 include tests/tests.mk
+include scripts/pictures.mk
+include scripts/checks.mk

@@ -1,0 +1,70 @@
+export DESIGN_NAME = rockling_qrd
+export PLATFORM = asap7
+
+ROCKLING_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(ROCKLING_DIR)/../..)
+COMMON_DIR := $(PROJECT_ROOT)/flow/common
+BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# TILE ABSTRACT
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/qrd_tile/views
+TILE_LEF ?= $(TILE_VIEWS)/qrd_tile.lef
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/qrd_tile_slow.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/qrd_tile_fast.lib
+
+# SYNTHESIS
+# qrd_tile and the banks come in as Liberty cells, so their RTL stays out.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/, \
+  qrd_pkg.sv \
+  qrd_sync.sv \
+  qrd_reset_sync.sv \
+  qrd_clock_gate.sv \
+  qrd_square.sv \
+  qrd_bank.sv \
+  qrd_ingest_stage.sv \
+  qrd_ingest.sv \
+  qrd_score.sv \
+  qrd_sequencer.sv \
+  qrd_result.sv \
+  qrd_ahb_regs.sv \
+  qrd_core_crossing.sv \
+  rockling_qrd.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(ROCKLING_DIR)/constraints.sdc
+export ROCKLING_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(TILE_LEF) $(BANK_LEF)
+export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(BANK_LIB)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Both corners are loaded from synthesis on, so repair sees hold at FF.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(BANK_LIB)
+
+# FLOORPLAN
+# DIE_AREA, CORE_AREA and the tile row come from floorplan.py.
+include $(WORK_HOME)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(ROCKLING_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(ROCKLING_DIR)/io_place.tcl
+export PDN_TCL = $(ROCKLING_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(ROCKLING_DIR)/floorplan_post.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROCKLING_DIR)/place_skip_io_post.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(ROCKLING_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(ROCKLING_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
