@@ -7,16 +7,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
-# CONSTRAINTS WITHOUT DRIVING CELLS
-# write_timing_model folds the clock port's driving cell into every arc, so
-# set_driving_cell is ignored while the constraints are read.
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell { args } {}
-source $::env(TILE_SDC)
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
-
-# PARASITICS AND CLOCKS
+# PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 if { [file exists $spef] } {
@@ -24,7 +15,21 @@ if { [file exists $spef] } {
 } else {
   estimate_parasitics -placement
 }
-if { ![string match {[23]_*} $::env(VIEW_SOURCE)] } {
+
+# CONSTRAINTS WITHOUT DRIVING CELLS
+# write_timing_model folds a port's driving cell into its arcs, and the top
+# times its own drivers. The views mode leaves out the clock driver, and the
+# data drivers are ignored here as well. Port delays of a tile with a tree
+# count from its mean clock arrival, so the parasitics come first.
+set qrd_mode views
+set ::clock_tree_built [expr { ![string match {[23]_*} $::env(VIEW_SOURCE)] }]
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell { args } {}
+source $::env(TILE_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
@@ -33,9 +38,9 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name qrd_tile_$corner -cell_name qrd_tile $::env(VIEWS_DIR)/qrd_tile_$corner.lib
 
 # ABSTRACT
-# The placed tile has no signal wires yet, so every layer up to the tile's
-# top routing layer is blocked over the whole die before the abstract is
-# written. The top then routes over the tile only above it.
+# Every layer up to the tile's top routing layer is blocked over the whole
+# die, so the top routes over the tile on M7 only. A placed tile has no
+# signal wires yet, so the blockage is drawn before the abstract is written.
 if { $corner eq "slow" } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
