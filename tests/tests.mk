@@ -1,5 +1,6 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 CI_OUT := $(CURDIR)/build/ci
 
 .PHONY: ci test-model test-units function-tile function-top early-tile early-top
@@ -16,16 +17,16 @@ test-units:
 
 # FUNCTION AT BOTH LEVELS
 function-top:
-	$(SIGNOFF) run signoff/rockling_qrd.toml --only lock,design,bench,mutants --out $(CI_OUT)/rockling_qrd_function
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rockling_qrd.toml --only lock,design,bench,mutants --out $(CI_OUT)/rockling_qrd_function
 
 function-tile:
-	$(SIGNOFF) run signoff/qrd_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/qrd_tile_function
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qrd_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/qrd_tile_function
 
 # CONSTRAINTS BEFORE ROUTING
 early-tile: tile-place
-	$(SIGNOFF) run signoff/qrd_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/qrd_tile_early
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qrd_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/qrd_tile_early
 
 early-top: rockling_qrd-synth
-	$(SIGNOFF) run signoff/rockling_qrd.toml --early $(ROCKLING_QRD_RESULTS)/1_2_yosys.v --out $(CI_OUT)/rockling_qrd_early
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rockling_qrd.toml --early $(ROCKLING_QRD_RESULTS)/1_2_yosys.v --out $(CI_OUT)/rockling_qrd_early
 
 ci: test-model test-units function-top function-tile tile-place tile-check check-floorplan-negative early-tile early-top
