@@ -28,6 +28,7 @@ $(VECTORS): make_vectors.py $(REPO)/model/qrd_model.py $(REPO)/model/gen_cases.p
 	$(PYTHON) make_vectors.py $@
 
 $(BUILD)/obj/Vtile_tb: $(RTL) $(MODELS) tile_tb.sv
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing --assert --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tile_tb -Mdir $(BUILD)/obj $(RTL) $(MODELS) tile_tb.sv
 
