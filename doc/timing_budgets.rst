@@ -154,9 +154,9 @@ a repeated route of up to 650 um along the strip to ``u_tile7``:
      - route
      - tile pin
    * - func
-     - 300 ps
+     - 100 ps
      - 350 ps
-     - 650 ps
+     - 450 ps (650 ps in the tile's constraints, which is tighter)
    * - shift
      - 4000 ps
      - 1000 ps
@@ -168,8 +168,8 @@ since ``scan_en`` is 0, but they stay constrained.
 
 ``scan_en`` is held by case analysis in both sign-off modes, so its budget only
 shapes the flow, where it is left free. It is static while the clocks run, so
-the top gives it no outside delay and the tile gets only the 350 ps route, with
-a minimum of -100 ps. That leaves 511.8 ps for the tile's scan enable tree.
+the tile gets only the 350 ps route as its budget, with a minimum of -100 ps.
+That leaves 511.8 ps for the tile's scan enable tree.
 
 Top ports
 ---------
@@ -205,10 +205,13 @@ Top ports
        the same fabric as AHB-Lite
    * - ``scan_in``, ``scan_out`` (chains 0 to 18)
      - core_clk
-     - 300 ps func, 4000 ps shift
+     - 100 ps func, 4000 ps shift
      - 0 ps
-     - func: with the route, 650 ps at the farthest tile pin, which leaves
-       211.8 ps inside the tile; shift: 40% of 10 ns for the test controller
+     - func: the ports carry no data with ``scan_en`` at 0, so the budget only
+       keeps the paths bounded; chains 8 to 15 cross about 700 um from
+       ``u_tile4`` to ``u_tile7`` to the pins in the west cluster, which a
+       300 ps budget could not carry (run top-06 missed it by 254 ps);
+       shift: 40% of 10 ns for the test controller
    * - ``scan_in[19]``, ``scan_out[19]``
      - fab_clk
      - as chains 0 to 18
@@ -273,7 +276,15 @@ The crossings and the resets exist only at the top. Both levels hold
 - ``core_rst_n`` and ``fab_rst_n``: the same bound from the port, with hold
   dropped. Each reaches only the first flop of its own ``qrd_reset_sync``.
 - ``scan_en``: case analysis, 0 in func mode and 1 in shift mode. The flow
-  leaves it free so that the shift paths get hold repair at the functional
-  period.
+  leaves the shift paths free so that they get hold repair at the functional
+  period. At the top the flow bounds ``scan_en`` itself with
+  ``set_max_delay 5000`` and drops its hold, because it changes only between
+  the shift and capture cycles of the 100 MHz test clock. Timed at the
+  functional period, its 6,580-load tree had set the worst placed slack
+  (run top-06, -113 ps).
+- Tiles 1 to 7: ``chain_in_cmd_start`` and ``chain_in_cmd_skip`` are held at
+  0 by case analysis, because every tile forwards the command with start and
+  skip cleared, so the neighbour's matching outputs are tied low and have no
+  timing arc in the tile's view.
 
 No path inside one clock is false or multicycle.

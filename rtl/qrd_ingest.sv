@@ -119,27 +119,42 @@ module qrd_ingest
   end
 
   // READY
-  // The port's tvalid and tlast pass one gate into the ready flop, so that
-  // ready is low in the cycle after an accepted last beat and the next
-  // packet is never taken while this one is being selected.
+  // Ready must be low in the cycle after an accepted last beat, so that the
+  // next packet is never taken while this one is being selected. The port's
+  // tvalid and tlast only select between three values made from registers,
+  // because the input budget leaves about 300 ps for this path.
   logic busy_now;
   logic start_allowed;
   logic next_is_last;
-  logic accept;
+  logic ready_idle;
+  logic ready_after_beat;
+  logic ready_after_last;
+  logic ready_next;
 
   assign busy_now = busy || packet_end;
   assign start_allowed = config_valid && config_enable && !busy_now;
   assign next_is_last = !dropping && (land_valid ? (!land_tlast && beat_index == 10'(LAST_BEAT - 1))
                                                  : (beat_index == 10'(LAST_BEAT)));
-  assign accept = s_axis_tvalid && s_axis_tready;
+
+  assign ready_idle = open_now || start_allowed;
+  assign ready_after_beat = s_axis_tready || ready_idle;
+  assign ready_after_last = s_axis_tready ? (!next_is_last && start_allowed) : ready_idle;
+
+  always_comb begin
+    if (!s_axis_tvalid) begin
+      ready_next = ready_idle;
+    end else if (s_axis_tlast) begin
+      ready_next = ready_after_last;
+    end else begin
+      ready_next = ready_after_beat;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
-    end else if (accept) begin
-      s_axis_tready <= !s_axis_tlast || (!next_is_last && start_allowed);
     end else begin
-      s_axis_tready <= open_now || start_allowed;
+      s_axis_tready <= ready_next;
     end
   end
 

@@ -27,11 +27,13 @@ module qrd_score
   output logic [4:0]                    argmax_index
 );
 
-  localparam int CHUNK_WIDTH = 6;
+  localparam int CHUNK_WIDTH = 3;
   localparam int CHUNKS = NORM_WIDTH / CHUNK_WIDTH;
   localparam int PARTIAL_WIDTH = WEIGHT_WIDTH + CHUNK_WIDTH;
   localparam int PAIR_WIDTH = PARTIAL_WIDTH + CHUNK_WIDTH;
   localparam int PAIRS = CHUNKS / 2;
+  localparam int QUAD_WIDTH = PAIR_WIDTH + 2 * CHUNK_WIDTH;
+  localparam int QUADS = PAIRS / 2;
   localparam int SQUARE_WIDTH = 2 * BANK_WIDTH;
   localparam int SQUARE_LATENCY = 3;
 
@@ -186,7 +188,7 @@ module qrd_score
     read_norm <= norms[scan_index];
   end
 
-  // Partial products, weight times 6-bit slices of the norm
+  // Partial products, weight times 3-bit slices of the norm
   logic                                  partial_valid;
   logic                                  partial_last;
   logic                                  partial_eligible;
@@ -218,6 +220,22 @@ module qrd_score
     pair_index <= partial_index;
   end
 
+  // Quad sums
+  logic                             quad_valid;
+  logic                             quad_last;
+  logic                             quad_eligible;
+  logic [4:0]                       quad_index;
+  logic [QUADS-1:0][QUAD_WIDTH-1:0] quad;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < QUADS; n++) begin
+      quad[n] <= QUAD_WIDTH'(pair[2*n]) + (QUAD_WIDTH'(pair[2*n+1]) << (2 * CHUNK_WIDTH));
+    end
+    quad_last <= pair_last;
+    quad_eligible <= pair_eligible;
+    quad_index <= pair_index;
+  end
+
   // Score
   logic                   score_valid;
   logic                   score_last;
@@ -226,23 +244,25 @@ module qrd_score
   logic [SCORE_WIDTH-1:0] score;
 
   always_ff @(posedge clk) begin
-    score <= SCORE_WIDTH'(pair[0])
-           + (SCORE_WIDTH'(pair[1]) << (2 * CHUNK_WIDTH))
-           + (SCORE_WIDTH'(pair[2]) << (4 * CHUNK_WIDTH));
-    score_last <= pair_last;
-    score_eligible <= pair_eligible;
-    score_index <= pair_index;
+    score <= SCORE_WIDTH'(quad[0])
+           + (SCORE_WIDTH'(quad[1]) << (4 * CHUNK_WIDTH))
+           + (SCORE_WIDTH'(quad[2]) << (8 * CHUNK_WIDTH));
+    score_last <= quad_last;
+    score_eligible <= quad_eligible;
+    score_index <= quad_index;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
       pair_valid <= 1'b0;
+      quad_valid <= 1'b0;
       score_valid <= 1'b0;
     end else begin
       partial_valid <= read_valid;
       pair_valid <= partial_valid;
-      score_valid <= pair_valid;
+      quad_valid <= pair_valid;
+      score_valid <= quad_valid;
     end
   end
 

@@ -42,8 +42,8 @@ output_ns = [0.0, 0.900]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "scan_*"

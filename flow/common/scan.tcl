@@ -11,7 +11,7 @@ proc scan_swap_flops { enable_port } {
   set swapped 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { ![$master isSequential] } {
+    if { ![$master isSequential] || [$master isBlock] } {
       continue
     }
     set master_name [$master getName]

@@ -90,9 +90,10 @@ set fab_out [get_ports {ahb_hrdata ahb_hreadyout ahb_hresp irq}]
 set_output_delay {*}$fab -max 900 $fab_out
 set_output_delay {*}$fab -min 0 $fab_out
 
-# Scan chains 0 to 18 on core_clk, chain 19 on fab_clk
+# Scan chains 0 to 18 on core_clk, chain 19 on fab_clk. The ports carry no
+# data in func mode and keep a budget only so that every path stays bounded.
 if {$qrd_mode ne "shift"} {
-    set scan_budget 300
+    set scan_budget 100
 } else {
     set scan_budget 4000
 }
@@ -111,8 +112,21 @@ set_input_delay {*}$fab -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fab -max $scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$fab -min 0 [get_ports {scan_out[19]}]
 
-# scan_en is static while the clocks run, so the flow gives it no outside delay.
+# scan_en changes only between the shift and capture cycles of the 100 MHz
+# test clock, so the flow bounds it to half a shift period instead of timing
+# it at the functional clock. Hold from it is meaningless for the same reason.
 if {$qrd_mode eq "flow"} {
-    set_input_delay {*}$core 0 [get_ports scan_en]
-    set_input_delay {*}$fab 0 -add_delay [get_ports scan_en]
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
+
+# CONSTANT TILE INPUTS
+# Every tile forwards the command with start and skip cleared, so its
+# chain_out_cmd_start and chain_out_cmd_skip are tied low and tiles 1 to 7
+# see constants on the matching inputs.
+set forwarded_command {}
+foreach tile {1 2 3 4 5 6 7} {
+    lappend forwarded_command [get_pins "u_tile$tile/chain_in_cmd_start"]
+    lappend forwarded_command [get_pins "u_tile$tile/chain_in_cmd_skip*"]
+}
+set_case_analysis 0 $forwarded_command
