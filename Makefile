@@ -63,13 +63,15 @@ tile-final: tile-route
 	$(call tile_report,6_final)
 
 # Each view is written in a session of its own, with one corner loaded.
-tile-views: tile-final
+# TILE_VIEW_SOURCE=3_place gives early views from the placed tile, without
+# a clock tree or a GDS, so that the top can be synthesized and placed.
+tile-views: $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),tile-place,tile-final)
 	mkdir -p $(TILE_VIEWS)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  VIEW_CORNER=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_CORNER=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/qrd_tile.gds
+	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/qrd_tile.gds)
 
 tile-check:
 	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py \

@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_OUT := $(CURDIR)/build/ci
 
-.PHONY: ci test-model test-units function-tile function-top early-tile early-top
+.PHONY: ci test-model test-units function-tile function-top early-tile early-top ci-tile-views
 
 # MODEL
 test-model:
@@ -26,7 +26,13 @@ function-tile:
 early-tile: tile-place
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qrd_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(CI_OUT)/qrd_tile_early
 
-early-top: rockling_qrd-synth
+# CI places only the tile, so the top is synthesized against the placed
+# tile's views.
+ci-tile-views:
+	$(MAKE) tile-views TILE_VIEW_SOURCE=3_place
+
+early-top: ci-tile-views
+	$(MAKE) rockling_qrd-synth
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rockling_qrd.toml --early $(ROCKLING_QRD_RESULTS)/1_2_yosys.v --out $(CI_OUT)/rockling_qrd_early
 
 ci: test-model test-units function-top function-tile tile-place tile-check check-floorplan-negative early-tile early-top
