@@ -71,6 +71,8 @@ tile-views: $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),tile-place,tile-final)
 	  VIEW_CORNER=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_CORNER=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  VIEW_CORNER=typical VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
 	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/qrd_tile.gds)
 
 tile-check:

@@ -75,7 +75,7 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 name = "qrd_tile"
 lef = "build/qrd_tile/views/qrd_tile.lef"
 gds = "build/qrd_tile/views/qrd_tile.gds"
-lib = { slow = "build/qrd_tile/views/qrd_tile_slow.lib", fast = "build/qrd_tile/views/qrd_tile_fast.lib" }
+lib = { slow = "build/qrd_tile/views/qrd_tile_slow.lib", typical = "build/qrd_tile/views/qrd_tile_typical.lib", fast = "build/qrd_tile/views/qrd_tile_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -35,6 +35,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# Typical cells for the typical view that sign-off reads at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
 # FLOORPLAN
 export DIE_AREA := $(shell python3 $(TILE_FLOW_DIR)/floorplan.py die)
 export CORE_AREA := $(shell python3 $(TILE_FLOW_DIR)/floorplan.py core)
