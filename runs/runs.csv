@@ -5,3 +5,12 @@ tile-02-cts,qrd_tile,tree at 14 rotations,4_cts,,,-120.0,,,,,,stopped in hold re
 tile-04,qrd_tile,tree at 14 rotations,3_place,66.2,0,-95.8,0.0993,,4563,53.3,31492,die 95.04 um; chains ordered by clock net
 tile-04-cts,qrd_tile,tree at 14 rotations,4_cts,,,-113.8,,,,55,,stopped in hold repair with 4436 endpoints failing
 tile-05,qrd_tile,c450136,3_place,28.4,0,-95.6,,,4175,53.1,28999,12 micro-rotations; die 91.584 x 90.72 um; SLVT 20.6%
+tile-05-ci,qrd_tile,e9d237d,3_place,11.1,0,-95.7,,,,53.0,28896,clean-clone run at the pinned 6 threads; same RTL as tile-05
+top-01,rockling_qrd,working tree,2_floorplan,,,,,,,,,stand-in netlist; rows and taps landed in the channels until the row halo was set to half a channel
+top-02,rockling_qrd,working tree,3_place,-35.5,-35.5,-203.8,,,,,,scratch SDC and stand-in tile views; 6642 unconstrained endpoints
+top-03,rockling_qrd,working tree,3_place,-254.1,-2630,-214.5,,,5969,72.3,40100,project SDC; scan_out ports of chains 8 to 15 miss the 300 ps func budget
+top-04,rockling_qrd,working tree near 07029ee,3_place,-253.1,-1547,-214.5,,,5881,72.4,41152,RTL update; same scan port misses
+top-05,rockling_qrd,working tree near 07029ee,4_cts,,,,,,,,,failed: CTS-0056 on bracketed net names in -clk_nets
+top-06,rockling_qrd,working tree near 07029ee,3_place,-113.1,-26866,-5.6,,,5880,73.1,41149,real tile views; scan_en at 888.8 ps and two RTL paths (tready -93 ps; score partial products -58 ps)
+top-07,rockling_qrd,working tree near 07029ee,4_cts,-288.0,-20560,-49.8,,,,,,untuned trunk; root to tile pin about 400 ps against 245
+top-08,rockling_qrd,2219bbd,3_place,18.4,0,-7.6,,,5940,73.2,40941,tready and score paths shortened; scan_en bounded in the flow; func scan budget 100 ps; SLVT 6.0%

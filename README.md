@@ -15,29 +15,32 @@ The picture is the placed tile of run tile-05 (91.6 x 90.7 um, 29,000 cells;
 chain and return pins on the west and east edges, bank port and clock on the
 south edge). It is drawn by `make pictures`.
 
-**Not signed off.** The design is through placement at both levels. Clock
+**Not signed off.** Both levels are placed at the real clock with scan. Clock
 trees, routing, GDS and the full sign-off runs are open.
 
 ## Targets and results
 
-Figures come from commit c450136 and the runs named in the table; the
-runs are recorded in `runs/`.
+Figures name the run that gave them; runs are recorded in `runs/` with their
+commits. Bench figures are from commit 2219bbd.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| one 8-of-32 selection, load included | at most 18,000 cycles | 10,823 cycles | testbench run `test=workload` (`signoff run --only bench`) |
+| one 8-of-32 selection, load included | at most 18,000 cycles | 10,831 cycles | bench run `test=workload` (`signoff run --only bench`) |
 | result bit-exact to the model | every beat | 10 of 10 runs pass | `signoff run signoff/rockling_qrd.toml --only design,bench` |
-| tile placed timing at SS, scan, OCV and uncertainty in | WNS no worse than about -44 ps | +28.4 ps | tile-05 |
-| tile size | about 24,000 cells planned | 30,364 synthesized, 28,999 placed | tile-05 |
-| tile utilization | 60% routed | 53.1% placed | tile-05 |
-| SLVT share, tile | at most 32% | 20.6% placed | tile-05 |
-| chain and return pin offsets | 0 um | 0 um over 103 pairs (placement check) | tile-05 |
-| scan chains of the tile | two, at most 3,000 flops | 1,897 and 1,898 | tile-05 |
-| top placed timing at SS | WNS no worse than about -44 ps | open | |
-| top size | about 18,000 cells of its own | about 32,600 synthesized | constraint scratch run |
-| skew across the array, insertion | 100 ps; 350 ps in a tile, 595 ps root to flop | open, no clock tree yet | |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28, 16 | `--only mutants`, bench 019dd24 on RTL 07029ee |
+| mutants caught, tile | 26 of 30, 14 of 20 control | 26, 19 | as above |
+| tile placed timing at SS, scan, OCV and uncertainty in | WNS no worse than about -44 ps | +11.1 ps | tile-05-ci |
+| top placed timing at SS | WNS no worse than about -44 ps | +18.4 ps | top-08 |
+| tile size | about 24,000 cells planned | 30,364 synthesized, 28,896 placed | tile-05-ci |
+| top size, own cells | about 18,000 planned | 40,941 placed | top-08 |
+| tile utilization | 60% routed | 53.0% placed | tile-05-ci |
+| SLVT share | at most 32% | tile 20.6%, top 6.0% | tile-05-ci, top-08 |
+| chain and return pin offsets | 0 um | 0 um over 103 pairs on the tile, 721 links at the top | tile-05-ci, top-08 (`make check-pin-offsets`) |
+| channels between tiles | at most 10 um | 4.32 um, no cells | top-08 (`make check-channels`) |
+| scan chains | at most 3,000 flops | tile 1,897 and 1,898; top 2,155, 2,156, 2,156, 113 | tile-05-ci, top-08 (`make check-scan-tile check-scan-top`) |
+| no control output unknown after reset | none | none | `make check-four-state` |
+| skew across the array, insertion | 100 ps; 350 ps in a tile, 595 ps root to flop | open (tile tree trial: 324 ps, 38 ps skew at SS) | |
 | static IR drop | 1.0% per level | open | |
-| channels between tiles | at most 10 um | open | |
 | flat timing against the tile models | within 10 ps | open | |
 | DRC, LVS, antennas | clean | open | |
 
@@ -83,10 +86,14 @@ fixed thread count).
 
 The list stands in `signoff/pending`. In short:
 
-- Clock trees, routing, GDS, IR drop, DRC and LVS at both levels.
-- The project's own scripts for flat timing, skew and insertion, channel
-  widths, scan shift and the four-state reset simulation.
+- Clock trees, routing, GDS, IR drop, DRC and LVS at both levels, and so every
+  sign-off check that reads a routed database. The tile's tree trial misses
+  hold at thousands of endpoints and the top's untuned trunk takes about
+  400 ps to a tile pin against 245 ps.
+- Flat timing, skew and insertion on the flat top, which need the routed
+  databases. The scripts exist and fail clearly without them.
 - Coverage in CI and RTL freeze.
 - Both levels are larger than planned (tile about 27% over at 12
-  micro-rotations, top about 80% over); the specification records the sizes
-  and reasons.
+  micro-rotations, top about twice its estimate); the specification records
+  the sizes and reasons.
+- The tile's overall mutant score is exactly at its bar.
