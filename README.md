@@ -37,7 +37,7 @@ commits. Bench figures are from commit 2219bbd.
 | SLVT share | at most 32% | tile 20.6%, top 6.0% | tile-05-ci, top-08 |
 | chain and return pin offsets | 0 um | 0 um over 103 pairs on the tile, 721 links at the top | tile-05-ci, top-08 (`make check-pin-offsets`) |
 | channels between tiles | at most 10 um | 4.32 um, no cells | top-08 (`make check-channels`) |
-| scan chains | at most 3,000 flops | tile 1,897 and 1,898; top 2,155, 2,156, 2,156, 113 | tile-05-ci, top-08 (`make check-scan-tile check-scan-top`) |
+| scan chains | at most 3,000 flops | tile 1,897 and 1,898; top 2,234, 2,234, 2,235, 113 | tile-05-ci, top-08 (`make check-scan-tile check-scan-top`) |
 | no control output unknown after reset | none | none | `make check-four-state` |
 | skew across the array, insertion | 100 ps; 350 ps in a tile, 595 ps root to flop | open (tile tree trial: 324 ps, 38 ps skew at SS) | |
 | static IR drop | 1.0% per level | open | |
