@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_OUT := $(CURDIR)/build/ci
 
-.PHONY: ci test-model test-units function-tile function-top early-tile early-top ci-tile-views
+.PHONY: ci test-model test-units function-tile function-top early-tile early-top ci-tile-views ci-checks
 
 # MODEL
 test-model:
@@ -35,4 +35,8 @@ early-top: ci-tile-views
 	$(MAKE) rockling_qrd-synth
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rockling_qrd.toml --early $(ROCKLING_QRD_RESULTS)/1_2_yosys.v --out $(CI_OUT)/rockling_qrd_early
 
-ci: test-model test-units function-top function-tile tile-place tile-check check-floorplan-negative early-tile early-top
+# OWN CHECKS THAT NEED NO ROUTED DATABASE
+ci-checks: tile-place
+	$(MAKE) check-four-state check-four-state-negative check-scan-tile check-scan-negative
+
+ci: test-model test-units function-top function-tile tile-place tile-check check-floorplan-negative early-tile early-top ci-checks
