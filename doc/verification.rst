@@ -67,14 +67,14 @@ the port rules of the interface in every cycle.
      - back-to-back USERS writes racing packet starts, ENABLE cleared inside a
        packet
 
-Results of the bench of commit 019dd24 on the RTL of commit 07029ee (``signoff run --only design,bench``):
-all ten runs pass, 3.2 s of simulation together, selection_cycles 10,823.
+Results on commit d0bfdf0 (``signoff run --only design,bench``): all ten runs
+pass, about 3 s of simulation together, selection_cycles 10,831.
 
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. With the
-bench of commit 019dd24 on the RTL of commit 07029ee, the bench catches 28 of 30 and 16 of 20 at the top (bars 26 and 14), and
+Sign-off draws 30 mutants over all modules and 20 in control logic. On commit
+d0bfdf0, run from a clean checkout as CI runs it, the bench catches 28 of 30 and 16 of 20 at the top (bars 26 and 14), and
 26 of 30 and 19 of 20 at the tile (the tile tested where it stands in the top).
 The tile's overall score sits exactly at its bar. The survivors change no port
 of the block under its own schedule.

@@ -3,7 +3,6 @@ export PLATFORM = asap7
 
 ROCKLING_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_ROOT := $(abspath $(ROCKLING_DIR)/../..)
-COMMON_DIR := $(PROJECT_ROOT)/flow/common
 BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 

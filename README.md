@@ -27,7 +27,7 @@ commits. Bench figures are from commit 2219bbd.
 |---|---|---|---|
 | one 8-of-32 selection, load included | at most 18,000 cycles | 10,831 cycles | bench run `test=workload` (`signoff run --only bench`) |
 | result bit-exact to the model | every beat | 10 of 10 runs pass | `signoff run signoff/rockling_qrd.toml --only design,bench` |
-| mutants caught, top | 26 of 30, 14 of 20 control | 28, 16 | `--only mutants`, bench 019dd24 on RTL 07029ee |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28, 16 | `--only mutants` on commit d0bfdf0, clean checkout |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 26, 19 | as above |
 | tile placed timing at SS, scan, OCV and uncertainty in | WNS no worse than about -44 ps | +11.1 ps | tile-05-ci |
 | top placed timing at SS | WNS no worse than about -44 ps | +18.4 ps | top-08 |
