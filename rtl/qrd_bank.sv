@@ -3,6 +3,7 @@ module qrd_bank
   import qrd_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       check_enable,  // access checks only
 
   // TILE PORT
   input  logic                       tile_ren,
@@ -51,12 +52,14 @@ module qrd_bank
 
   // ACCESS RULES
   always_ff @(posedge clk) begin
-    assert (!(tile_ren && top_ren))
-      else $error("qrd_bank: tile and top read in one cycle");
-    assert (!(tile_wen && top_wen))
-      else $error("qrd_bank: tile and top write in one cycle");
-    assert (!(ram_ren && ram_wen && ram_raddr == ram_waddr))
-      else $error("qrd_bank: read and write of address %0d in one cycle", ram_waddr);
+    if (check_enable) begin
+      assert (!(tile_ren && top_ren))
+        else $error("qrd_bank: tile and top read in one cycle");
+      assert (!(tile_wen && top_wen))
+        else $error("qrd_bank: tile and top write in one cycle");
+      assert (!(ram_ren && ram_wen && ram_raddr == ram_waddr))
+        else $error("qrd_bank: read and write of address %0d in one cycle", ram_waddr);
+    end
   end
 
 endmodule

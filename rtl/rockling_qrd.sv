@@ -750,8 +750,18 @@ module rockling_qrd
   );
 
   // BANKS
+  // BANK ACCESS CHECKS
+  // The checks in each bank start once the raw reset has been released and
+  // the bank's tile has left reset. Before that a gate-level simulation holds
+  // random values in every flop, and no access rule applies.
+  logic [TILES-1:0] bank_check_enable;
+
+  assign bank_check_enable = {TILES{core_rst_n}} & {tile7_rst_n, tile6_rst_n, tile5_rst_n, tile4_rst_n,
+                                                    tile3_rst_n, tile2_rst_n, tile1_rst_n, tile0_rst_n};
+
   qrd_bank u_bank0 (
-    .clk        (core_clk),
+    .clk          (core_clk),
+    .check_enable (bank_check_enable[0]),
     .tile_ren   (tile0_ren),
     .tile_raddr (tile0_raddr),
     .tile_wen   (tile0_wen),
@@ -767,7 +777,8 @@ module rockling_qrd
   );
 
   qrd_bank u_bank1 (
-    .clk        (core_clk),
+    .clk          (core_clk),
+    .check_enable (bank_check_enable[1]),
     .tile_ren   (tile1_ren),
     .tile_raddr (tile1_raddr),
     .tile_wen   (tile1_wen),
@@ -783,7 +794,8 @@ module rockling_qrd
   );
 
   qrd_bank u_bank2 (
-    .clk        (core_clk),
+    .clk          (core_clk),
+    .check_enable (bank_check_enable[2]),
     .tile_ren   (tile2_ren),
     .tile_raddr (tile2_raddr),
     .tile_wen   (tile2_wen),
@@ -799,7 +811,8 @@ module rockling_qrd
   );
 
   qrd_bank u_bank3 (
-    .clk        (core_clk),
+    .clk          (core_clk),
+    .check_enable (bank_check_enable[3]),
     .tile_ren   (tile3_ren),
     .tile_raddr (tile3_raddr),
     .tile_wen   (tile3_wen),
@@ -815,7 +828,8 @@ module rockling_qrd
   );
 
   qrd_bank u_bank4 (
-    .clk        (core_clk),
+    .clk          (core_clk),
+    .check_enable (bank_check_enable[4]),
     .tile_ren   (tile4_ren),
     .tile_raddr (tile4_raddr),
     .tile_wen   (tile4_wen),
@@ -831,7 +845,8 @@ module rockling_qrd
   );
 
   qrd_bank u_bank5 (
-    .clk        (core_clk),
+    .clk          (core_clk),
+    .check_enable (bank_check_enable[5]),
     .tile_ren   (tile5_ren),
     .tile_raddr (tile5_raddr),
     .tile_wen   (tile5_wen),
@@ -847,7 +862,8 @@ module rockling_qrd
   );
 
   qrd_bank u_bank6 (
-    .clk        (core_clk),
+    .clk          (core_clk),
+    .check_enable (bank_check_enable[6]),
     .tile_ren   (tile6_ren),
     .tile_raddr (tile6_raddr),
     .tile_wen   (tile6_wen),
@@ -863,7 +879,8 @@ module rockling_qrd
   );
 
   qrd_bank u_bank7 (
-    .clk        (core_clk),
+    .clk          (core_clk),
+    .check_enable (bank_check_enable[7]),
     .tile_ren   (tile7_ren),
     .tile_raddr (tile7_raddr),
     .tile_wen   (tile7_wen),

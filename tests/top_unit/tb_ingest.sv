@@ -65,7 +65,8 @@ module tb_ingest;
 
   for (genvar t = 0; t < TILES; t++) begin : g_bank
     qrd_bank u_bank (
-      .clk        (clk),
+      .clk          (clk),
+      .check_enable (rst_n),
       .tile_ren   (1'b0),
       .tile_raddr ('0),
       .tile_wen   (1'b0),

@@ -43,7 +43,8 @@ module tb_result;
   );
 
   qrd_bank u_bank0 (
-    .clk        (clk),
+    .clk          (clk),
+    .check_enable (rst_n),
     .tile_ren   (1'b0),
     .tile_raddr ('0),
     .tile_wen   (1'b0),
