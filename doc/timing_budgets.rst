@@ -156,14 +156,18 @@ a repeated route of up to 650 um along the strip to ``u_tile7``:
    * - func
      - 100 ps
      - 350 ps
-     - 450 ps (650 ps in the tile's constraints, which is tighter)
+     - 450 ps
    * - shift
      - 4000 ps
      - 1000 ps
      - 5000 ps
 
 The minimum is -100 ps on ``scan_in`` and 0 ps on ``scan_out``, where the top
-builds any hold towards its own port. In func mode the scan ports carry nothing,
+builds any hold towards its own port. The SI pins are timed in func mode too,
+because the scan flop's Liberty has no condition on SE, so the first flop of
+each chain needs about 110 ps of hold delay at FF, which costs about 290 ps
+at SS. With 650 ps the routed tile missed setup there by 224 ps (run
+tile-10); 450 ps leaves room for the delay. In func mode the scan ports carry nothing,
 since ``scan_en`` is 0, but they stay constrained.
 
 ``scan_en`` is held by case analysis in both sign-off modes, so its budget only

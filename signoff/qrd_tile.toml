@@ -75,8 +75,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.100, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [-0.100, 0.450]
+output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -99,3 +99,14 @@ reason = "scan flops replace the plain flops after synthesis and the chains are 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["chain_out_cmd_start", "chain_out_cmd_skip"]
+reason = "every tile forwards the command with start and skip cleared, so the next tile treats all its rows as Givens rows"
+
+[[allow]]
+what = "unread_input"
+names = ["chain_in_y_valid"]
+reason = "the tile takes y by its own row-slot schedule; the valid feeds only the landing assertions, which synthesis leaves out"

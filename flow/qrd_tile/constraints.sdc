@@ -69,7 +69,7 @@ set_input_delay {*}$core -min -100 [get_ports core_rst_n]
 
 # Scan ports, straight from the top's ports
 if {$qrd_mode ne "shift"} {
-    set scan_budget 650
+    set scan_budget 450
 } else {
     set scan_budget 5000
 }
