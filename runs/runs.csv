@@ -14,3 +14,9 @@ top-05,rockling_qrd,working tree near 07029ee,4_cts,,,,,,,,,failed: CTS-0056 on 
 top-06,rockling_qrd,working tree near 07029ee,3_place,-113.1,-26866,-5.6,,,5880,73.1,41149,real tile views; scan_en at 888.8 ps and two RTL paths (tready -93 ps; score partial products -58 ps)
 top-07,rockling_qrd,working tree near 07029ee,4_cts,-288.0,-20560,-49.8,,,,,,untuned trunk; root to tile pin about 400 ps against 245
 top-08,rockling_qrd,2219bbd,3_place,18.4,0,-7.6,,,5940,73.2,40941,tready and score paths shortened; scan_en bounded in the flow; func scan budget 100 ps; SLVT 6.0%
+tile-06,qrd_tile,working tree near 07029ee,4_cts,2.2,,-95.3,,,,,,stopped in hold repair: repair buffered every scan-enable leaf
+tile-07,qrd_tile,working tree near 07029ee,4_cts,-17.7,-5532,-84.8,,,4517,57.5,31199,clock gates fed from the port buffer; scan-enable trunk; HB4 hold cells used up setup
+tile-08,qrd_tile,working tree near 07029ee,4_cts,-1.3,-5.1,-63.7,,,,57.4,31778,hold repair with buffers only; landing registers 60 ps short (RSZ-0064); insertion 303.8 ps
+tile-09,qrd_tile,07029ee,5_1_grt,-25.9,-9307,-13.5,0,,,57.5,32000,second hold pass met hold but landing registers missed setup by 72 ps after the tree
+tile-10,qrd_tile,07029ee,6_final,-31.0,-631,2.4,0,0,4532,57.7,32023,landing registers on a buffer chain from the clock port; routed; insertion 274.5 ps and skew 67.2 ps at SS; SLVT 19.3%; flow WNS is on SE pins only
+tile-11,qrd_tile,83f1b6f,5_1_grt,-15.1,-1156,14.4,0,,,,,one buffer per edge for the landing registers and named nets; stopped in detailed routing

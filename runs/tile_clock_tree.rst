@@ -1,0 +1,94 @@
+Tile clock tree and routing runs
+================================
+
+Runs tile-06 to tile-11 took the placed tile through the clock tree, routing
+and GDS. Run tile-10 is the routed database that the whole sign-off run read.
+
+Cause of the hold misses
+------------------------
+
+The first trees (tile-02, tile-04) stopped in hold repair with about 4,400
+endpoints failing. The tree itself was not the cause: the gated and free
+branches landed within 30 to 40 ps of each other at SS. The misses came from
+three places:
+
+- the SE pins (about 2,000): each needs 110 ps of hold at FF against the
+  -100 ps budget of ``scan_en``, and repair put a buffer on every leaf;
+- the landing registers of the chain and return pins (about 100): with 5% OCV
+  on a 270 ps clock path they need about 145 ps of hold at FF, and a buffer
+  chain that long costs 2.6 times as much at SS, which broke setup
+  (tile-09: hold met, setup -72 ps);
+- ``scan_in`` to the first SI of each chain, where no delay fits both the
+  650 ps func budget and the -100 ps minimum.
+
+The clock gates were clocked about 160 ps ahead of the registers, so their SE
+pins missed setup by 120 ps behind the register tree.
+
+Fixes
+-----
+
+- The clock gates' SE pins take ``scan_en`` from the port buffer, and the
+  registers' SE pins hang on a BUFx12f trunk behind two delay cells.
+- The landing registers are clocked from a short buffer chain off the clock
+  port, about 25 to 30 ps before the mean, which gives them hold margin
+  without delay cells in their data paths.
+- Hold repair runs twice, with buffers only.
+- ``scan_in`` keeps a flow-only setup false path, because the SI pins are
+  deselected in func mode.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold WNS (ps)
+     - insertion at SS (ps)
+     - skew SS / FF (ps)
+   * - tile-08
+     - clock tree
+     - -1.3
+     - -63.7
+     - 303.8
+     - 38.8 / 29.0
+   * - tile-09
+     - global route
+     - -25.9
+     - -13.5
+     - 277.6
+     - 29.7 / 22.9
+   * - tile-10
+     - final
+     - -31.0 (SE pins only)
+     - +2.4
+     - 274.5
+     - 67.2 / 62.6
+   * - tile-11
+     - global route
+     - -15.1 (SE pins only)
+     - +14.4
+     - 281.9
+     - 36.8 / 47.6
+
+Run tile-10 routed with 0 router violations at 57.7% utilization, 32,023
+cells and 19.3% SLVT. Its flow figures count the SE pins, which sign-off holds
+by case analysis. In the whole sign-off run of tile-10 (``signoff run
+signoff/qrd_tile.toml``):
+
+- passed: lock, design, bench, coverage (100% of lines and branches), mutants
+  (86.7%, 95%), size, placement, macros, routing, antenna, power (4.09 mW),
+  DRC (0 markers) and LVS;
+- failed: func setup from ``scan_in`` to the first SI (-224.3 ps at SS, under
+  the old 650 ps budget), 11 landing registers by up to 14.6 ps at SS, clock
+  slew at the landing registers (153.8 ps at TT against 60), port skew
+  (45.5 ps against 44.4), two delay cells with floating supplies (grid, and so
+  no IR figure), gatesim on a check of the top's bank wrapper that fired before
+  reset, and the RTL comparison (1,166 of 2,608 registers differ, not yet
+  diagnosed).
+
+Tile-11 fixed the floating supplies and the net names and was stopped in
+detailed routing at the end of the session's time box. The landing registers
+still need a small tree of their own to meet the clock slew limit.
