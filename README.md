@@ -9,14 +9,16 @@ precoder-weight unit. It is hardened on ASAP7 at 1.125 GHz as eight identical
 rotation tiles (`qrd_tile`) in one row over a strip of eight 128x64 register-file
 banks, under the top `rockling_qrd`.
 
-![Placed qrd_tile, run tile-05](doc/images/qrd_tile.png)
+![Routed qrd_tile, run tile-10](doc/images/qrd_tile.png)
 
-The picture is the placed tile of run tile-05 (91.6 x 90.7 um, 29,000 cells;
-chain and return pins on the west and east edges, bank port and clock on the
-south edge). It is drawn by `make pictures`.
+The picture is the routed tile of run tile-10 (91.6 x 90.7 um, 32,000 cells,
+M2 to M6; chain and return pins on the west and east edges at identical
+offsets, bank port and clock on the south edge). It is drawn by
+`make pictures`.
 
-**Not signed off.** Both levels are placed at the real clock with scan. Clock
-trees, routing, GDS and the full sign-off runs are open.
+**Not signed off.** The tile is routed with a GDS, and its whole sign-off run
+fails on a few items listed below. The top is placed with scan. The top's
+clock tree, routing and sign-off are open.
 
 ## Targets and results
 
@@ -30,19 +32,24 @@ commits. Bench figures are from commit 2219bbd.
 | mutants caught, top | 26 of 30, 14 of 20 control | 28, 16 | `--only mutants` on commit d0bfdf0, clean checkout |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 26, 19 | as above |
 | tile placed timing at SS, scan, OCV and uncertainty in | WNS no worse than about -44 ps | +11.1 ps | tile-05-ci |
+| tile routed, sign-off timing | setup and hold met at SS, TT, FF | hold +3.8 ps at FF; setup -224.3 ps at SS on scan_in to the first SI, 11 landing registers -14.6 ps | tile-10, whole sign-off run |
+| tile DRC, LVS, router violations | clean | 0 markers, pass, 0 | tile-10, whole sign-off run |
+| tile insertion delay, skew | at most 350 ps; array 100 ps | 274.5 ps, 67.2 ps at SS | tile-10 |
+| tile power on the workload | | 4.09 mW | tile-10, whole sign-off run |
+| coverage of the tile | 90% of lines and branches | 100%, 100% | tile-10, whole sign-off run |
 | top placed timing at SS | WNS no worse than about -44 ps | +18.4 ps | top-08 |
 | tile size | about 24,000 cells planned | 30,364 synthesized, 28,896 placed | tile-05-ci |
 | top size, own cells | about 18,000 planned | 40,941 placed | top-08 |
-| tile utilization | 60% routed | 53.0% placed | tile-05-ci |
-| SLVT share | at most 32% | tile 20.6%, top 6.0% | tile-05-ci, top-08 |
+| tile utilization | 60% routed | 57.7% routed | tile-10 |
+| SLVT share | at most 32% | tile 19.3%, top 6.0% | tile-10, top-08 |
 | chain and return pin offsets | 0 um | 0 um over 103 pairs on the tile, 721 links at the top | tile-05-ci, top-08 (`make check-pin-offsets`) |
 | channels between tiles | at most 10 um | 4.32 um, no cells | top-08 (`make check-channels`) |
 | scan chains | at most 3,000 flops | tile 1,897 and 1,898; top 2,234, 2,234, 2,235, 113 | tile-05-ci, top-08 (`make check-scan-tile check-scan-top`) |
 | no control output unknown after reset | none | none | `make check-four-state` |
-| skew across the array, insertion | 100 ps; 350 ps in a tile, 595 ps root to flop | open (tile tree trial: 324 ps, 38 ps skew at SS) | |
-| static IR drop | 1.0% per level | open | |
+| skew across the array, root to flop | 100 ps; 595 ps | open, the top has no tree yet | |
+| static IR drop | 1.0% per level | open (tile-10 had two cells on no supply net) | |
 | flat timing against the tile models | within 10 ps | open | |
-| DRC, LVS, antennas | clean | open | |
+| top DRC, LVS, antennas | clean | open | |
 
 ## Layout of the repository
 
@@ -84,15 +91,20 @@ fixed thread count).
 
 ## Open items
 
-The list stands in `signoff/pending`. In short:
+The list stands in `signoff/pending`, each item with its figure. In short:
 
-- Clock trees, routing, GDS, IR drop, DRC and LVS at both levels, and so every
-  sign-off check that reads a routed database. The tile's tree trial misses
-  hold at thousands of endpoints and the top's untuned trunk takes about
-  400 ps to a tile pin against 245 ps.
-- Flat timing, skew and insertion on the flat top, which need the routed
-  databases. The scripts exist and fail clearly without them.
-- Coverage in CI and RTL freeze.
+- The tile's whole sign-off run (tile-10) fails on setup from `scan_in` to the
+  first SI (under a 650 ps budget since cut to 450 ps), on 11 landing
+  registers by up to 14.6 ps, on the landing registers' clock slew (153.8 ps
+  at TT against 60) and port skew (45.5 ps against 44.4), on two delay cells
+  with floating supplies (fixed in the flow since), on gatesim (a check in the
+  top's bank wrapper fired before reset; fixed in the RTL since) and on the
+  RTL comparison (not yet diagnosed).
+- The top's clock tree, routing, GDS, IR drop, DRC and LVS. Its untuned trunk
+  takes about 400 ps to a tile pin against 245 ps.
+- Flat timing, skew across the array and root-to-flop insertion, which need
+  the routed top. The scripts exist and fail clearly without them.
+- Coverage at the top and RTL freeze.
 - Both levels are larger than planned (tile about 27% over at 12
   micro-rotations, top about twice its estimate); the specification records
   the sizes and reasons.
