@@ -23,7 +23,7 @@ clock tree, routing and sign-off are open.
 ## Targets and results
 
 Figures name the run that gave them; runs are recorded in `runs/` with their
-commits. Bench figures are from commit 2219bbd.
+commits. Bench figures are from commit 01986dd.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ commits. Bench figures are from commit 2219bbd.
 | top size, own cells | about 18,000 planned | 40,941 placed | top-08 |
 | tile utilization | 60% routed | 57.7% routed | tile-10 |
 | SLVT share | at most 32% | tile 19.3%, top 6.0% | tile-10, top-08 |
-| chain and return pin offsets | 0 um | 0 um over 103 pairs on the tile, 721 links at the top | tile-05-ci, top-08 (`make check-pin-offsets`) |
+| chain and return pin offsets | 0 um | 0 um over 103 pairs on the tile, 721 links at the top | tile views, top-08 (`make check-pin-offsets`) |
 | channels between tiles | at most 10 um | 4.32 um, no cells | top-08 (`make check-channels`) |
 | scan chains | at most 3,000 flops | tile 1,897 and 1,898; top 2,234, 2,234, 2,235, 113 | tile-05-ci, top-08 (`make check-scan-tile check-scan-top`) |
 | no control output unknown after reset | none | none | `make check-four-state` |
@@ -83,11 +83,14 @@ The test command is `bash .ci/run`, which installs pytest and runs `make ci`:
 - the tile flow through placement, with its floorplan check and the check's
   negative test;
 - `signoff run --early` on the placed tile and on the top's synthesized
-  netlist.
+  netlist (synthesized against views of the placed tile);
+- the four-state reset simulation and the tile's scan shift simulation, each
+  with its negative target.
 
-The flow is run with `make tile-place`, `make tile-views` and
-`make rockling_qrd-place` (`NUM_CORES` defaults to 4; runs repeat exactly at a
-fixed thread count).
+The flow is run with `make tile-final`, `make tile-views` and
+`make rockling_qrd-place`. The tile's flow is pinned at 6 threads and the
+top's at 3, because results repeat exactly only at a fixed thread count. The
+project's own checks are the `check-*` targets of `scripts/checks.mk`.
 
 ## Open items
 
