@@ -117,6 +117,19 @@ of the block under its own schedule.
      - command fields captured in every cycle
      - the landed fields do not change during a pass
 
+Assertions in gate-level simulation
+-----------------------------------
+
+Gate-level simulation starts every flop at a random value or at one. The
+top's assertions are therefore enabled by the raw ``core_rst_n`` as well as
+the synchronized reset, so that they judge nothing before the reset has
+acted. Before this, every gatesim run of the tile's sign-off (run tile-10)
+failed at time 0 on the bank wrapper's and the ingest's checks. The tile's own
+assertions are gated only by its ``core_rst_n`` pin, which comes from a
+register of the top. They are not simulated in the tile's gatesim, where the
+tile is a netlist, but they will be in the top's, and may fire there before
+reset for the same reason. That is not yet checked.
+
 Not yet run
 -----------
 

@@ -4,6 +4,7 @@ module qrd_ingest
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  check_enable,  // assertions only
   input  logic [TILES-1:0]                      bank_rst_n,   // from the tile reset pipeline
   input  logic                                  scan_en,
 
@@ -389,7 +390,7 @@ module qrd_ingest
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && load_done) begin
+    if (check_enable && rst_n && load_done) begin
       assert (stage_idle == '1 && !round_valid && dist_valid == '0
               && square_valid == '0 && !half_valid && !beat_valid && !norm_valid)
         else $error("qrd_ingest: load done before the ingest drained");

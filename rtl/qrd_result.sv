@@ -4,6 +4,7 @@ module qrd_result
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         check_enable,  // assertions only
   input  logic                         scan_en,
 
   input  logic                         start,
@@ -170,7 +171,7 @@ module qrd_result
   assign done = pop && m_axis_tlast;
 
   always_ff @(posedge clk) begin
-    if (rst_n && fill_valid) begin
+    if (check_enable && rst_n && fill_valid) begin
       assert (!(spare_valid && !out_load))
         else $error("qrd_result: output registers overrun");
     end

@@ -4,6 +4,7 @@ module qrd_sequencer
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         check_enable,  // assertions only
 
   // INGEST
   input  logic                         packet_end,
@@ -189,7 +190,7 @@ module qrd_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && land_valid) begin
+    if (check_enable && rst_n && land_valid) begin
       assert (state == ROTATE && return_count < 6'(CANDIDATES))
         else $error("qrd_sequencer: return value outside a rotation pass");
     end
@@ -237,7 +238,7 @@ module qrd_sequencer
                                        : ingest_wmask;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable && rst_n) begin
       assert (!(ingest_wen && write_back_valid))
         else $error("qrd_sequencer: ingest and R write-back in one cycle");
     end

@@ -189,6 +189,7 @@ module rockling_qrd
   qrd_ingest u_ingest (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .check_enable  (core_rst_n),
     .bank_rst_n    ({tile7_rst_n, tile6_rst_n, tile5_rst_n, tile4_rst_n, tile3_rst_n, tile2_rst_n, tile1_rst_n, tile0_rst_n}),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
@@ -264,6 +265,7 @@ module rockling_qrd
   qrd_sequencer u_sequencer (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .check_enable   (core_rst_n),
     .packet_end     (packet_end),
     .load_done      (load_done),
     .load_users     (load_users),
@@ -318,6 +320,7 @@ module rockling_qrd
   qrd_result u_result (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .check_enable  (core_rst_n),
     .scan_en       (scan_en),
     .start         (result_start),
     .users         (result_users),

@@ -37,6 +37,7 @@ module tb_ingest;
   qrd_ingest u_ingest (
     .clk           (clk),
     .rst_n         (rst_n),
+    .check_enable  (rst_n),
     .bank_rst_n    ({TILES{rst_n}}),
     .scan_en       (1'b0),
     .s_axis_tdata  (s_axis_tdata),

@@ -28,6 +28,7 @@ module tb_result;
   qrd_result u_result (
     .clk           (clk),
     .rst_n         (rst_n),
+    .check_enable  (rst_n),
     .scan_en       (1'b0),
     .start         (start),
     .users         (users),
