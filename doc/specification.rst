@@ -194,10 +194,11 @@ and writes one half of a word at a time through the write mask. No cycle reads
 and writes the same address of a bank, because the macro's read-during-write
 behaviour is not relied on. The bank wrapper asserts this.
 
-The banks are interleaved in the sense of the FACOM-230-75 array processor
-report (part I, section 2.1, interleaving): a column's 16 ingest beats visit the
-eight banks in turn, two beats each, so each bank takes 8 entries in 2 cycles
-and then has 14 cycles to write them before its next pair of beats.
+The banks are interleaved in the sense of "On the FACOM-230-75 Array
+Processor, I: Hardware Performance" (National Aerospace Laboratory technical
+memorandum, section 2.1, item ii, interleaving): a column's 16 ingest beats
+visit the eight banks in turn, two beats each, so each bank takes 8 entries in
+2 cycles and then has 14 cycles to write them before its next pair of beats.
 
 Tile chain
 ----------
