@@ -70,8 +70,10 @@ block's Liberty view and is recorded here once the clock tree is built.
      - fab_clk
      - 900 ps (45%)
 
-Every input lands in a register and every output, ``irq`` included, comes from
-a register.
+Every stream input lands in a register, and every stream output and ``irq``
+comes from a register. The AHB-Lite outputs are decoded from the registers of
+the data phase through a few gates, and ``s_axis_tready`` takes the port's
+``s_axis_tvalid`` and ``s_axis_tlast`` through one select into its register.
 
 Software sequence
 -----------------
