@@ -134,5 +134,6 @@ Not yet run
 -----------
 
 - Coverage (joins CI at RTL freeze).
-- Gate-level simulation of the synthesized and final netlists, which needs the
-  routed databases.
+- Gate-level simulation of the top's netlists, which needs the routed top.
+  The tile's passes on its synthesized and final netlists (run tile-10,
+  ``signoff run signoff/qrd_tile.toml --only gatesim`` on commit f7d9216).

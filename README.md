@@ -23,7 +23,7 @@ clock tree, routing and sign-off are open.
 ## Targets and results
 
 Figures name the run that gave them; runs are recorded in `runs/` with their
-commits. Bench figures are from commit 01986dd.
+commits. Bench figures are from commit f7d9216.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -100,9 +100,10 @@ The list stands in `signoff/pending`, each item with its figure. In short:
   first SI (under a 650 ps budget since cut to 450 ps), on 11 landing
   registers by up to 14.6 ps, on the landing registers' clock slew (153.8 ps
   at TT against 60) and port skew (45.5 ps against 44.4), on two delay cells
-  with floating supplies (fixed in the flow since), on gatesim (a check in the
-  top's bank wrapper fired before reset; fixed in the RTL since) and on the
-  RTL comparison (not yet diagnosed).
+  with floating supplies (fixed in the flow since) and on the RTL comparison
+  (not yet diagnosed). Its gatesim failure (checks of the top's RTL firing
+  before reset) is fixed: gatesim passes on tile-10's synthesized and final
+  netlists from every start (`signoff run --only gatesim`, commit f7d9216).
 - The top's clock tree, routing, GDS, IR drop, DRC and LVS. Its untuned trunk
   takes about 400 ps to a tile pin against 245 ps.
 - Flat timing, skew across the array and root-to-flop insertion, which need
