@@ -73,8 +73,8 @@ pass, about 3 s of simulation together, selection_cycles 10,831.
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. On commit
-d0bfdf0, run from a clean checkout as CI runs it, the bench catches 28 of 30 and 16 of 20 at the top (bars 26 and 14), and
+Sign-off draws 30 mutants over all modules and 20 in control logic. On commits
+d0bfdf0 and f7d9216, run from a clean checkout as CI runs it, the bench catches 28 of 30 and 16 of 20 at the top (bars 26 and 14), and
 26 of 30 and 19 of 20 at the tile (the tile tested where it stands in the top).
 The tile's overall score sits exactly at its bar. The survivors change no port
 of the block under its own schedule.

@@ -29,7 +29,7 @@ commits. Bench figures are from commit f7d9216.
 |---|---|---|---|
 | one 8-of-32 selection, load included | at most 18,000 cycles | 10,831 cycles | bench run `test=workload` (`signoff run --only bench`) |
 | result bit-exact to the model | every beat | 10 of 10 runs pass | `signoff run signoff/rockling_qrd.toml --only design,bench` |
-| mutants caught, top | 26 of 30, 14 of 20 control | 28, 16 | `--only mutants` on commit d0bfdf0, clean checkout |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28, 16 | `--only mutants` on commit f7d9216, clean checkout |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 26, 19 | as above |
 | tile placed timing at SS, scan, OCV and uncertainty in | WNS no worse than about -44 ps | +11.1 ps | tile-05-ci |
 | tile routed, sign-off timing | setup and hold met at SS, TT, FF | hold +3.8 ps at FF; setup -224.3 ps at SS on scan_in to the first SI, 11 landing registers -14.6 ps | tile-10, whole sign-off run |
