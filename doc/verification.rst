@@ -130,10 +130,18 @@ register of the top. They are not simulated in the tile's gatesim, where the
 tile is a netlist, but they will be in the top's, and may fire there before
 reset for the same reason. That is not yet checked.
 
+Coverage
+--------
+
+Coverage runs in CI at both levels. On commit f7d9216 the bench reaches 100%
+of the tile's lines and branches, and 99.8% of the top's lines (836 of 838)
+and 99.1% of its branches (331 of 334). The points left are a sequencer state
+that no legal sequence enters and two else arms of enables that are always set
+while their register group runs. No exclusion is used.
+
 Not yet run
 -----------
 
-- Coverage (joins CI at RTL freeze).
 - Gate-level simulation of the top's netlists, which needs the routed top.
   The tile's passes on its synthesized and final netlists (run tile-10,
   ``signoff run signoff/qrd_tile.toml --only gatesim`` on commit f7d9216).

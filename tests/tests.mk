@@ -17,10 +17,10 @@ test-units:
 
 # FUNCTION AT BOTH LEVELS
 function-top:
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rockling_qrd.toml --only lock,design,bench,mutants --out $(CI_OUT)/rockling_qrd_function
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rockling_qrd.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rockling_qrd_function
 
 function-tile:
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qrd_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/qrd_tile_function
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/qrd_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/qrd_tile_function
 
 # CONSTRAINTS BEFORE ROUTING
 early-tile: tile-place

@@ -36,7 +36,7 @@ commits. Bench figures are from commit f7d9216.
 | tile DRC, LVS, router violations | clean | 0 markers, pass, 0 | tile-10, whole sign-off run |
 | tile insertion delay, skew | at most 350 ps; array 100 ps | 274.5 ps, 67.2 ps at SS | tile-10 |
 | tile power on the workload | | 4.09 mW | tile-10, whole sign-off run |
-| coverage of the tile | 90% of lines and branches | 100%, 100% | tile-10, whole sign-off run |
+| coverage | 90% of lines and branches | tile 100%, 100%; top 99.8%, 99.1% | `--only coverage` at each level, commit f7d9216 |
 | top placed timing at SS | WNS no worse than about -44 ps | +18.4 ps | top-08 |
 | tile size | about 24,000 cells planned | 30,364 synthesized, 28,896 placed | tile-05-ci |
 | top size, own cells | about 18,000 planned | 40,941 placed | top-08 |
@@ -79,7 +79,7 @@ The test command is `bash .ci/run`, which installs pytest and runs `make ci`:
 
 - the model's tests and a check that the committed cases match the model;
 - the tile and top unit tests;
-- `signoff run --only lock,design,bench,mutants` at both levels;
+- `signoff run --only lock,design,bench,coverage,mutants` at both levels;
 - the tile flow through placement, with its floorplan check and the check's
   negative test;
 - `signoff run --early` on the placed tile and on the top's synthesized
@@ -108,7 +108,7 @@ The list stands in `signoff/pending`, each item with its figure. In short:
   takes about 400 ps to a tile pin against 245 ps.
 - Flat timing, skew across the array and root-to-flop insertion, which need
   the routed top. The scripts exist and fail clearly without them.
-- Coverage at the top and RTL freeze.
+- RTL freeze.
 - Both levels are larger than planned (tile about 27% over at 12
   micro-rotations, top about twice its estimate); the specification records
   the sizes and reasons.
