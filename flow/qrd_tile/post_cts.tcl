@@ -67,11 +67,6 @@ utl::info FLW 914 [format "Landing registers clocked at %.1f ps (FF) and %.1f ps
 source $::env(TILE_SDC)
 
 # SCAN INPUT
-# scan_in reaches only the first SI pin of each chain, which carries data in
-# shift mode alone. Its functional budget (650 ps late, -100 ps early) leaves
-# a window that no delay chain fits at both corners, so the flow drops that
-# setup check and builds the hold that shift mode needs.
-set_false_path -setup -from [get_ports scan_in*]
 
 # SCAN ENABLE
 proc driver_inst { iterm } {
