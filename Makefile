@@ -74,6 +74,9 @@ tile-views: $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),tile-place,tile-final)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
 	  VIEW_CORNER=typical VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
 	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/qrd_tile.gds)
+	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/qrd_tile.v)
+	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/qrd_tile.spef)
+	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS)/qrd_tile.sdc)
 
 tile-check:
 	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py \
@@ -93,3 +96,4 @@ include flow/rockling_qrd/rules.mk
 include tests/tests.mk
 include scripts/pictures.mk
 include scripts/checks.mk
+include scripts/signoff.mk

@@ -81,11 +81,15 @@ was eased.
        590 ps after the core_clk pin, past the 284 ps that ``s_axis_tready``
        has and the 507 ps that ``m_axis_*`` have, once the tree is built.
      - high
-     - Port registers sit on an early branch of the tree. Port budgets count
-       from the mean clock arrival at the port registers, and the integration
-       notes state that arrival per corner for the SoC's timing.
-     - Sign-off's port budgets and clock checks after the clock tree (not
-       built yet).
+     - Planned first: port registers on an early branch of the tree. Changed
+       before the top's tree was built, because sign-off counts port budgets
+       from the mean arrival of all the block's registers and allows a port
+       register 5% of the period from it: the port registers now sit on the
+       logic branches with the rest, the budgets count from that mean, and the
+       integration notes ask the SoC to balance its clock to the block's
+       insertion, as for any hardened block with its own tree.
+     - Sign-off's port budgets and clock checks (port skew) on the routed
+       top.
    * - S2
      - The top's IR run counts 2.0 mW a bank but no current for the eight
        tiles, so the drop at the tile pins is underestimated by about 80 mW of

@@ -47,12 +47,14 @@ Clocks and resets
 Port timing
 -----------
 
-Port budgets are counted from the mean clock arrival at the block's port
-registers, which sit on an early branch of the block's clock tree. The SoC's
-clock tree must deliver core_clk to the block's clock pin so that this arrival
-lines up with the estimator's and the precoder's own registers. The insertion
-delay from the core_clk pin to the port registers at SS and FF is given by the
-block's Liberty view and is recorded here once the clock tree is built.
+Port budgets are counted from the mean clock arrival at the block's own
+registers (the tiles' and the banks' clock pins aside), which sign-off takes
+as its reference, and the port registers lie within 5% of the period of it.
+The block's registers are clocked about the tiles' internal insertion after
+the trunk, so the SoC's clock tree treats the core_clk pin like that of any
+hardened block with its own tree: it balances its own registers to the
+block's insertion, which the block's Liberty view gives at SS and FF. The
+figures from the routed top are listed here once it has a whole sign-off run.
 
 .. list-table::
    :header-rows: 1

@@ -446,13 +446,22 @@ with the logic that reads and writes them. The top's own flops are clocked
 late by about the tile's internal insertion, so that the whole array lands
 within 100 ps, which the chain hops and the bank ports need.
 
+The top's trunk is an H-tree along the strip: the root under the middle of the
+row, a repeater half-way to each half's centre, then buffers at the centres of
+the halves, of the quarters and under each tile's clock pin, all SLVT. A tap
+drives its tile's pin alone. Each logic branch is fed from the tap's parent and
+delayed by a chain of buffers until the mean slow arrival of its registers
+reaches the tile pin's arrival plus the midpoint of the tile's insertion, which
+the tile's slow view gives (min_clock_tree_path and max_clock_tree_path).
+
 The port registers of the top (the ingest landing and ``s_axis_tready``, the
-result stream's outputs) are the exception. They sit on an early branch of the
-trunk, because a register clocked as late as the tiles would change its output
-about 590 ps after the core_clk pin, past the 284 ps that ``s_axis_tready``
-has and the 507 ps that ``m_axis_*`` have. Port budgets count from the mean
-clock arrival at the port registers. The integration notes give that arrival
-at SS and FF for the SoC's timing once the tree is built.
+result stream's outputs) hang on the logic branches like every other register.
+Sign-off counts port budgets from the mean clock arrival of all the top's
+registers and allows a port register 5% of the period from that mean, so an
+early branch for them, as planned first, would miss by about the tiles'
+insertion. The budgets therefore count from the mean arrival, which the
+integration notes give at SS and FF, and the SoC balances its clock to the
+block's insertion as it does for any hardened block with its own tree.
 
 Budgets at SS: tile pin to tile flop at most 350 ps, root to tile pin at most
 245 ps, root to any flop at most 595 ps, skew across the array at most 100 ps.

@@ -87,17 +87,24 @@ carries the hold delay.
      - share inside the tile
    * - ``chain_out_*``, ``return_out_*``
      - 600 ps
-     - 0 ps
-     - launch within 261.8 ps, hold at least 10 ps
+     - -50 ps
+     - launch within 261.8 ps, hold at least 60 ps
    * - ``chain_in_*``, ``return_in_*``
      - 400 ps
-     - -100 ps
-     - landing within 461.8 ps, hold at least 110 ps
+     - -40 ps
+     - landing within 461.8 ps, hold at least 50 ps
 
 The sum of the maxima is 1000 ps, which leaves 38.2 ps for the channel where
-0.3 ps is needed. The sum of the minima is -100 ps, 10 ps inside the hold
-bound. The landing registers of each tile therefore hold 110 ps at FF against
-their own mean clock, which at SS costs about twice that, inside the 461.8 ps.
+0.3 ps is needed. The sum of the minima is -90 ps, on the hold bound.
+
+The first split put the whole minimum on the landing side (0 ps out, -100 ps
+in). The landing registers then needed about 110 ps of hold delay at FF, which
+costs about 2.6 times as much at SS: the routed tile-10 missed setup at 11
+landing registers by up to 14.6 ps, and tile-12 at the clock tree by up to
+50.3 ps (``u_chain_link.r[6]``, five hold buffers in a row behind
+``chain_in_r[6]``). The launch side has about 100 ps to spare at SS, so it now
+takes 50 ps of the minimum: a launching tile holds its outputs 60 ps after its
+mean clock, and a landing register needs 50 ps.
 
 The top's own chain registers (the launch register for ``u_tile0`` in the west
 margin, the turnaround register in the east margin and the return landing

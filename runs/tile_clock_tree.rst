@@ -92,3 +92,36 @@ signoff/qrd_tile.toml``):
 Tile-11 fixed the floating supplies and the net names and was stopped in
 detailed routing at the end of the session's time box. The landing registers
 still need a small tree of their own to meet the clock slew limit.
+
+Runs tile-12 and tile-13
+------------------------
+
+Tile-12 rebuilt the tile from synthesis with two changes:
+
+- Synthesis turns arrays into registers before it starts, one word a register,
+  as sign-off's reading of the RTL does (``flow/common/synth_memories.tcl``).
+  In tile-10 the arrays had been inferred as memories and merged into wide
+  words: the register ``u_rotation_cell.u_rotator_a.direction_q[0][20]`` of
+  the netlist is bit 8 of word 1 of the RTL's ``direction_q``, which has 12
+  bits a word. The RTL comparison could pair about 1,225 registers with no
+  partner, and 1,166 others differed because their inputs came from those.
+  After the change the netlist's names follow the RTL's words
+  (``x_q[4][16]``), as in sign-off's reading.
+- The func-mode scan input budget of 450 ps.
+
+Its clock tree step (4_cts report) missed setup at the landing registers by up
+to 50.3 ps at SS, ``chain_in_r[6]`` to ``u_chain_link.r[6]``, with five hold
+buffers in a row between the port and the register. The landing registers
+were clocked at 304.5 ps (SS) and 152.4 ps (FF), about 25 ps ahead of the
+mean, and still needed about 110 ps of hold delay at FF against the -100 ps
+minimum budget of the chain and return inputs.
+
+The hop's minimum is therefore split between the two tiles (timing budgets
+note): the outputs hold 60 ps after the launching tile's mean clock (minimum
+output budget -50 ps), and the inputs need 50 ps (minimum input budget
+-40 ps). The sum, -90 ps, is unchanged. Tile-13 reran from synthesis with the
+new budgets (the constraints file is an input of synthesis in the flow).
+At its clock tree step the worst setup slack is -4.2 ps (on
+``return_out_data[30]``, the launch side, which now carries the hold delay)
+against -50.3 ps, and the worst hold slack is -6.4 ps, on two SI pins inside
+a chain.

@@ -26,25 +26,25 @@ load_ff = 3
 
 [[timing.port]]
 name = "chain_in_*"
-input_ns = [-0.100, 0.400]
+input_ns = [-0.040, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = "return_in_*"
-input_ns = [-0.100, 0.400]
+input_ns = [-0.040, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = "chain_out_*"
-output_ns = [0.0, 0.600]
+output_ns = [-0.050, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = "return_out_*"
-output_ns = [0.0, 0.600]
+output_ns = [-0.050, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 

@@ -26,6 +26,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(REPO_ROOT)/flow/common/synth_memories.tcl
 
 # The platform sets DONT_USE_CELLS with '=', so the Makefile passes it on
 # make's command line. DFFHQx4 is barred there because it has no scan twin.
@@ -58,3 +59,7 @@ export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# Repair aims 20 ps past zero: routed tile-13 ended 11.4 ps short at SS on a
+# path inside the tile (u_vector_cell.givens_m_q to u_givens.y_q[0][17]), in
+# the flow's last report and in sign-off alike.
+export SETUP_SLACK_MARGIN = 20

@@ -49,11 +49,11 @@ set core [at_mean_arrival core_clk]
 # Chain and return hops
 set landing [get_ports {chain_in_* return_in_*}]
 set_input_delay {*}$core -max 400 $landing
-set_input_delay {*}$core -min -100 $landing
+set_input_delay {*}$core -min -40 $landing
 
 set launch [get_ports {chain_out_* return_out_*}]
 set_output_delay {*}$core -max 600 $launch
-set_output_delay {*}$core -min 0 $launch
+set_output_delay {*}$core -min -50 $launch
 
 # Bank
 set_input_delay {*}$core -max 400 [get_ports bank_rdata]
@@ -77,6 +77,18 @@ set_input_delay {*}$core -max $scan_budget [get_ports scan_in]
 set_input_delay {*}$core -min -100 [get_ports scan_in]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# With scan_en at 0 every scan flop takes D, so scan_in reaches no register's
+# next state outside shift mode: the RTL comparison of sign-off proves the
+# layout equal to the RTL, which has no scan path, with scan_en held at 0. The
+# path to the first SI, which carries about 110 ps of hold delay at FF, gets a
+# second cycle for setup in func mode and in the flow, so that hold repair is
+# not held back by setup there (tile-13: hold -10.5 ps at FF). Hold stays at
+# the launch edge. The views keep the single cycle.
+if {$qrd_mode in {flow func}} {
+    set_multicycle_path 2 -setup -from [get_ports scan_in]
+    set_multicycle_path 1 -hold -from [get_ports scan_in]
+}
 
 # scan_en is static while the clocks run, so the flow gives it only the top's route.
 if {$qrd_mode in {flow views}} {

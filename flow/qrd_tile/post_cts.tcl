@@ -4,67 +4,12 @@ set ::clock_tree_built 1
 source $::env(TILE_SDC)
 
 # LANDING REGISTERS
-# A landing register needs about 145 ps of hold at FF against the -100 ps
-# budget, with OCV on both clock paths, and has about 410 ps of setup at SS.
-# A buffer chain loses 2.6 times at SS what it adds at FF, so on its own
-# branch of the tree the hold breaks setup. The registers behind
-# chain_in_* and return_in_* therefore take a buffer chain from the clock
-# port, which lands them about 25 ps ahead of the mean. Sign-off allows a
-# port register 44 ps (5% of the period), and the registers spread over 15 ps.
-proc clock_arrival_ps { pin corner } {
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr { [dict get $arrivals core_clk $corner] * 1e12 }]
-}
-
-set landing_registers {}
-foreach path [find_timing_paths -from [get_ports {chain_in_* return_in_*}] -path_delay max \
-    -group_path_count 1000 -endpoint_path_count 1] {
-  lappend landing_registers [get_cells -of_objects [get_property $path endpoint]]
-}
-set clock_root [[[ord::get_db_block] findBTerm core_clk] getNet]
-set landing_clocks {}
-foreach cell $landing_registers {
-  set pin [get_pins -of_objects $cell -filter "name == CLK"]
-  disconnect_pin [get_nets -of_objects $pin] $pin
-  connect_pin [$clock_root getName] $pin
-  lappend landing_clocks $pin
-}
-estimate_parasitics -placement
-
-# One BUFx12f drives the registers of each edge, because one buffer for
-# both edges left a 150 ps clock slew at TT. A chain of BUFx4f ahead of both
-# sets the arrival.
-set die_middle [expr { [[[ord::get_db_block] getDieArea] xCenter] }]
-set edge_clocks [dict create west {} east {}]
-foreach pin $landing_clocks {
-  set x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 0]
-  dict lappend edge_clocks [expr { $x < $die_middle ? "west" : "east" }] $pin
-}
-insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $landing_clocks \
-  -buffer_name landing_clock -net_name landing_clock_net
-set landing_driver [[[sta::sta_to_db_pin [lindex $landing_clocks 0]] getNet] getFirstOutput]
-set landing_driver [[$landing_driver getInst] getName]
-dict for {edge pins} $edge_clocks {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins \
-    -buffer_name landing_clock_$edge -net_name landing_clock_${edge}_net
-}
-estimate_parasitics -placement
-
-set target_ps [expr { [mean_clock_arrival core_clk fast] - 25 }]
-for { set step 0 } { $step < 20 } { incr step } {
-  if { [clock_arrival_ps [lindex $landing_clocks 0] fast] >= $target_ps } {
-    break
-  }
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $landing_driver/A] \
-    -buffer_name landing_clock -net_name landing_clock_net
-  estimate_parasitics -placement
-}
-utl::info FLW 914 [format "Landing registers clocked at %.1f ps (FF) and %.1f ps (SS) after %d chain buffers." \
-  [clock_arrival_ps [lindex $landing_clocks 0] fast] [clock_arrival_ps [lindex $landing_clocks 0] slow] $step]
-
-# The ports count from the mean arrival, which moved a little.
-source $::env(TILE_SDC)
+# The registers behind chain_in_* and return_in_* stay on the tree. Under the old -100 ps input
+# minimum they needed about 110 ps of hold delay at FF and were moved to a buffer chain from the
+# clock port, 25 ps ahead of the mean (tile-10 to tile-13). With the budget split between the
+# tiles (-40 ps in, -50 ps out) the hold delay fits the input's setup, while that chain left a
+# 137 ps clock slew at SS and put the return stage's registers 22 ps late at SS, which cost the
+# return outputs 18 ps of setup (tile-13).
 
 # SCAN INPUT
 

@@ -11,6 +11,8 @@ TILE_VIEWS ?= $(PROJECT_ROOT)/build/qrd_tile/views
 TILE_LEF ?= $(TILE_VIEWS)/qrd_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/qrd_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/qrd_tile_fast.lib
+# The clock tree hook reads the tile's insertion from its slow view.
+export TILE_LIB_SLOW
 
 # SYNTHESIS
 # qrd_tile and the banks come in as Liberty cells, so their RTL stays out.
@@ -30,6 +32,7 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/, \
   qrd_core_crossing.sv \
   rockling_qrd.sv)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/common/synth_memories.tcl
 export SDC_FILE ?= $(ROCKLING_DIR)/constraints.sdc
 export ROCKLING_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(TILE_LEF) $(BANK_LEF)
@@ -55,7 +58,9 @@ export PDN_TCL = $(ROCKLING_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(ROCKLING_DIR)/floorplan_post.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# The top's own cells fill about 18% of the free area. At 0.55 they packed the west half of the
+# strip to about 55% and global routing overflowed there (top-11); 0.35 spreads them.
+export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROCKLING_DIR)/place_skip_io_post.tcl
 
 # CLOCK TREE
@@ -67,3 +72,10 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+# The tile's GDS is merged into the top's; the banks have only a LEF.
+export ADDITIONAL_GDS = $(TILE_VIEWS)/qrd_tile.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(ROCKLING_DIR)/final_rc.tcl

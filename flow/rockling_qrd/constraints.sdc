@@ -112,6 +112,18 @@ set_input_delay {*}$fab -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fab -max $scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$fab -min 0 [get_ports {scan_out[19]}]
 
+# With scan_en at 0 every scan flop takes D, so a scan input reaches no
+# register's next state outside shift mode: the RTL comparison of sign-off
+# proves the layout equal to the RTL, which has no scan path, with scan_en held
+# at 0. The path from a scan input to the first SI of a tile's chain, which
+# crosses up to 700 um of the strip and the first flop's hold delay, therefore
+# gets a second cycle for setup outside shift mode; hold stays at the launch
+# edge.
+if {$qrd_mode ne "shift"} {
+    set_multicycle_path 2 -setup -from [get_ports scan_in*]
+    set_multicycle_path 1 -hold -from [get_ports scan_in*]
+}
+
 # scan_en changes only between the shift and capture cycles of the 100 MHz
 # test clock, so the flow bounds it to half a shift period instead of timing
 # it at the functional clock. Hold from it is meaningless for the same reason.

@@ -1,57 +1,187 @@
 set block [ord::get_db_block]
 
-# The leaf net of a flop, if it reaches a logic branch through buffers only.
-proc ungated_leaf { flop } {
-  set net [[$flop findITerm CLK] getNet]
-  set hop $net
-  while { $hop ne "NULL" } {
-    if { [string match clock_logic* [$hop getName]] } {
-      return $net
+# LOGIC BRANCH DELAY
+# The tiles' flops are clocked the tile's internal insertion after its pin, which the tile's
+# slow view gives as min_clock_tree_path and max_clock_tree_path. Each logic branch gets a chain
+# of buffers ahead of its first buffer until the mean slow arrival of its registers reaches the
+# tile pin's arrival plus the midpoint of that insertion, so that the array lands together.
+proc tile_insertion_ps { lib_file } {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach type {min max} {
+    # The brace after cell_rise(scalar) is matched by '.', which keeps the proc body balanced.
+    set pattern "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
+    if { ![regexp $pattern $text -> value] } {
+      utl::error FLW 943 "No ${type}_clock_tree_path on the clock pin in $lib_file."
     }
-    set driver [$hop getFirstOutput]
-    if { $driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]] } {
-      return NULL
-    }
-    set hop [[[$driver getInst] findITerm A] getNet]
+    lappend values $value
   }
-  return NULL
+  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
 }
 
-# BANK CLOCKS ONTO THE REGISTER TREE
-# Each bank clock pin joins the leaf net of the nearest ungated flop, so the bank is clocked with
-# the wrapper registers that feed it.
-set flops {}
-foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] } {
-    set leaf [ungated_leaf $inst]
-    if { $leaf ne "NULL" } {
-      lappend flops [list $inst $leaf]
+# The logic branch that clocks a register pin, through buffers, inverters and clock gates.
+proc logic_branch { pin } {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for { set hop 0 } { $hop < 32 && $net ne "NULL" } { incr hop } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [regexp {^clock_logic(\d+)$} [$inst getName] -> branch] } {
+      return $branch
+    }
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV|CKINV)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
     }
   }
-}
-foreach iterm $::bank_clock_pins {
-  set box [$iterm getBBox]
-  set best ""
-  set best_distance 1e18
-  foreach entry $flops {
-    lassign [[lindex $entry 0] getLocation] x y
-    set distance [expr { abs($x - [$box xMin]) + abs($y - [$box yMin]) }]
-    if { $distance < $best_distance } {
-      set best_distance $distance
-      set best [lindex $entry 1]
-    }
-  }
-  if { $best eq "" } {
-    utl::error FLW 942 "No register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
-  }
-  $iterm connect $best
+  return ""
 }
 
-# TIMING REPAIR AFTER THE TREE
-# Port delays count from the tree's mean arrival, so the constraints are read again once it exists.
+proc branch_means { corner } {
+  set sums {}
+  set counts {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set branch [logic_branch $pin]
+    if { $branch eq "" } {
+      continue
+    }
+    dict incr counts $branch
+    if { ![dict exists $sums $branch] } {
+      dict set sums $branch 0.0
+    }
+    dict set sums $branch [expr { [dict get $sums $branch] + [dict get $corners $corner] * 1e12 }]
+  }
+  return [dict map {branch sum} $sums { expr { $sum / [dict get $counts $branch] } }]
+}
+
+proc pin_arrival_ps { pin corner } {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr { [dict get $arrivals core_clk $corner] * 1e12 }]
+}
+
+# The constraints are read only once the tree is final: a port delay keeps the reference register
+# that the first reading picked.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set insertion_ps [tile_insertion_ps $::env(TILE_LIB_SLOW)]
+set delay_cells 0
+for { set round 0 } { $round < 24 } { incr round } {
+  set means [branch_means slow]
+  set moved 0
+  for { set t 0 } { $t < 8 } { incr t } {
+    set target [expr { [pin_arrival_ps [get_pins u_tile$t/core_clk] slow] + $insertion_ps }]
+    if { ![dict exists $means $t] } {
+      continue
+    }
+    if { [dict get $means $t] < $target - 10.0 } {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins clock_logic$t/A] \
+        -buffer_name clock_delay$t -net_name clock_delay${t}_net
+      incr delay_cells
+      set moved 1
+    }
+  }
+  if { !$moved } {
+    break
+  }
+  estimate_parasitics -placement
+}
+set means [branch_means slow]
+for { set t 0 } { $t < 8 } { incr t } {
+  set pin_ps [pin_arrival_ps [get_pins u_tile$t/core_clk] slow]
+  utl::info FLW 944 [format "Branch %d: tile pin %.1f ps, tile flops about %.1f ps, logic registers %.1f ps (SS)." \
+    $t $pin_ps [expr { $pin_ps + $insertion_ps }] [expr { [dict exists $means $t] ? [dict get $means $t] : -1 }]]
+}
+utl::info FLW 945 "$delay_cells delay buffers on the logic branches after $round rounds."
+
+# BANK CLOCK DELAY
+# Each bank's clock comes 30 ps ahead of its tile's flops, which eases the hold of the writes
+# from the tile and leaves their setup as it was.
+set bank_cells 0
+for { set round 0 } { $round < 24 } { incr round } {
+  set moved 0
+  for { set t 0 } { $t < 8 } { incr t } {
+    set target [expr { [pin_arrival_ps [get_pins u_tile$t/core_clk] slow] + $insertion_ps - 30.0 }]
+    if { [pin_arrival_ps [get_pins u_bank$t.u_ram/wclk] slow] < $target - 5.0 } {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins clock_bank$t/A] \
+        -buffer_name clock_bank_delay$t -net_name clock_bank_delay${t}_net
+      incr bank_cells
+      set moved 1
+    }
+  }
+  if { !$moved } {
+    break
+  }
+  estimate_parasitics -placement
+}
+for { set t 0 } { $t < 8 } { incr t } {
+  utl::info FLW 948 [format "Bank %d: clock at %.1f ps (SS), %.1f ps (FF)." $t \
+    [pin_arrival_ps [get_pins u_bank$t.u_ram/wclk] slow] [pin_arrival_ps [get_pins u_bank$t.u_ram/wclk] fast]]
+}
+utl::info FLW 949 "$bank_cells delay buffers on the bank clocks after $round rounds."
+
+# HOLD BEFORE REPAIR
+# The kinds of endpoint that miss hold at FF once the tree is built, for the run's record.
+proc hold_summary {} {
+  set kinds {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 20000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    set kind "[regsub {_ASAP7.*} $master {}]/[get_property $pin lib_pin_name]"
+    dict incr kinds $kind
+  }
+  dict for {kind count} $kinds {
+    utl::info FLW 946 "Hold misses at FF before repair: $count on $kind."
+  }
+}
+
+# CONSTRAINTS
+# Port delays count from the tree's mean arrival, so the constraints are read once it exists.
 set ::clock_tree_built 1
 source $::env(ROCKLING_SDC)
 estimate_parasitics -placement
+
+# INGEST PORT REGISTERS
+# The ingest inputs arrive 578 ps after the mean clock, and with OCV on both clock paths the
+# registers that take them, s_axis_tready above all, missed setup by up to 62.6 ps after the tree
+# (top-11). Each leaf net of those registers that miss gets one more buffer for them, about
+# 25 ps at SS, inside the 5% of the period that sign-off allows a port register from the mean.
+set mean_ps [mean_clock_arrival core_clk slow]
+set late_pins {}
+foreach path [find_timing_paths -from [get_ports s_axis_*] -path_delay max -corner slow -slack_max 0 \
+    -group_path_count 2000 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+  if { [llength $clock_pin] != 1 } {
+    continue
+  }
+  if { [pin_arrival_ps $clock_pin slow] - $mean_ps < 10.0 } {
+    dict lappend late_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+}
+set late_buffers 0
+dict for {net pins} $late_pins {
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -buffer_name clock_late -net_name clock_late_net
+  incr late_buffers
+}
+estimate_parasitics -placement
+utl::info FLW 950 "[dict size $late_pins] leaf nets of ingest port registers take a late buffer\
+  ([llength [concat {*}[dict values $late_pins]]] registers); mean arrival [format %.1f $mean_ps] ps at SS."
+source $::env(ROCKLING_SDC)
+estimate_parasitics -placement
+hold_summary
+
+# TIMING REPAIR AFTER THE TREE
 repair_timing_helper
 detailed_placement
 check_placement

@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set branch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 proc clock_net { name } {
@@ -19,50 +20,27 @@ proc clock_buffer { name master x y input_net } {
   return $output_net
 }
 
-# Registers that a port reaches through buffers and inverters only: the flops that land an input
-# or launch an output.
-proc port_registers { net direction } {
-  set registers {}
-  set nets [list $net]
-  while { [llength $nets] > 0 } {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if { $direction eq "INPUT" && [$iterm isInputSignal] } {
-        if { [string match SDF* $master] && $pin eq "D" } {
-          lappend registers $inst
-        } elseif { [regexp {^(BUF|INV)} $master] } {
-          lappend nets [[$inst findITerm Y] getNet]
-        }
-      } elseif { $direction eq "OUTPUT" && [$iterm isOutputSignal] } {
-        if { [string match SDF* $master] } {
-          lappend registers $inst
-        } elseif { [regexp {^(BUF|INV)} $master] } {
-          lappend nets [[$inst findITerm A] getNet]
-        }
-      }
-    }
-  }
-  return $registers
-}
-
 proc center_x { iterm } {
   set box [$iterm getBBox]
   return [expr { ([$box xMin] + [$box xMax]) / 2 }]
 }
 
 # BANK CLOCKS
-# The banks leave the clock before the tree is built, so the builder puts them on no macro tree
-# ahead of the flops. The post-tree hook hangs them on the register tree next to each bank.
-set ::bank_clock_pins {}
+# The banks leave the clock before the tree is built, so the builder puts them on no macro tree.
+# Each bank then gets a buffer of its own beside its clock pins, fed from the trunk next to its
+# tile, which the post-tree hook delays to just ahead of the tile's flops. Hung on the register
+# tree's leaves (top-10) they came about 150 ps after the tile's flops, and the writes from the
+# tile needed 5,934 hold buffers.
+set bank_clock_pins {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "fakeregfile_128x64" } {
+    if { ![regexp {^u_bank(\d+)\.u_ram$} [$inst getName] -> index] } {
+      utl::error FLW 947 "Bank [$inst getName] has no tile index in its name."
+    }
     foreach pin {rclk wclk} {
       set iterm [$inst findITerm $pin]
       $iterm disconnect
-      lappend ::bank_clock_pins $iterm
+      dict lappend bank_clock_pins $index $iterm
     }
   }
 }
@@ -82,50 +60,67 @@ set trunk_y [expr { round(($::env(TILE_ROW_Y) - 3.0) * $dbu) }]
 
 # BALANCED TRUNK
 # A one-dimensional H-tree: the root under the middle of the row, then the centres of the halves,
-# of the quarters and the tile pins, so every tap sees the same wire and the same buffers.
+# of the quarters and the tile pins, so every tap sees the same wire and the same buffers. The
+# 192 um from the root to each half's centre get a repeater half-way, and the trunk takes SLVT
+# buffers: LVT buffers without the repeater took about 400 ps from the root to a tile pin (top-07)
+# against the 245 ps budget.
 set root_net [[$block findBTerm core_clk] getNet]
 set root_x [expr { ([lindex $tap_x 3] + [lindex $tap_x 4]) / 2 }]
-set level [list [clock_buffer clock_root $trunk_master $root_x $trunk_y $root_net]]
+set root [clock_buffer clock_root $trunk_master $root_x $trunk_y $root_net]
+set level {}
+foreach first {0 4} {
+  set xs [lrange $tap_x $first [expr { $first + 3 }]]
+  set half_x [expr { [tcl::mathop::+ {*}$xs] / 4.0 }]
+  lappend level [clock_buffer clock_repeater_$first $trunk_master [expr { ($root_x + $half_x) / 2 }] \
+    $trunk_y $root]
+}
+set parents {}
+# Each node of the level above covers parent_span tiles: the repeaters cover a half each.
+set parent_span 4
 foreach span {4 2 1} {
   set next {}
   for { set first 0 } { $first < 8 } { incr first $span } {
     set xs [lrange $tap_x $first [expr { $first + $span - 1 }]]
     set x [expr { [tcl::mathop::+ {*}$xs] / double($span) }]
-    set parent [lindex $level [expr { $first / ($span * 2) }]]
+    set parent [lindex $level [expr { $first / $parent_span }]]
     set name [expr { $span == 1 ? "clock_tap$first" : "clock_trunk${span}_$first" }]
-    lappend next [clock_buffer $name $trunk_master $x $trunk_y $parent]
+    set master [expr { $span == 1 ? $tap_master : $trunk_master }]
+    lappend next [clock_buffer $name $master $x $trunk_y $parent]
+    if { $span == 1 } {
+      lappend parents $parent
+    }
   }
   set level $next
+  set parent_span $span
 }
 set tap_nets $level
 
-# SINKS TO TAPS
-# A tile pin hangs on its tap. The top's flops and clock gates hang on a logic branch behind the
-# tap of the nearest tile, and the registers at the stream ports on a port branch off tap 0, which
-# skips the logic branch so that the port budgets see an early clock.
-set port_names {}
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  if { ![string match s_axis_* $port] && ![string match m_axis_* $port] } {
-    continue
-  }
-  if { [$bterm getNet] eq "NULL" } {
-    continue
-  }
-  foreach inst [port_registers [$bterm getNet] [$bterm getIoType]] {
-    lappend port_names [$inst getName]
-  }
-}
-set port_names [lsort -unique $port_names]
 
+# SINKS TO TAPS
+# A tile pin hangs alone on its tap. The top's flops and clock gates hang on a logic branch beside
+# the tap of the nearest tile, fed from the tap's parent; the post-tree hook delays each branch
+# to the tiles' internal insertion. The port registers take the logic branches too: sign-off
+# counts port budgets from the mean arrival of all the top's registers and allows a port
+# register 5% of the period from it, so an early port branch (planned first) would miss it by
+# the tiles' insertion.
 set logic_nets {}
 for { set t 0 } { $t < 8 } { incr t } {
   set tap_net [lindex $tap_nets $t]
   [[dict get $tiles $t] findITerm core_clk] disconnect
   [[dict get $tiles $t] findITerm core_clk] connect $tap_net
-  lappend logic_nets [clock_buffer clock_logic$t $branch_master [lindex $tap_x $t] $trunk_y $tap_net]
+  lappend logic_nets [clock_buffer clock_logic$t $branch_master [lindex $tap_x $t] $trunk_y \
+    [lindex $parents $t]]
 }
-set port_net [clock_buffer clock_port $branch_master [lindex $tap_x 0] $trunk_y [lindex $tap_nets 0]]
+
+dict for {index iterms} $bank_clock_pins {
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr { [[[[lindex $iterms 0] getInst] getBBox] xMin] - 3.0 * $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set bank_net [clock_buffer clock_bank$index $branch_master $x $y [lindex $parents $index]]
+  foreach iterm $iterms {
+    $iterm connect $bank_net
+  }
+}
 
 set gate_nets {}
 foreach iterm [$root_net getITerms] {
@@ -133,22 +128,10 @@ foreach iterm [$root_net getITerms] {
   if { [string match clock_root [$inst getName]] } {
     continue
   }
-  set is_gate [string match ICG* [[$inst getMaster] getName]]
-  set on_port_branch [expr { [lsearch -exact -sorted $port_names [$inst getName]] >= 0 }]
-  if { $is_gate } {
-    set gated [[$inst findITerm GCLK] getNet]
-    lappend gate_nets $gated
-    foreach load [$gated getITerms] {
-      if { [lsearch -exact -sorted $port_names [[$load getInst] getName]] >= 0 } {
-        set on_port_branch 1
-      }
-    }
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gate_nets [[$inst findITerm GCLK] getNet]
   }
   $iterm disconnect
-  if { $on_port_branch } {
-    $iterm connect $port_net
-    continue
-  }
   set x [lindex [$inst getLocation] 0]
   set nearest 0
   for { set t 1 } { $t < 8 } { incr t } {
@@ -168,11 +151,13 @@ foreach iterm [$fab_net getITerms] {
 }
 
 # TREE BUILDER ARGUMENTS
-# Only the listed nets get a tree, so the trunk keeps its own buffers. The names go as one plain
+# Only the listed nets get a tree, so the trunk keeps its own buffers. The builder's long-wire
+# repair is left out: it buffered one half of the trunk and not the other, which put tiles 4 to 7
+# about 100 ps after tiles 0 to 3 (top-09), and it stops on a net that is kept from it. The names go as one plain
 # string, because a Tcl list braces those with brackets and the tree builder then finds none.
-set tree_nets [lmap net [concat $logic_nets [list $port_net $fab_net] $gate_nets] { $net getName }]
+set tree_nets [lmap net [concat $logic_nets [list $fab_net] $gate_nets] { $net getName }]
 set_wire_rc -clock -layer M5
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets] \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $tree_nets] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 utl::info FLW 941 "Clock trunk with 8 taps, [llength $tree_nets] nets for the tree builder,\
-  [llength $::bank_clock_pins] bank clock pins held back."
+  [dict size $bank_clock_pins] bank clock buffers."
