@@ -66,17 +66,24 @@ tile-final: tile-route
 # TILE_VIEW_SOURCE=3_place gives early views from the placed tile, without
 # a clock tree or a GDS, so that the top can be synthesized and placed.
 tile-views: $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),tile-place,tile-final)
-	mkdir -p $(TILE_VIEWS)
+	rm -rf $(TILE_VIEWS).new
+	mkdir -p $(TILE_VIEWS) $(TILE_VIEWS).new
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  VIEW_CORNER=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
+	  VIEW_CORNER=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS).new
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  VIEW_CORNER=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
+	  VIEW_CORNER=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS).new
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/qrd_tile/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
-	  VIEW_CORNER=typical VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS)
-	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/qrd_tile.gds)
-	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/qrd_tile.v)
-	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/qrd_tile.spef)
-	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS)/qrd_tile.sdc)
+	  VIEW_CORNER=typical VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEWS_DIR=$(TILE_VIEWS).new
+	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS).new/qrd_tile.gds)
+	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS).new/qrd_tile.v)
+	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS).new/qrd_tile.spef)
+	$(if $(filter 3_place,$(TILE_VIEW_SOURCE)),,cp $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS).new/qrd_tile.sdc)
+	# A view replaces the last one only if its content differs, so that the
+	# top is rebuilt only when the tile's views change.
+	for view in $(TILE_VIEWS).new/*; do \
+	  cmp -s $$view $(TILE_VIEWS)/$$(basename $$view) || cp $$view $(TILE_VIEWS)/; \
+	done
+	rm -rf $(TILE_VIEWS).new
 
 tile-check:
 	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py \

@@ -177,6 +177,16 @@ at SS. With 650 ps the routed tile missed setup there by 224 ps (run
 tile-10); 450 ps leaves room for the delay. In func mode the scan ports carry nothing,
 since ``scan_en`` is 0, but they stay constrained.
 
+Outside shift mode the path from ``scan_in`` to the first SI of each chain has
+two cycles for setup (a multicycle path, at both levels, in func mode and in
+the flow; hold stays at the launch edge). With ``scan_en`` at 0 every scan
+flop takes D, so ``scan_in`` reaches no register's next state. The proof is the
+RTL comparison of sign-off (check ``rtl``), which compares the final netlist
+with ``scan_en`` held at 0 against the RTL, where no scan path exists, and
+passed on tile-13 and tile-15. Without the second cycle, hold repair at the
+first SI (about 110 ps at FF) was held back by setup, and tile-13 missed hold
+there by 10.5 ps at FF.
+
 ``scan_en`` is held by case analysis in both sign-off modes, so its budget only
 shapes the flow, where it is left free. It is static while the clocks run, so
 the tile gets only the 350 ps route as its budget, with a minimum of -100 ps.

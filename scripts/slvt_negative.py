@@ -16,6 +16,8 @@ def main():
     block = db.getChip().getBlock()
     swapped = 0
     for inst in block.getInsts():
+        if inst.isDoNotTouch():
+            continue
         name = inst.getMaster().getName()
         for flavor in ("_R", "_L"):
             if name.endswith(flavor):

@@ -63,3 +63,8 @@ export HOLD_SLACK_MARGIN = 15
 # path inside the tile (u_vector_cell.givens_m_q to u_givens.y_q[0][17]), in
 # the flow's last report and in sign-off alike.
 export SETUP_SLACK_MARGIN = 20
+
+# FINISH
+# Cells on the last register-to-register setup misses become their SLVT twins
+# on the routed database, before the final database and GDS are written.
+export PRE_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/eco_vt.tcl

@@ -1,4 +1,6 @@
 set block [ord::get_db_block]
+# Clock arrivals are measured with the helpers that the constraints use.
+source /opt/signoff/sdc.tcl
 
 # LOGIC BRANCH DELAY
 # The tiles' flops are clocked the tile's internal insertion after its pin, which the tile's
@@ -145,22 +147,26 @@ proc hold_summary {} {
   }
 }
 
-# CONSTRAINTS
-# Port delays count from the tree's mean arrival, so the constraints are read once it exists.
-set ::clock_tree_built 1
-source $::env(ROCKLING_SDC)
-estimate_parasitics -placement
-
 # INGEST PORT REGISTERS
 # The ingest inputs arrive 578 ps after the mean clock, and with OCV on both clock paths the
 # registers that take them, s_axis_tready above all, missed setup by up to 62.6 ps after the tree
-# (top-11). Each leaf net of those registers that miss gets one more buffer for them, about
-# 25 ps at SS, inside the 5% of the period that sign-off allows a port register from the mean.
+# (top-11). Each leaf net of the registers that miss gets one more buffer for them, about 25 ps
+# at SS, inside the 5% of the period that sign-off allows a port register from the mean. They are
+# found under a stand-in input delay: the mean plus 578 ps plus 25 ps for the late derate of the
+# reference register's clock path. The constraints proper are read only once, after every change
+# to the tree, because OpenSTA crashed after a port delay with a reference register had been
+# replaced (top-12, first try).
 set mean_ps [mean_clock_arrival core_clk slow]
+set_input_delay -clock core_clk -max [expr { $mean_ps + 578.0 + 25.0 }] \
+  [get_ports s_axis_* -filter "direction == input"]
+# The endpoints are collected first: timing again (for an arrival) frees the paths found.
+set missing_cells {}
+foreach path [find_timing_paths -from [get_ports s_axis_* -filter "direction == input"] -path_delay max \
+    -corner slow -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  lappend missing_cells [get_cells -of_objects [get_property $path endpoint]]
+}
 set late_pins {}
-foreach path [find_timing_paths -from [get_ports s_axis_*] -path_delay max -corner slow -slack_max 0 \
-    -group_path_count 2000 -endpoint_path_count 1] {
-  set cell [get_cells -of_objects [get_property $path endpoint]]
+foreach cell $missing_cells {
   set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
   if { [llength $clock_pin] != 1 } {
     continue
@@ -169,14 +175,16 @@ foreach path [find_timing_paths -from [get_ports s_axis_*] -path_delay max -corn
     dict lappend late_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
 }
-set late_buffers 0
 dict for {net pins} $late_pins {
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -buffer_name clock_late -net_name clock_late_net
-  incr late_buffers
 }
 estimate_parasitics -placement
 utl::info FLW 950 "[dict size $late_pins] leaf nets of ingest port registers take a late buffer\
   ([llength [concat {*}[dict values $late_pins]]] registers); mean arrival [format %.1f $mean_ps] ps at SS."
+
+# CONSTRAINTS
+# Port delays count from the tree's mean arrival, so the constraints are read once it is final.
+set ::clock_tree_built 1
 source $::env(ROCKLING_SDC)
 estimate_parasitics -placement
 hold_summary

@@ -72,19 +72,6 @@ for { set t 0 } { $t < 7 } { incr t } {
   set blockage [odb::dbBlockage_create $block $left $channel_bottom $right [$core yMax]]
 }
 
-# BANK PIN EDGES
-# Every bank pin is on the west edge, on M4. With the logic packed to 55% beside them, global
-# routing of the trial top-11 overflowed at those edges (x 174 to 181 um beside u_bank1) and did
-# not converge in 30 extra iterations. A band of 6 um west of each bank takes cells only up to
-# 20% of its area, so the wires into the pins have room.
-set bank_band [expr { round(6.0 * $dbu) }]
-foreach inst [dict values $banks] {
-  set box [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block [expr { [$box xMin] - $bank_band }] [$box yMin] \
-    [$box xMin] [$box yMax]]
-  $blockage setMaxDensity 20
-}
-
 foreach inst [concat [dict values $tiles] [dict values $banks]] {
   $inst setPlacementStatus FIRM
 }
