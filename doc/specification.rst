@@ -523,3 +523,17 @@ pipelines of the eight squarers and the score multiplier. The corrected
 planned size of the top is about 40,000 cells, still within the 1.5 times the
 locked 36,000 that the size check allows. The whole design is then about
 280,000 placed cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit f7d9216: the files under ``rtl/`` are
+unchanged since that commit. The first full pass (tile-13 to tile-15, top-09
+to top-13) called for no RTL change: its misses were met in the constraints
+(the split of the hop's minimum between the tiles, the second setup cycle from
+``scan_in`` outside shift mode), in the clock trees and in an ECO on the routed
+tile (SLVT swap of 26 cells). From the freeze on, the tile's outline
+(91.584 x 90.72 um, 8,308.5 um2, sized for 60% utilization after routing)
+is a goal on ``die_area_um2`` in the tile's sign-off configuration; the locked
+limits do not carry it yet. A later RTL change needs a reason from a report, a
+review finding or a failing test.

@@ -20,3 +20,12 @@ tile-08,qrd_tile,working tree near 07029ee,4_cts,-1.3,-5.1,-63.7,,,,57.4,31778,h
 tile-09,qrd_tile,07029ee,5_1_grt,-25.9,-9307,-13.5,0,,,57.5,32000,second hold pass met hold but landing registers missed setup by 72 ps after the tree
 tile-10,qrd_tile,07029ee,6_final,-31.0,-631,2.4,0,0,4532,57.7,32023,landing registers on a buffer chain from the clock port; routed; insertion 274.5 ps and skew 67.2 ps at SS; SLVT 19.3%; flow WNS is on SE pins only
 tile-11,qrd_tile,83f1b6f,5_1_grt,-15.1,-1156,14.4,0,,,,,one buffer per edge for the landing registers and named nets; stopped in detailed routing
+tile-12,qrd_tile,working tree near 9968845,4_cts,-50.3,-197.7,-6.4,,,,,,arrays as word registers before synthesis; landing registers 50.3 ps short after five hold buffers under the -100 ps input minimum; stopped
+tile-13,qrd_tile,working tree near 9968845,6_final,-18.0,-606.1,-15.0,0,0,4505,57.3,31654,hop minimum split -50 out and -40 in; sign-off: rtl grid ir pass; func setup -17.4 (return outputs) and -11.4 (inside); hold -10.5 on scan_in to SI; clock slew 175 ps at TT on the landing chain
+tile-14,qrd_tile,working tree near 5ebbcb5,4_cts,,,,,,,,,landing registers back on the tree; stopped for tile-15
+tile-15,qrd_tile,5ebbcb5,6_final,-54.4,-5401.9,-8.7,0,0,,57.3,31704,landing chain removed; scan_in multicycle; setup margin 20; flow WNS and hold on SE pins only; sign-off before the ECO: func setup -6.9 ps inside the tile only
+tile-15-eco,qrd_tile,dffd8d3,6_final,,,,,,,,,SLVT swap of 26 cells on the routed tile-15: register-to-register setup -6.9 to +16.5 ps at SS; hold 7.3 ps at FF (flow view in func mode)
+top-09,rockling_qrd,working tree near 9968845,4_cts,,,,,,,,,SLVT trunk with repeaters; one half 100 ps late (long-wire repair and an index error)
+top-10,rockling_qrd,working tree near 9968845,4_cts,,,,,,,,,balanced trunk (tile pins 222 to 230 ps at SS); bank clocks on register leaves 150 ps late: 5934 hold buffers
+top-11,rockling_qrd,working tree near 9968845,5_1_grt,-62.6,,,,,,,,bank clock buffers (2820 hold buffers); ingest tready -62.6 ps; global route did not converge (packed west half)
+top-12,rockling_qrd,5ebbcb5,3_place,,,,,,,,,placement spread at density 0.35; stopped when the tile's ECO changed its views

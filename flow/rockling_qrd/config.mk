@@ -70,6 +70,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
+# Global routing of top-13 kept 420 to 520 gcells over capacity by one or two
+# horizontal tracks, all within x = 160 to 200 um, where the score unit's
+# logic straddles u_bank1: a bank blocks M1 to M4, so only M6 crosses it. The
+# global router ends with that overflow instead of stopping, and detailed
+# routing resolves it or leaves violations that sign-off counts.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
