@@ -125,3 +125,48 @@ At its clock tree step the worst setup slack is -4.2 ps (on
 ``return_out_data[30]``, the launch side, which now carries the hold delay)
 against -50.3 ps, and the worst hold slack is -6.4 ps, on two SI pins inside
 a chain.
+
+Runs tile-14 and tile-15, and the ECO
+-------------------------------------
+
+Tile-13's whole sign-off run (``signoff run signoff/qrd_tile.toml``) passed
+the RTL comparison (rtl), grid and IR for the first time, and failed:
+
+- setup at SS on the return outputs (-17.4 ps, 22 outputs): the return stage's
+  registers are both landing and launch registers, and the buffer chain from
+  the clock port put them 22 ps after the mean at SS;
+- setup at SS inside the tile (-11.4 ps, ``u_vector_cell.givens_m_q`` to
+  ``u_givens.y_q[0][17]``);
+- hold at FF from ``scan_in`` to the first SI of chain 1 (-10.5 ps), where hold
+  repair stopped (RSZ-0064) because setup on the same path had no room;
+- clock slew at TT on 96 landing registers (175.0 ps against 60), all on the
+  chain's two edge buffers.
+
+With the hop's minimum split, the landing registers need about 50 ps of hold
+delay, which fits their setup, so they went back onto the tile's tree
+(tile-14, stopped for tile-15). Tile-15 adds a second setup cycle from
+``scan_in`` outside shift mode (with the RTL comparison as proof; timing
+budgets note) and a setup margin of 20 ps in repair, and was rebuilt from
+synthesis (flow of commit 5ebbcb5). Its whole sign-off run failed only on
+setup at SS inside the tile: -6.9 ps on the same ``givens_m_q`` to ``y_q``
+path, 6 endpoints. The path's launch register sits behind six of the tree's
+balancing buffers and its capture register behind the clock gate of the
+Givens engine, 69 ps earlier.
+
+The ECO (``flow/qrd_tile/eco_vt.tcl``, commit d43445e) runs in the final
+report stage on the routed database: in a session of its own it extracts the
+routed tile, holds ``scan_en`` at 0 as func mode does, and swaps the cells on
+register-to-register paths under 15 ps at SS for their SLVT twins; the final
+report applies the list. It swapped 26 cells and took that path from -6.9 to
++16.5 ps (hold 7.3 ps at FF in the same session). A first version ran the
+extraction in the final report's own session, which reordered the database's
+wires: the GDS then lacked 5 wire pieces on M2, and sign-off's LVS failed on
+gds/wires. Since the swap keeps every footprint and pin, the routing is
+unchanged and the tile's Liberty views came out identical.
+
+Whole sign-off run of tile-15 with the ECO (``build/signoff/qrd_tile``,
+commit d43445e): SIGNOFF OPEN, 27 checks pass, open only ``record`` (no row
+in runs/signoff.csv yet). Figures: setup +16.5 ps at SS, hold +8.9 ps at FF,
+clock latency 263.5 ps at SS, skew 41.0 ps, port skew 17.7 ps, clock slew
+26.9 ps, IR drop 0.34%, power 4.22 mW, 57.4% utilization, 31,704 cells,
+0 DRC markers, LVS pass, 0 router violations.

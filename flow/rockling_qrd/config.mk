@@ -75,6 +75,10 @@ export HOLD_SLACK_MARGIN = 15
 # logic straddles u_bank1: a bank blocks M1 to M4, so only M6 crosses it. The
 # global router ends with that overflow instead of stopping, and detailed
 # routing resolves it or leaves violations that sign-off counts.
+# Repair after global routing inserted 90 long-wire buffers, 24 of which found
+# no legal site (DPL-0036, top-13), so the top skips that repair: slews left
+# over stand in sign-off's electrical check.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

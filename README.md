@@ -16,40 +16,43 @@ M2 to M6; chain and return pins on the west and east edges at identical
 offsets, bank port and clock on the south edge). It is drawn by
 `make pictures`.
 
-**Not signed off.** The tile is routed with a GDS, and its whole sign-off run
-fails on a few items listed below. The top is placed with scan. The top's
-clock tree, routing and sign-off are open.
+**Not signed off.** The tile's whole sign-off run is OPEN only on `record`
+(no row in runs/signoff.csv yet): every other check passes (run tile-15 with
+its ECO, commit d43445e). The top is being taken to GDS for the first time;
+its figures below are open until its whole run. RTL is frozen at the RTL of
+commit f7d9216 (specification, RTL freeze).
 
 ## Targets and results
 
 Figures name the run that gave them; runs are recorded in `runs/` with their
-commits. Bench figures are from commit f7d9216.
+commits. Bench figures are from commit f7d9216 (RTL unchanged since).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | one 8-of-32 selection, load included | at most 18,000 cycles | 10,831 cycles | bench run `test=workload` (`signoff run --only bench`) |
 | result bit-exact to the model | every beat | 10 of 10 runs pass | `signoff run signoff/rockling_qrd.toml --only design,bench` |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28, 16 | `--only mutants` on commit f7d9216, clean checkout |
-| mutants caught, tile | 26 of 30, 14 of 20 control | 26, 19 | as above |
-| tile placed timing at SS, scan, OCV and uncertainty in | WNS no worse than about -44 ps | +11.1 ps | tile-05-ci |
-| tile routed, sign-off timing | setup and hold met at SS, TT, FF | hold +3.8 ps at FF; setup -224.3 ps at SS on scan_in to the first SI, 11 landing registers -14.6 ps | tile-10, whole sign-off run |
-| tile DRC, LVS, router violations | clean | 0 markers, pass, 0 | tile-10, whole sign-off run |
-| tile insertion delay, skew | at most 350 ps; array 100 ps | 274.5 ps, 67.2 ps at SS | tile-10 |
-| tile power on the workload | | 4.09 mW | tile-10, whole sign-off run |
-| coverage | 90% of lines and branches | tile 100%, 100%; top 99.8%, 99.1% | `--only coverage` at each level, commit f7d9216 |
+| mutants caught, tile | 26 of 30, 14 of 20 control | 26, 19 | tile-15 whole sign-off run |
+| coverage | 90% of lines and branches | tile 100%, 100%; top 99.8%, 99.1% | tile-15 whole run; top `--only coverage`, commit f7d9216 |
+| tile timing at SS, TT, FF, func and shift, OCV and uncertainty | setup and hold met | setup +16.5 ps (SS), hold +8.9 ps (FF) | tile-15 with ECO, whole sign-off run |
+| tile RTL comparison, equivalence, gatesim, crossings | pass | pass | tile-15 with ECO, whole sign-off run |
+| tile DRC, LVS, router violations | clean | 0 markers, pass, 0 | tile-15 with ECO, whole sign-off run |
+| tile clock: insertion, skew, port skew, clock slew | 350 ps; 100 ps; 44.4 ps; 60 ps | 263.5 ps mean at SS; 41.0 ps; 17.7 ps; 26.9 ps | tile-15 with ECO, whole sign-off run |
+| tile static IR drop | 1.0% | 0.34% | tile-15 with ECO, whole sign-off run |
+| tile power on the workload | | 4.22 mW | tile-15 with ECO, whole sign-off run |
+| tile utilization | 60% routed | 57.4% | tile-15 with ECO, whole sign-off run |
+| tile size | about 24,000 cells planned | 30,070 synthesized, 31,704 placed | tile-15 |
+| SLVT share | at most 32% | tile 20.3% (before the ECO's 26 cells) | tile-15 (`make tile-final`) |
+| root to tile pin, top's trunk | 245 ps at SS | 224.6 to 231.3 ps (flow's estimate at the clock tree) | top-13 clock tree step |
 | top placed timing at SS | WNS no worse than about -44 ps | +18.4 ps | top-08 |
-| tile size | about 24,000 cells planned | 30,364 synthesized, 28,896 placed | tile-05-ci |
 | top size, own cells | about 18,000 planned | 40,941 placed | top-08 |
-| tile utilization | 60% routed | 57.7% routed | tile-10 |
-| SLVT share | at most 32% | tile 19.3%, top 6.0% | tile-10, top-08 |
 | chain and return pin offsets | 0 um | 0 um over 103 pairs on the tile, 721 links at the top | tile views, top-08 (`make check-pin-offsets`) |
 | channels between tiles | at most 10 um | 4.32 um, no cells | top-08 (`make check-channels`) |
-| scan chains | at most 3,000 flops | tile 1,897 and 1,898; top 2,234, 2,234, 2,235, 113 | tile-05-ci, top-08 (`make check-scan-tile check-scan-top`) |
+| scan chains | at most 3,000 flops | tile 1,897 and 1,898; top 2,234, 2,234, 2,235, 113 | tile-15 (`make check-scan-tile SCAN_STAGE=6_final`), top-08 |
 | no control output unknown after reset | none | none | `make check-four-state` |
-| skew across the array, root to flop | 100 ps; 595 ps | open, the top has no tree yet | |
-| static IR drop | 1.0% per level | open (tile-10 had two cells on no supply net) | |
-| flat timing against the tile models | within 10 ps | open | |
-| top DRC, LVS, antennas | clean | open | |
+| top timing, DRC, LVS, antennas, IR | as above | open: no routed top yet | |
+| skew across the array, root to flop | 100 ps; 595 ps | open: needs the routed top | |
+| flat timing against the tile models | within 10 ps | open: needs the routed top | |
 
 ## Layout of the repository
 
@@ -88,9 +91,17 @@ The test command is `bash .ci/run`, which installs pytest and runs `make ci`:
   with its negative target.
 
 The flow is run with `make tile-final`, `make tile-views` and
-`make rockling_qrd-place`. The tile's flow is pinned at 6 threads and the
-top's at 3, because results repeat exactly only at a fixed thread count. The
+`make rockling_qrd-final`. The tile's flow is pinned at 6 threads and the
+top's at 8, because results repeat exactly only at a fixed thread count. The
 project's own checks are the `check-*` targets of `scripts/checks.mk`.
+
+`make signoff` (scripts/signoff.mk) builds both levels to GDS, runs the
+`signoff` command on the tile and then on the top with `--record` (which
+writes runs/signoff.csv), and then the project's own checks with their
+negative runs: four-state, scan shift at both levels, pin offsets, clock tree
+insertion and skew at both levels, channels and tile utilization, SLVT share,
+and flat timing. Each step's exit status lands in build/signoff/steps.txt. It
+takes about three hours on this machine and is not part of CI.
 
 ## Open items
 
