@@ -55,5 +55,41 @@ after 15 extra iterations and grew after that, around the banks' west edges
 (every bank pin is on that edge, on M4) and in the west half of the strip,
 where the placer had packed the top's cells to about 55% in 20 x 10 um bins
 while the east half held almost none. Top-12 spreads the placement
-(PLACE_DENSITY 0.35 for about 18% of the free area) and keeps a 6 um band west
-of each bank to 20% of cells.
+(PLACE_DENSITY 0.35 for about 18% of the free area). A 6 um band west of each
+bank held to 20% of cells was tried too and dropped: made with the macros or
+after the taps, the partial blockage left about 1,000 end caps outside the rows
+for the detailed placer (DPL-0004, DPL-0033).
+
+Top-13: the top against the tile's final views
+----------------------------------------------
+
+Top-13 rebuilt the top from synthesis against the views of tile-15 with its
+ECO. At the clock tree step: tile pins at 224.6 to 231.3 ps at SS (budget
+245), the tiles' flops about 478 to 485 ps (the views' insertion midpoint is
+now 253.6 ps), the logic branches' registers 474.6 to 487.7 ps with 50 delay
+buffers, the bank clocks at 446.5 to 461.5 ps with 88, and 17 leaf nets of
+ingest port registers (37 registers) with a late buffer; 2,481 hold buffers.
+
+The placement spread to about 30 to 35% in 20 x 10 um bins from x = 0 to
+560 um. Global routing still did not converge: 414 gcells over capacity
+after 5 extra iterations, 517 after 25, all within x = 160 to 200 um, and 480
+of them horizontal. The nets named there are the score unit's (``u_score``
+norms and their comparison logic), whose cells straddle ``u_bank1``. A bank
+blocks M1 to M4 over 8.4 x 33.6 um, so only M6 (and the band of about 7 um
+above the bank) carries horizontal wires past it.
+
+The flow was then changed step by step to get the top through global routing
+with that overflow, each after a stop:
+
+- the first global route ends with its overflow (``-allow_congestion``);
+- repair after global routing inserted 90 long-wire buffers, 24 of which found
+  no legal site (DPL-0036): the top skips that repair;
+- the incremental routes after power recovery stopped on the same overflow
+  (GRT-0116): a hook adds ``-allow_congestion`` to every global route of the
+  stage;
+- antenna repair after the congested route broke the route data that the
+  stage reads next (EST-0005): ASAP7 has no antenna rules or diode cell, so
+  the top skips it.
+
+The cause, the score unit's logic astride a bank, is not fixed: a region for
+that logic between two banks, or more room over the banks, is the next step.

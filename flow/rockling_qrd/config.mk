@@ -79,7 +79,12 @@ export HOLD_SLACK_MARGIN = 15
 # no legal site (DPL-0036, top-13), so the top skips that repair: slews left
 # over stand in sign-off's electrical check.
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(ROCKLING_DIR)/grt_pre.tcl
+# Thirty extra iterations left the overflow where five did (top-13), so five.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+# ASAP7 has no antenna rules and no diode cell; antenna repair after the
+# congested global route broke the route data the stage reads next (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -107,20 +107,21 @@ takes about three hours on this machine and is not part of CI.
 
 The list stands in `signoff/pending`, each item with its figure. In short:
 
-- The tile's whole sign-off run (tile-10) fails on setup from `scan_in` to the
-  first SI (under a 650 ps budget since cut to 450 ps), on 11 landing
-  registers by up to 14.6 ps, on the landing registers' clock slew (153.8 ps
-  at TT against 60) and port skew (45.5 ps against 44.4), on two delay cells
-  with floating supplies (fixed in the flow since) and on the RTL comparison
-  (not yet diagnosed). Its gatesim failure (checks of the top's RTL firing
-  before reset) is fixed: gatesim passes on tile-10's synthesized and final
-  netlists from every start (`signoff run --only gatesim`, commit f7d9216).
-- The top's clock tree, routing, GDS, IR drop, DRC and LVS. Its untuned trunk
-  takes about 400 ps to a tile pin against 245 ps.
-- Flat timing, skew across the array and root-to-flop insertion, which need
-  the routed top. The scripts exist and fail clearly without them.
-- RTL freeze.
+- The tile is OPEN only on `record`: runs/signoff.csv gets its row from the
+  first `make signoff` run that is kept.
+- The top: its first routed database is under way (top-13). Global routing
+  ends with about 500 gcells over capacity by one or two horizontal tracks
+  beside `u_bank1`, where the score unit's logic straddles a bank (a bank
+  blocks M1 to M4, so only M6 crosses it); the flow now lets detailed routing
+  take that on. Its whole sign-off run, IR, DRC, LVS and antennas are open.
+- Flat timing, skew across the array and root-to-flop insertion need the
+  routed top; the scripts exist and fail clearly without it.
+- `make signoff` has not yet been run whole from an empty build folder.
+- The outline goal stands in the tile's configuration; the locked limits do
+  not carry it yet.
 - Both levels are larger than planned (tile about 27% over at 12
   micro-rotations, top about twice its estimate); the specification records
   the sizes and reasons.
 - The tile's overall mutant score is exactly at its bar.
+- The tile's assertions are gated by its own reset pin only and may fire
+  before reset in a gate-level simulation of the top.
