@@ -1,0 +1,15 @@
+name,figure,value
+qrd_tile,bench_selection_cycles,10831
+qrd_tile,cell_area_um2,4513.84
+qrd_tile,core_area_um2,7919.39
+qrd_tile,die_area_um2,8308.5
+qrd_tile,excepted_endpoints,4
+qrd_tile,exceptions,4
+qrd_tile,hold_slack_ns,0.008871
+qrd_tile,multicycles,3
+qrd_tile,period_ns,0.8888
+qrd_tile,power_mw,4.22475
+qrd_tile,setup_slack_ns,0.016467
+qrd_tile,synth_cells,30070
+qrd_tile,timed_endpoints,15580
+qrd_tile,wire_length_um,104135
