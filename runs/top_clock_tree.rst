@@ -93,3 +93,26 @@ with that overflow, each after a stop:
 
 The cause, the score unit's logic astride a bank, is not fixed: a region for
 that logic between two banks, or more room over the banks, is the next step.
+
+With those changes top-13 routed: detailed routing went from 12,915
+violations after the first pass to 0 in four optimization passes (about
+35 minutes at 8 threads). Its first whole sign-off run could read no
+netlist: the clock tree script names each buffer's output net after the
+buffer, and Verilog can't hold a wire and an instance of one name (yosys:
+"Cannot add cell clock_bank0 because a signal with the same name was already
+created"); the SPEF nodes of those 33 nets read as pins too. The final stage
+now renames such nets (``_net``) before it writes the final files.
+
+Whole sign-off run of top-13 after the renaming (``build/signoff/rockling_qrd``):
+passes lock, design, bench, coverage, size, placement, macros, grid, routing,
+power, parasitics, corners, equiv, rtl, lvs, constrained, exceptions and sdc;
+open on slack (setup -139.8 ps at SS on s_axis_tdata[87] to
+u_ingest.land_data[87], 132 endpoints; hold -7.4 ps at TT), electrical (137
+slews over 320 ps at SS, worst 509.6 ps), clocks (port skew 59.0 ps against
+44.4), crossings (141 unlisted), structure (10 constant outputs, 1 unread
+input), gatesim (a tile check fires from random start states) and IR (1.90%
+VDD, 2.05% VSS at the banks). Own checks on the final databases: pin offsets
+0 um over 721 links, channels 4.32 um, tile utilization 57.4%, SLVT 20.4%
+(tile) and 7.5% (top), scan shift through the top's own chains, skew across
+the array 126.6 ps at SS and 91.6 ps at FF, root to flop 552.2 ps; the flat
+timing session at SS did not finish.

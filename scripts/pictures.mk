@@ -1,7 +1,7 @@
 # Layout pictures for the README, drawn by OpenROAD's GUI offscreen and
 # reduced to 16 colours with ImageMagick.
 PICTURE_SOURCE_TILE ?= $(TILE_RESULTS)/6_final.odb
-PICTURE_SOURCE_TOP ?= $(ROCKLING_QRD_RESULTS)/3_place.odb
+PICTURE_SOURCE_TOP ?= $(ROCKLING_QRD_RESULTS)/6_final.odb
 
 .PHONY: pictures
 

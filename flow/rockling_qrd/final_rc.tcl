@@ -3,3 +3,19 @@
 # rules' sheet values for the two layers, in kohm per um.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# NET NAMES
+# The clock tree script names each of its buffers' output nets after the
+# buffer. Verilog can't hold a wire and an instance of one name in a module,
+# so sign-off could not read top-13's netlist, and its SPEF nodes of those
+# nets read as pins. Such nets take the suffix _net before the final files
+# are written.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if { [[ord::get_db_block] findInst $name] ne "NULL" } {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 970 "$renamed nets renamed apart from instances of the same name."

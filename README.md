@@ -9,18 +9,27 @@ precoder-weight unit. It is hardened on ASAP7 at 1.125 GHz as eight identical
 rotation tiles (`qrd_tile`) in one row over a strip of eight 128x64 register-file
 banks, under the top `rockling_qrd`.
 
-![Routed qrd_tile, run tile-10](doc/images/qrd_tile.png)
+![Routed qrd_tile, run tile-15 with its ECO](doc/images/qrd_tile.png)
 
-The picture is the routed tile of run tile-10 (91.6 x 90.7 um, 32,000 cells,
+The routed tile of run tile-15 with its ECO (91.6 x 90.7 um, 31,704 cells,
 M2 to M6; chain and return pins on the west and east edges at identical
-offsets, bank port and clock on the south edge). It is drawn by
-`make pictures`.
+offsets, bank port and clock on the south edge).
 
-**Not signed off.** The tile's whole sign-off run is OPEN only on `record`
-(no row in runs/signoff.csv yet): every other check passes (run tile-15 with
-its ECO, commit d43445e). The top is being taken to GDS for the first time;
-its figures below are open until its whole run. RTL is frozen at the RTL of
-commit f7d9216 (specification, RTL freeze).
+![Routed rockling_qrd, run top-13](doc/images/rockling_qrd.png)
+
+The routed top of run top-13 (780.2 x 136.1 um): eight tiles in a row over
+the strip of eight banks, the top's own cells in the strip's west and middle.
+Both pictures are drawn by `make pictures` from the final databases.
+
+**The tile is signed off; the top is not.** The tile's whole sign-off run
+says SIGNOFF PASS (run tile-15 with its ECO, commit 7049256, 28 checks). The
+top is routed with a GDS for the first time (run top-13, flow of commit
+9772011 with the net renaming of the final stage): its whole sign-off run
+passes lock, design, bench, coverage, size, placement, macros, grid, routing,
+power, parasitics, corners, equivalence, the RTL comparison, LVS, constraints
+and exceptions, and is open on slack, electrical, clocks, crossings,
+structure, gatesim, IR and DRC (list in `signoff/pending`). RTL is frozen at
+the RTL of commit f7d9216 (specification, RTL freeze).
 
 ## Targets and results
 
@@ -42,17 +51,20 @@ commits. Bench figures are from commit f7d9216 (RTL unchanged since).
 | tile power on the workload | | 4.22 mW | tile-15 with ECO, whole sign-off run |
 | tile utilization | 60% routed | 57.4% | tile-15 with ECO, whole sign-off run |
 | tile size | about 24,000 cells planned | 30,070 synthesized, 31,704 placed | tile-15 |
-| SLVT share | at most 32% | tile 20.3% (before the ECO's 26 cells) | tile-15 (`make tile-final`) |
+| SLVT share | at most 32% | tile 20.4%, top 7.5% | tile-15 with ECO, top-13 (`make check-slvt`) |
 | root to tile pin, top's trunk | 245 ps at SS | 224.6 to 231.3 ps (flow's estimate at the clock tree) | top-13 clock tree step |
-| top placed timing at SS | WNS no worse than about -44 ps | +18.4 ps | top-08 |
-| top size, own cells | about 18,000 planned | 40,941 placed | top-08 |
-| chain and return pin offsets | 0 um | 0 um over 103 pairs on the tile, 721 links at the top | tile views, top-08 (`make check-pin-offsets`) |
-| channels between tiles | at most 10 um | 4.32 um, no cells | top-08 (`make check-channels`) |
-| scan chains | at most 3,000 flops | tile 1,897 and 1,898; top 2,234, 2,234, 2,235, 113 | tile-15 (`make check-scan-tile SCAN_STAGE=6_final`), top-08 |
+| skew across the array | 100 ps | 126.6 ps at SS, 91.6 ps at FF (open) | top-13, `make check-clock-top` |
+| root to any flop, insertion inside a tile | 595 ps; 350 ps | 552.2 ps; 298.2 ps at SS | top-13, `make check-clock-top` |
+| top timing at SS, TT, FF | setup and hold met | setup -139.8 ps at SS on the ingest data ports (132 endpoints); hold -7.4 ps at TT (open) | top-13, whole sign-off run |
+| top RTL comparison, equivalence, LVS, routing | pass | pass | top-13, whole sign-off run |
+| top static IR drop | 1.0% | 1.90% VDD, 2.05% VSS at the banks (open) | top-13, whole sign-off run |
+| top DRC | clean | open (the deck had not finished when this was written) | top-13 |
+| top size, own cells | about 40,000 corrected plan | 45,756 placed (SLVT 7.5%) | top-13, `make check-slvt` |
+| chain and return pin offsets | 0 um | 0 um over 721 links | top-13 (`make check-pin-offsets`) |
+| channels between tiles, tile utilization | 10 um; 60% | 4.32 um; 57.4% | top-13 and tile-15 (`make check-channels`) |
+| scan chains | at most 3,000 flops; shift through every chain | tile 1,897 and 1,898, both shift; top's own chains 2,234, 2,234, 2,235, 113 shift, chains 0 to 15 enter the tiles | tile-15, top-13 (`make check-scan-tile check-scan-top`, final databases) |
 | no control output unknown after reset | none | none | `make check-four-state` |
-| top timing, DRC, LVS, antennas, IR | as above | open: no routed top yet | |
-| skew across the array, root to flop | 100 ps; 595 ps | open: needs the routed top | |
-| flat timing against the tile models | within 10 ps | open: needs the routed top | |
+| flat timing against the tile models | within 10 ps | open: the flat session did not finish | top-13, `make check-flat-timing` |
 
 ## Layout of the repository
 
@@ -105,23 +117,31 @@ takes about three hours on this machine and is not part of CI.
 
 ## Open items
 
-The list stands in `signoff/pending`, each item with its figure. In short:
+The list stands in `signoff/pending`, each item with its figure and cause. In
+short, for the top (run top-13):
 
-- The tile is OPEN only on `record`: runs/signoff.csv gets its row from the
-  first `make signoff` run that is kept.
-- The top: its first routed database is under way (top-13). Global routing
-  ends with about 500 gcells over capacity by one or two horizontal tracks
-  beside `u_bank1`, where the score unit's logic straddles a bank (a bank
-  blocks M1 to M4, so only M6 crosses it); the flow now lets detailed routing
-  take that on. Its whole sign-off run, IR, DRC, LVS and antennas are open.
-- Flat timing, skew across the array and root-to-flop insertion need the
-  routed top; the scripts exist and fail clearly without it.
-- `make signoff` has not yet been run whole from an empty build folder.
+- Ingest data ports: setup -139.8 ps at SS and slews up to 510 ps on
+  `s_axis_tdata` to `u_ingest.land_data`, and port skew 59.0 ps against 44.4.
+  The spread placement put landing registers far from the west-edge ports,
+  and repair after global routing is skipped. Next: keep the ingest landing
+  registers beside the ports (a region) and let repair run.
+- Global routing ends with 517 overflow beside `u_bank1`, where the score
+  unit's logic straddles a bank; detailed routing cleared it (0 violations),
+  but the cause stands.
+- IR drop 1.90% / 2.05% at the banks, whose M4 supply pins meet only the M5
+  straps; the banks need their own straps.
+- Skew across the array 126.6 ps at SS (limit 100); the top's early ingest
+  registers against the tiles' latest flops.
+- Crossings and structure need entries in the form the final netlist names
+  them (drafts written by the run); gatesim of the top trips a check inside
+  the tile's RTL that is gated by the tile's own reset pin only.
+- Top DRC had not finished when this README was written; flat timing's
+  session did not finish and is not yet diagnosed.
+- The clock tree script names its buffers' output nets after the buffers; the
+  final stage renames them (33 nets), and the script itself is to follow.
+- `make signoff` has not yet been run whole from an empty build folder; the
+  figures above come from the same make targets run stage by stage.
 - The outline goal stands in the tile's configuration; the locked limits do
   not carry it yet.
-- Both levels are larger than planned (tile about 27% over at 12
-  micro-rotations, top about twice its estimate); the specification records
-  the sizes and reasons.
-- The tile's overall mutant score is exactly at its bar.
-- The tile's assertions are gated by its own reset pin only and may fire
-  before reset in a gate-level simulation of the top.
+- Both levels are larger than planned; the specification records the sizes
+  and reasons. The tile's overall mutant score is exactly at its bar.
