@@ -105,7 +105,9 @@ now renames such nets (``_net``) before it writes the final files.
 
 Whole sign-off run of top-13 after the renaming (``build/signoff/rockling_qrd``):
 passes lock, design, bench, coverage, size, placement, macros, grid, routing,
-power, parasitics, corners, equiv, rtl, lvs, constrained, exceptions and sdc;
+power, parasitics, corners, equiv, rtl, lvs, drc (no judged marker in the 222
+of 1,106 windows the deck ran on; 27 minutes), levels, goals, constrained,
+exceptions and sdc;
 open on slack (setup -139.8 ps at SS on s_axis_tdata[87] to
 u_ingest.land_data[87], 132 endpoints; hold -7.4 ps at TT), electrical (137
 slews over 320 ps at SS, worst 509.6 ps), clocks (port skew 59.0 ps against
@@ -114,5 +116,8 @@ input), gatesim (a tile check fires from random start states) and IR (1.90%
 VDD, 2.05% VSS at the banks). Own checks on the final databases: pin offsets
 0 um over 721 links, channels 4.32 um, tile utilization 57.4%, SLVT 20.4%
 (tile) and 7.5% (top), scan shift through the top's own chains, skew across
-the array 126.6 ps at SS and 91.6 ps at FF, root to flop 552.2 ps; the flat
-timing session at SS did not finish.
+the array 126.6 ps at SS and 91.6 ps at FF, root to flop 552.2 ps; flat
+timing against the tile's models differs at 3,224 of 32,326 endpoints by more
+than 10 ps or by a missing endpoint (worst setup at SS -132.6 ps flat, -141.1
+with the models; a first try read the final files while they were being
+written again and failed).
