@@ -422,6 +422,14 @@ The top is long and narrow, as wide as the tile row.
   holds the top's logic: the ingest distribution with a register stage every
   two tiles, the per-bank staging, and at the west end the ingest landing,
   score engine, sequencer, result stream and registers.
+- A bank blocks M1 to M4, so horizontal wires pass it only on M6 or in the
+  band of rows between the bank's top and the tile row. That band is 9.72 um
+  (8.64 um of rows plus the halo), 2.16 um more than in top-13, whose global
+  route overflowed beside ``u_bank1``.
+- The ingest landing registers are fixed in the rows beside their pins before
+  global placement and released after it, so the placer builds their fan-out
+  around them. The stream pins are placed in bit order on every fourth M4
+  track from the south edge.
 - ``s_axis_*`` and ``m_axis_*`` enter on the west edge at the strip's height.
   ``ahb_*``, ``irq``, ``fab_clk``, ``fab_rst_n`` and ``scan_*`` are on the
   south edge under the west cluster, and ``core_clk`` and ``core_rst_n`` at
@@ -431,7 +439,7 @@ The top is long and narrow, as wide as the tile row.
   of 2.16 um, so a tile placed on that grid keeps its rows and pin tracks on
   the top's grid. The die of the top follows from the tile: 8 tiles, 7
   channels, two margins and the core inset make it about 780 um wide, and the
-  tile, the bank strip and a band of rows between them about 136 um high.
+  tile, the bank strip and the band of rows between them about 138 um high.
 - Tiles route M1 to M6 and have their supply pins on M6. The top routes to M7,
   which is vertical, so over the tiles it routes only north-south. M8 and M9
   carry the power mesh, joined to the tiles' M6 straps through M7.
@@ -463,6 +471,11 @@ insertion. The budgets therefore count from the mean arrival, which the
 integration notes give at SS and FF, and the SoC balances its clock to the
 block's insertion as it does for any hardened block with its own tree.
 
+A leaf whose earliest register would lie more than 95 ps ahead of the latest
+tile flops (the tile pin's arrival plus the view's max_clock_tree_path) gets
+one more buffer, for up to three rounds, and so does a leaf with a stream port
+register more than 20 ps ahead of the mean.
+
 Budgets at SS: tile pin to tile flop at most 350 ps, root to tile pin at most
 245 ps, root to any flop at most 595 ps, skew across the array at most 100 ps.
 fab_clk has a small local tree in the west cluster. Skew and insertion are
@@ -475,8 +488,10 @@ The static IR-drop limit of 2% a rail is shared between the levels, because
 their drops add: 1.0% inside the tile, fed at its M6 pins, and 1.0% at the top,
 fed at its M9 pins. Each bank counts 2.0 mW. At the top each tile instance is
 loaded with the power of the tile's own workload run, so the top's drop
-includes the current that the tiles draw through the mesh. SLVT cells stay at
-or below 32% of the cells of the tile and of the top.
+includes the current that the tiles draw through the mesh. The top's grid has
+M5 straps every 2.7 um, M6 every 5.4 um, M7 every 5.4 um and M8 and M9 every
+10.8 um, and M5 straps every 1.08 um over each bank, whose supply pins are M4
+bars. SLVT cells stay at or below 32% of the cells of the tile and of the top.
 
 Sizes
 -----
@@ -537,3 +552,12 @@ tile (SLVT swap of 26 cells). From the freeze on, the tile's outline
 is a goal on ``die_area_um2`` in the tile's sign-off configuration; the locked
 limits do not carry it yet. A later RTL change needs a reason from a report, a
 review finding or a failing test.
+
+Changes since the freeze:
+
+- ``qrd_tile_control``: the tile's assertions start only once the tile has
+  been held in reset. The top drives the tile's ``core_rst_n`` from a register,
+  which the top's gate-level runs start at random, and ``givens_ready_before_slot``
+  and ``no_command_in_pass`` fired in those runs before the reset arrived
+  (sign-off's gatesim of top-13). The arming flag is read only by assertions,
+  which synthesis removes, so the tile's netlist is unchanged.

@@ -387,22 +387,33 @@ module qrd_tile_control
     end
   end
 
+  // CHECKS
+  // The top drives core_rst_n from a register, which a gate-level run of the top starts at
+  // random, so the checks start only once the tile has been held in reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // y lands exactly in the first slot of each group of a chained pass
-  y_lands_in_slot: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  y_lands_in_slot: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_armed)
     !y_valid || bc_from_chain);
-  y_lands_when_due: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  y_lands_when_due: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_armed)
     !bc_from_chain || y_valid);
 
-  givens_ready_before_slot: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  givens_ready_before_slot: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_armed)
     !(bc_load && givens_rows[bc_row]) || givens_ready[bc_row]);
 
-  r_landed_before_use: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  r_landed_before_use: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_armed)
     !(givens_seed && !start_q) || r_pending || r_valid);
 
-  one_r_per_pass: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  one_r_per_pass: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_armed)
     !r_valid || !r_pending);
 
-  no_command_in_pass: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  no_command_in_pass: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_armed)
     !cmd_valid || !pass_active);
 
 endmodule

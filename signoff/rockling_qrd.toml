@@ -85,20 +85,32 @@ modes = ["func"]
 reason = "each reset input enters only its own two-flop qrd_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "scan_en deselects the reset input at the first flop of each reset synchronizer, which then shifts as a link of its chain"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["config_req", "event_ack", "config_ack", "event_req", "core_reset_n", "fab_reset_n"]
+from = ["u_ahb_regs.config_req", "u_ahb_regs.event_ack", "u_core_crossing.config_ack", "u_core_crossing.event_req",
+        "u_core_reset_sync.rst_n_out", "u_fab_reset_sync.rst_n_out"]
 reason = "request and acknowledge of both four-phase handshakes, and each domain's in-reset level, each into its own qrd_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["fab_config_enable", "fab_config_users", "event_done", "event_error", "event_selected"]
+from = ["u_ahb_regs.config_enable", "u_ahb_regs.config_users", "u_core_crossing.event_done",
+        "u_core_crossing.event_error", "u_core_crossing.event_selected"]
 reason = "held from before the request until the acknowledge, and taken only once the request has passed its synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[29]", "ahb_hrdata[30]"]
+reason = "bits 6:5 of each user byte in SELECTED_0 and SELECTED_1 are 0 by the register map, and in the two upper bytes no other register drives them"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[61]", "m_axis_tdata[62]"]
+reason = "bits 6:5 of each user byte of the index beat are 0, and bits 63:43 of an R beat are 0; in bytes 5 to 7 no R field shares them"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only HTRANS[1] tells a transfer from IDLE or BUSY"
 
 # SCAN
 [[inserted]]

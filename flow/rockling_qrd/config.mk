@@ -62,6 +62,7 @@ export POST_FLOORPLAN_TCL = $(ROCKLING_DIR)/floorplan_post.tcl
 # strip to about 55% and global routing overflowed there (top-11); 0.35 spreads them.
 export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROCKLING_DIR)/place_skip_io_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(ROCKLING_DIR)/place_post.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(ROCKLING_DIR)/cts_pre.tcl
@@ -72,13 +73,11 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 # Global routing of top-13 kept 420 to 520 gcells over capacity by one or two
 # horizontal tracks, all within x = 160 to 200 um, where the score unit's
-# logic straddles u_bank1: a bank blocks M1 to M4, so only M6 crosses it. The
-# global router ends with that overflow instead of stopping, and detailed
-# routing resolves it or leaves violations that sign-off counts.
-# Repair after global routing inserted 90 long-wire buffers, 24 of which found
-# no legal site (DPL-0036, top-13), so the top skips that repair: slews left
-# over stand in sign-off's electrical check.
-export SKIP_INCREMENTAL_REPAIR = 1
+# logic straddles u_bank1: a bank blocks M1 to M4, so only M6 and the band of
+# rows above the bank carry horizontal wires past it. The band is now 2.16 um
+# wider (floorplan.py). The global router still ends with any overflow left
+# instead of stopping, and detailed routing resolves it or leaves violations
+# that sign-off counts.
 export PRE_GLOBAL_ROUTE_TCL = $(ROCKLING_DIR)/grt_pre.tcl
 # Thirty extra iterations left the overflow where five did (top-13), so five.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -7,20 +7,16 @@ source /opt/signoff/sdc.tcl
 # slow view gives as min_clock_tree_path and max_clock_tree_path. Each logic branch gets a chain
 # of buffers ahead of its first buffer until the mean slow arrival of its registers reaches the
 # tile pin's arrival plus the midpoint of that insertion, so that the array lands together.
-proc tile_insertion_ps { lib_file } {
+proc tile_clock_tree_ps { lib_file type } {
   set channel [open $lib_file]
   set text [read $channel]
   close $channel
-  set values {}
-  foreach type {min max} {
-    # The brace after cell_rise(scalar) is matched by '.', which keeps the proc body balanced.
-    set pattern "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
-    if { ![regexp $pattern $text -> value] } {
-      utl::error FLW 943 "No ${type}_clock_tree_path on the clock pin in $lib_file."
-    }
-    lappend values $value
+  # The brace after cell_rise(scalar) is matched by '.', which keeps the proc body balanced.
+  set pattern "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
+  if { ![regexp $pattern $text -> value] } {
+    utl::error FLW 943 "No ${type}_clock_tree_path on the clock pin in $lib_file."
   }
-  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+  return $value
 }
 
 # The logic branch that clocks a register pin, through buffers, inverters and clock gates.
@@ -74,7 +70,8 @@ proc pin_arrival_ps { pin corner } {
 # that the first reading picked.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set insertion_ps [tile_insertion_ps $::env(TILE_LIB_SLOW)]
+set insertion_max_ps [tile_clock_tree_ps $::env(TILE_LIB_SLOW) max]
+set insertion_ps [expr { ([tile_clock_tree_ps $::env(TILE_LIB_SLOW) min] + $insertion_max_ps) / 2.0 }]
 set delay_cells 0
 for { set round 0 } { $round < 24 } { incr round } {
   set means [branch_means slow]
@@ -130,6 +127,37 @@ for { set t 0 } { $t < 8 } { incr t } {
 }
 utl::info FLW 949 "$bank_cells delay buffers on the bank clocks after $round rounds."
 
+# EARLY LEAVES
+# Skew across the array counts the tiles' flops with the top's, and the latest tile flops come
+# the tile's longest insertion after its pin. A leaf net whose earliest register is more than
+# 85 ps ahead of them gets one more buffer a round, for up to three rounds: top-13 had leaves at
+# 425.6 ps against tile flops at 552.2 ps at SS. The margin to the limit of 100 ps is for the
+# routed tree, whose tile flops came about 40 ps later than this estimate.
+set latest_tile_ps 0.0
+for { set t 0 } { $t < 8 } { incr t } {
+  set latest_tile_ps [expr { max($latest_tile_ps, [pin_arrival_ps [get_pins u_tile$t/core_clk] slow] + $insertion_max_ps) }]
+}
+set leaf_cells 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set early {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if { [dict get $corners slow] * 1e12 < $latest_tile_ps - 85.0 } {
+      dict set early [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  if { [dict size $early] == 0 } {
+    break
+  }
+  foreach net [dict keys $early] {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name clock_leaf -net_name clock_leaf_net
+    incr leaf_cells
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 951 [format "%d leaf buffers after %d rounds for tile flops at up to %.1f ps (SS)." \
+  $leaf_cells $round $latest_tile_ps]
+
 # HOLD BEFORE REPAIR
 # The kinds of endpoint that miss hold at FF once the tree is built, for the run's record.
 proc hold_summary {} {
@@ -147,40 +175,98 @@ proc hold_summary {} {
   }
 }
 
-# INGEST PORT REGISTERS
-# The ingest inputs arrive 578 ps after the mean clock, and with OCV on both clock paths the
+# STREAM PORT REGISTERS
+# Sign-off allows a port register 5% of the period from the mean arrival of all registers, and
+# the landing registers at the west end came up to 59 ps early on their leaves (top-13). The
+# ingest inputs also arrive 578 ps after the mean clock, and with OCV on both clock paths the
 # registers that take them, s_axis_tready above all, missed setup by up to 62.6 ps after the tree
-# (top-11). Each leaf net of the registers that miss gets one more buffer for them, about 25 ps
-# at SS, inside the 5% of the period that sign-off allows a port register from the mean. They are
-# found under a stand-in input delay: the mean plus 578 ps plus 25 ps for the late derate of the
-# reference register's clock path. The constraints proper are read only once, after every change
-# to the tree, because OpenSTA crashed after a port delay with a reference register had been
-# replaced (top-12, first try).
-set mean_ps [mean_clock_arrival core_clk slow]
-set_input_delay -clock core_clk -max [expr { $mean_ps + 578.0 + 25.0 }] \
-  [get_ports s_axis_* -filter "direction == input"]
-# The endpoints are collected first: timing again (for an arrival) frees the paths found.
-set missing_cells {}
-foreach path [find_timing_paths -from [get_ports s_axis_* -filter "direction == input"] -path_delay max \
-    -corner slow -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-  lappend missing_cells [get_cells -of_objects [get_property $path endpoint]]
-}
-set late_pins {}
-foreach cell $missing_cells {
-  set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
-  if { [llength $clock_pin] != 1 } {
-    continue
+# (top-11). Each leaf net with an early stream register, or with an ingest register that misses
+# setup under a stand-in input delay (the mean plus 578 ps plus 25 ps for the late derate of the
+# reference register's clock path), gets one more buffer, about 25 ps at SS, for up to three
+# rounds. The constraints proper are read only once, after every change to the tree, because
+# OpenSTA crashed after a port delay with a reference register had been replaced (top-12).
+proc register_clock_pin { pin } {
+  if { [catch { get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK" } clock_pin] } {
+    return ""
   }
-  if { [pin_arrival_ps $clock_pin slow] - $mean_ps < 10.0 } {
+  return [expr { [llength $clock_pin] == 1 ? $clock_pin : "" }]
+}
+
+# The registers that take a stream input or drive a stream output, through buffers only.
+proc stream_register_clock_pins {} {
+  set flops {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![regexp {^[sm]_axis_} [$bterm getName]] } {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while { [llength $nets] > 0 } {
+      set nets [lassign $nets net]
+      if { [$bterm getIoType] eq "INPUT" } {
+        set iterms {}
+        foreach iterm [$net getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend iterms $iterm
+          }
+        }
+        set next_pin Y
+      } else {
+        set iterms [lsearch -all -inline -not [list [$net getFirstOutput]] NULL]
+        set next_pin A
+      }
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [string match SDF* $master] } {
+          dict set flops [$inst getName] 1
+        } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+          lappend nets [[$inst findITerm $next_pin] getNet]
+        }
+      }
+    }
+  }
+  return [lmap name [dict keys $flops] { get_pins "[string map {[ \[ ] \]} $name]/CLK" }]
+}
+
+set stream_clock_pins [stream_register_clock_pins]
+set late_leaves 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set mean_ps [mean_clock_arrival core_clk slow]
+  set candidates {}
+  foreach clock_pin $stream_clock_pins {
+    if { [pin_arrival_ps $clock_pin slow] < $mean_ps - 20.0 } {
+      lappend candidates $clock_pin
+    }
+  }
+  set_input_delay -clock core_clk -max [expr { $mean_ps + 578.0 + 25.0 }] \
+    [get_ports s_axis_* -filter "direction == input"]
+  # The endpoints are collected first: timing again (for an arrival) frees the paths found.
+  set missing {}
+  foreach path [find_timing_paths -from [get_ports s_axis_* -filter "direction == input"] -path_delay max \
+      -corner slow -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+    lappend missing [get_property $path endpoint]
+  }
+  foreach pin $missing {
+    set clock_pin [register_clock_pin $pin]
+    if { $clock_pin ne "" && [pin_arrival_ps $clock_pin slow] - $mean_ps < 10.0 } {
+      lappend candidates $clock_pin
+    }
+  }
+  set late_pins {}
+  foreach clock_pin [lsort -unique $candidates] {
     dict lappend late_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
+  if { [dict size $late_pins] == 0 } {
+    break
+  }
+  dict for {net pins} $late_pins {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -buffer_name clock_late -net_name clock_late_net
+  }
+  incr late_leaves [dict size $late_pins]
+  estimate_parasitics -placement
 }
-dict for {net pins} $late_pins {
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -buffer_name clock_late -net_name clock_late_net
-}
-estimate_parasitics -placement
-utl::info FLW 950 "[dict size $late_pins] leaf nets of ingest port registers take a late buffer\
-  ([llength [concat {*}[dict values $late_pins]]] registers); mean arrival [format %.1f $mean_ps] ps at SS."
+utl::info FLW 950 "$late_leaves leaf nets of [llength $stream_clock_pins] stream port registers take a late buffer in\
+  $round rounds; mean arrival [format %.1f [mean_clock_arrival core_clk slow]] ps at SS."
 
 # CONSTRAINTS
 # Port delays count from the tree's mean arrival, so the constraints are read once it is final.

@@ -15,7 +15,7 @@ proc clock_buffer { name master x y input_net } {
   $inst setLocation [expr { round($x) }] [expr { round($y) }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [clock_net $name]
+  set output_net [clock_net ${name}_net]
   [$inst findITerm Y] connect $output_net
   return $output_net
 }

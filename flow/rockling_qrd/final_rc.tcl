@@ -5,11 +5,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # NET NAMES
-# The clock tree script names each of its buffers' output nets after the
-# buffer. Verilog can't hold a wire and an instance of one name in a module,
-# so sign-off could not read top-13's netlist, and its SPEF nodes of those
-# nets read as pins. Such nets take the suffix _net before the final files
-# are written.
+# Verilog can't hold a wire and an instance of one name in a module, and the
+# SPEF nodes of such a net read as pins (top-13, whose clock tree script named
+# its buffers' output nets after the buffers). Any such net takes the suffix
+# _net before the final files are written.
 set renamed 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]

@@ -11,7 +11,7 @@ TILES = 8
 CHANNEL = Fraction("4.32")        # plain channel between neighbouring tiles
 SIDE_MARGIN = Fraction("6.48")    # west and east rows beside the tile row
 CORE_MARGIN = Fraction("2.16")    # die edge to core edge on every side
-BANK_BAND = Fraction("6.48")      # rows between the bank tops and the tile row
+BANK_BAND = Fraction("8.64")      # rows between the bank tops and the tile row
 MAX_CHANNEL = Fraction(10)
 MAX_SIDE_MARGIN = Fraction(10)
 
