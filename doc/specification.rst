@@ -560,4 +560,7 @@ Changes since the freeze:
   which the top's gate-level runs start at random, and ``givens_ready_before_slot``
   and ``no_command_in_pass`` fired in those runs before the reset arrived
   (sign-off's gatesim of top-13). The arming flag is read only by assertions,
-  which synthesis removes, so the tile's netlist is unchanged.
+  which synthesis removes with it, but Yosys then maps ``u_control`` to other
+  gates (same cell area and flop count). The routed tile of tile-15 keeps the
+  netlist of the earlier RTL; sign-off's RTL comparison of its final netlist
+  with the current RTL passes.
