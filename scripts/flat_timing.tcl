@@ -34,8 +34,31 @@ if { $mode eq "flat" } {
 if { $::env(FLAT_STAGE) eq "final" } {
   set ::clock_tree_built 1
 }
+# Port budgets count from the mean clock arrival of the top's own registers,
+# as sign-off measures it with the tiles as macros. In the flat design the
+# registers inside the tiles would join that mean and move every port's
+# reference by about 25 ps (top-13), so they are left out while the
+# constraints are read.
 set qrd_mode func
+if { $mode eq "flat" } {
+  set ::flat_tile_prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
+  rename ::sta::all_registers ::sta::all_registers_flat
+  proc ::sta::all_registers { args } {
+    set kept {}
+    foreach object [::sta::all_registers_flat {*}$args] {
+      set name [get_full_name $object]
+      if { [lsearch -exact $::flat_tile_prefixes "[lindex [split $name /] 0]/"] < 0 } {
+        lappend kept $object
+      }
+    }
+    return $kept
+  }
+}
 read_sdc flow/rockling_qrd/func.sdc
+if { $mode eq "flat" } {
+  rename ::sta::all_registers {}
+  rename ::sta::all_registers_flat ::sta::all_registers
+}
 if { $::env(FLAT_STAGE) eq "final" } {
   set_propagated_clock [all_clocks]
 }
