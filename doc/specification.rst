@@ -471,10 +471,12 @@ insertion. The budgets therefore count from the mean arrival, which the
 integration notes give at SS and FF, and the SoC balances its clock to the
 block's insertion as it does for any hardened block with its own tree.
 
-A leaf whose earliest register would lie more than 95 ps ahead of the latest
+A leaf whose earliest register would lie more than 75 ps ahead of the latest
 tile flops (the tile pin's arrival plus the view's max_clock_tree_path) gets
-one more buffer, for up to three rounds, and so does a leaf with a stream port
-register more than 20 ps ahead of the mean.
+one more buffer a round, for up to six rounds, and a leaf with a stream port
+register more than 20 ps ahead of the mean one more for up to three. The
+margin to the limit of 100 ps is for the routed tree, whose tile flops came
+about 24 ps later than the estimate at the tree step (top-14).
 
 Budgets at SS: tile pin to tile flop at most 350 ps, root to tile pin at most
 245 ps, root to any flop at most 595 ps, skew across the array at most 100 ps.

@@ -69,6 +69,11 @@ export PRE_CTS_TCL = $(ROCKLING_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(ROCKLING_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
+# Top-14 met setup in the flow's estimate (-0.026 ps after global routing) and
+# missed it by 30.5 ps at sign-off; its repaired slews came up to 107.7 ps
+# over the limit of 320 ps once routed. Repair aims 30 ps and 20% inside.
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
 
 # ROUTING
 # Global routing of top-13 kept 420 to 520 gcells over capacity by one or two

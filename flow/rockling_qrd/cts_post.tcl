@@ -130,18 +130,19 @@ utl::info FLW 949 "$bank_cells delay buffers on the bank clocks after $round rou
 # EARLY LEAVES
 # Skew across the array counts the tiles' flops with the top's, and the latest tile flops come
 # the tile's longest insertion after its pin. A leaf net whose earliest register is more than
-# 85 ps ahead of them gets one more buffer a round, for up to three rounds: top-13 had leaves at
-# 425.6 ps against tile flops at 552.2 ps at SS. The margin to the limit of 100 ps is for the
-# routed tree, whose tile flops came about 40 ps later than this estimate.
+# 75 ps ahead of them gets one more buffer a round, for up to six rounds. Top-13 had leaves at
+# 425.6 ps against tile flops at 552.2 ps at SS. Top-14, at 85 ps and three rounds, still had
+# the score unit's gated norm leaves and the weight registers at 432 ps routed, against tile
+# flops at up to 534.5 ps, which this estimate put at 510.9 ps.
 set latest_tile_ps 0.0
 for { set t 0 } { $t < 8 } { incr t } {
   set latest_tile_ps [expr { max($latest_tile_ps, [pin_arrival_ps [get_pins u_tile$t/core_clk] slow] + $insertion_max_ps) }]
 }
 set leaf_cells 0
-for { set round 0 } { $round < 3 } { incr round } {
+for { set round 0 } { $round < 6 } { incr round } {
   set early {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    if { [dict get $corners slow] * 1e12 < $latest_tile_ps - 85.0 } {
+    if { [dict get $corners slow] * 1e12 < $latest_tile_ps - 75.0 } {
       dict set early [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
