@@ -23,7 +23,7 @@ Hand-off views
      - the tile flow, from the final database
    * - Liberty, SS and FF
      - ``qrd_tile``
-     - the tile flow, one corner a session, from an SDC without a driving cell
+     - the tile flow, one corner a session, from an SDC without driving cells or port loads
    * - netlist, SPEF, SDC
      - both levels
      - the flow and sign-off runs

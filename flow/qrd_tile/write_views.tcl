@@ -16,18 +16,26 @@ if { [file exists $spef] } {
   estimate_parasitics -placement
 }
 
-# CONSTRAINTS WITHOUT DRIVING CELLS
-# write_timing_model folds a port's driving cell into its arcs, and the top
-# times its own drivers. The views mode leaves out the clock driver, and the
-# data drivers are ignored here as well. Port delays of a tile with a tree
-# count from its mean clock arrival, so the parasitics come first.
+# CONSTRAINTS WITHOUT DRIVING CELLS OR LOADS
+# write_timing_model folds a port's driving cell and its load into the arcs,
+# and the top times its own drivers and loads. With the constraints' 10 fF on
+# scan_out, the arc from the clock to scan_out[0] read 405.1 ps at 1.44 fF
+# against 376.5 ps without it, and flat timing of top-14 found the tile's scan
+# outputs about 20 ps earlier than the views did. The views mode leaves out the
+# clock driver, and the other drivers and every load are ignored here. Port
+# delays of a tile with a tree count from its mean clock arrival, so the
+# parasitics come first.
 set qrd_mode views
 set ::clock_tree_built [expr { ![string match {[23]_*} $::env(VIEW_SOURCE)] }]
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell { args } {}
+foreach command {set_driving_cell set_load} {
+  rename $command ${command}_kept
+  proc $command { args } {}
+}
 source $::env(TILE_SDC)
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename ${command}_kept $command
+}
 
 if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
