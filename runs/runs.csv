@@ -30,3 +30,4 @@ top-10,rockling_qrd,working tree near 9968845,4_cts,,,,,,,,,balanced trunk (tile
 top-11,rockling_qrd,working tree near 9968845,5_1_grt,-62.6,,,,,,,,bank clock buffers (2820 hold buffers); ingest tready -62.6 ps; global route did not converge (packed west half)
 top-12,rockling_qrd,5ebbcb5,3_place,,,,,,,,,placement spread at density 0.35; stopped when the tile's ECO changed its views
 top-13,rockling_qrd,9772011,6_final,-139.8,,-7.4,517,0,,,45756,first routed top against tile-15's views; sign-off figures (SS setup on ingest ports; TT hold); global route overflow 517 beside u_bank1 cleared by detailed routing; nets renamed apart from instances in the final stage
+top-14,rockling_qrd,1b5e5cc,6_final,-30.5,-816.7,3.9,171,0,6479,72.5,46529,landing registers beside their pins; band over the banks 2.16 um wider; bank straps; sign-off figures (SS setup in the score unit; FF hold); IR 0.61%; port skew 20.1 ps

@@ -13,5 +13,7 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# The picture is about 600 pixels across whatever the block's size.
-save_image -resolution [expr {max($width, $height) / 600.0}] $::env(LAYOUT_PNG)
+# The picture is about 600 pixels across, or 1,800 for a block more than three
+# times as wide as high, so that the top's strip stays readable.
+set pixels [expr {$width > 3 * $height ? 1800.0 : 600.0}]
+save_image -resolution [expr {max($width, $height) / $pixels}] $::env(LAYOUT_PNG)
