@@ -563,6 +563,6 @@ Changes since the freeze:
   and ``no_command_in_pass`` fired in those runs before the reset arrived
   (sign-off's gatesim of top-13). The arming flag is read only by assertions,
   which synthesis removes with it, but Yosys then maps ``u_control`` to other
-  gates (same cell area and flop count). The routed tile of tile-15 keeps the
-  netlist of the earlier RTL; sign-off's RTL comparison of its final netlist
-  with the current RTL passes.
+  gates (same cell area and flop count). Sign-off's RTL comparison of
+  tile-15's final netlist with the current RTL passed, and tile-16, rebuilt
+  from the current RTL by ``make signoff``, is signed off.

@@ -31,3 +31,5 @@ top-11,rockling_qrd,working tree near 9968845,5_1_grt,-62.6,,,,,,,,bank clock bu
 top-12,rockling_qrd,5ebbcb5,3_place,,,,,,,,,placement spread at density 0.35; stopped when the tile's ECO changed its views
 top-13,rockling_qrd,9772011,6_final,-139.8,,-7.4,517,0,,,45756,first routed top against tile-15's views; sign-off figures (SS setup on ingest ports; TT hold); global route overflow 517 beside u_bank1 cleared by detailed routing; nets renamed apart from instances in the final stage
 top-14,rockling_qrd,1b5e5cc,6_final,-30.5,-816.7,3.9,171,0,6479,72.5,46529,landing registers beside their pins; band over the banks 2.16 um wider; bank straps; sign-off figures (SS setup in the score unit; FF hold); IR 0.61%; port skew 20.1 ps
+tile-16,qrd_tile,3788e64,6_final,3.1,,8.9,,0,4503,57.3,31558,make signoff from an empty build folder; tile rebuilt from the RTL with armed checks; ECO 19 cells to SLVT; SIGNOFF PASS
+top-15,rockling_qrd,3788e64,6_final,21.0,,-3.3,38,2,6482,72.5,46556,make signoff from an empty build folder against tile-16 views written without loads; setup margin 30 ps and slew margin 20%; early leaves at 75 ps; array skew 99.2 ps

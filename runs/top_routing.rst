@@ -93,10 +93,66 @@ against 385.7 ps on ``chain_out``. The views session now ignores
 ``set_load`` too (ddf1a9f); the clock tree path values and the LEF are
 unchanged.
 
-Top-15
-------
+Top-15 and tile-16: make signoff
+--------------------------------
 
-Top-15 runs in ``make signoff`` from an empty build folder at commit
-ddf1a9f, with the tile rebuilt from the current RTL and its views written
-without loads. Its settings against top-14's misses: early leaves at 75 ps for
-up to six rounds, a setup margin of 30 ps and a slew margin of 20% in repair.
+``make signoff`` ran once from an empty build folder, in a clean clone (at
+``/var/cache``, outside the checkout), from 12:20 to 15:00 on 8 threads. It
+started at d522c3d and was brought forward to 3788e64 while the tile was
+being built: the commits in between changed only the top's flow settings, the
+views script and documents, each before the run read it, so every layout is
+that of 3788e64's files. ``runs/reports/make_signoff_steps.txt`` holds each
+step's exit status.
+
+Tile-16 is the tile rebuilt from the current RTL (the armed checks map
+``u_control`` to other gates). Before its ECO it missed register-to-register
+setup by 1.8 ps at SS; 19 cells went to SLVT (+16.3 ps in the ECO's own
+analysis). Its whole sign-off run says SIGNOFF PASS (27 checks): setup
++3.1 ps at SS, hold +8.9 ps at FF, IR 0.26%, 4.21 mW, 57.3% utilization,
+31,558 cells. Its views, written without port loads, give an insertion of
+202.4 to 262.4 ps at SS (tile-15: 228.5 to 278.6 ps).
+
+Top-15 against those views, with early leaves from 75 ps for up to six
+rounds, a setup margin of 30 ps and a slew margin of 20%:
+
+============================  ===============  ===============
+figure                        top-14           top-15
+============================  ===============  ===============
+global route overflow         171              38
+setup at SS (sign-off)        -30.5 ps         +21.0 ps
+hold at FF (sign-off)         +3.9 ps          -3.3 ps
+slews over 320 ps at SS       25 pins          0
+port skew (limit 44.4 ps)     20.1 ps          43.7 ps
+IR drop (limit 1.0%)          0.61%            0.58%
+array skew at SS (own)        120.8 ps         99.2 ps
+flat timing endpoints off     3,303            1,892
+router and DRC markers        0 and 0          2 and 2
+============================  ===============  ===============
+
+The tree step added 24 delay buffers on the logic branches, 79 on the bank
+clocks and 126 leaf buffers (three rounds were enough); hold repair inserted
+2,707 buffers. Setup repair at the tree and after global routing ended at
++30.0 and +17.0 ps in the flow's estimate, hold at +3.1 and +6.2 ps against
+its 15 ps margin (RSZ-0064). Detailed routing ended with 0 violations in
+34.5 minutes (20.7 GB).
+
+Whole sign-off run of top-15: 25 checks pass. Open: hold -3.3 ps at FF on
+five endpoints (8.1 ps in all), and one M4 spacing conflict between VSS and
+net7918 at (232.012, 11.898) um, which both the router-rule check and the
+deck report (2 markers each) while the router's own last pass reported none.
+Electrical failed only on its stale pending row from top-14: no slew is over
+the limit. Port skew passes at 43.7 ps, close to its limit of 44.4 ps.
+
+The project's own checks in the same run: four-state, scan shift at both
+levels (tile chains 1,897 and 1,898 flops, top chains 2,234, 2,234, 2,235
+and 113), pin offsets (0 um over 721 links), tile insertion and skew (302.8
+and 53.7 ps at SS), the top's tree (array skew 99.2 ps at SS and 91.4 ps at
+FF, root to any flop 519.9 ps, insertion inside a tile 281.4 ps), channels
+(4.32 um), tile utilization (57.3%) and SLVT share (tile 20.7%, top 7.6%)
+pass, each with its negative run. Flat timing fails: 1,892 endpoints differ
+by more than 10 ps, with ports now within 16.8 ps and registers within
+7.3 ps, but tile input pins up to 160.7 ps (``u_tile4/scan_in[1]``, setup
+at SS), which is not yet diagnosed. The worst slacks agree.
+
+Next: a scripted ECO stage on the routed top for the five hold endpoints and
+the one M4 conflict (reroute net7918).
