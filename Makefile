@@ -104,3 +104,4 @@ include tests/tests.mk
 include scripts/pictures.mk
 include scripts/checks.mk
 include scripts/signoff.mk
+include scripts/handoff.mk

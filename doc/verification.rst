@@ -56,19 +56,83 @@ the port rules of the interface in every cycle.
    * - ``test=ahb``
      - every register, ERROR responses, wait states, irq
    * - ``test=core_reset +seed=2``
-     - core reset alone mid-packet, mid-selection and mid-result, in every
-       cycle of the crossings, and an ingest beat in the first cycle after
+     - core reset alone mid-packet, mid-selection and mid-result, in each fab
+       cycle of a configuration transfer and in the first 16 core cycles after
+       a packet error, and an ingest beat in the first cycle after
    * - ``test=fab_reset +seed=3``
-     - fab reset alone likewise, and an AHB access on each of the first four
-       edges after release
-   * - ``test=both_reset +seed=4``
-     - both resets with staggered releases
+     - fab reset alone mid-packet, mid-selection and mid-result, in each fab
+       cycle of a configuration transfer and in the first 16 core cycles after
+       a packet error, a packet offered as the reset falls, and an AHB write on
+       each of the first four edges after release
+   * - ``test=both_reset +seed=4`` (random start)
+     - both resets released together after exactly 20 ns at power-on, then
+       both mid-packet with accesses in the first cycles after, staggered
+       releases mid-selection and mid-result, and both in the first 8 fab
+       cycles of a configuration transfer
    * - ``test=config +seed=5``
      - back-to-back USERS writes racing packet starts, ENABLE cleared inside a
        packet
+   * - ``test=core_reset_sweep +seed=6`` (random start)
+     - core reset released first after exactly 20 ns at power-on, then core
+       resets of exactly 20 ns in each core cycle of a USERS transfer, a done
+       event, a packet-error event, a waiting USERS write and the
+       configuration sent after a fab reset, STATUS and a USERS write during
+       the reset, and accesses in the first cycle after
+   * - ``test=fab_reset_sweep +seed=7`` (random start)
+     - fab reset released first after exactly 20 ns at power-on, then fab
+       resets and both resets together of exactly 20 ns in the same
+       transfers, one reset starting in each core cycle of the other, a
+       result taken from the first cycle after a fab reset, and accesses in
+       the first cycle after
 
 Results on commit d0bfdf0 (``signoff run --only design,bench``): all ten runs
 pass, about 3 s of simulation together, selection_cycles 10,831.
+
+Resets
+~~~~~~
+
+The reset runs follow the specification (Resets) and the interface description
+(Ingest stream, AHB-Lite registers). A run marked random start passes
+``+verilator+rand+reset+2`` and its own seed, so every flop of the design starts
+at a random value, and its power-on reset ends after exactly the minimum length
+of 20 ns. Every register must then read its reset value, and the first packet
+must give the model's result.
+
+The sweep runs hold every reset at exactly 20 ns. A pulse starts and ends clear
+of both clock edges, so each sweep step lands in one known core cycle.
+
+- A reset falls in each core cycle of every transfer between the clocks: a
+  USERS transfer, a done event, a packet-error event, and the configuration
+  sent after the peer's reset. On the RTL a configuration transfer takes 9 fab
+  cycles and an event transfer ends 17 to 20 core cycles after its cause, and
+  the sweeps run a few cycles past both.
+- After each reset an ingest beat is offered in the first core cycle and an
+  AHB read is issued on the first fab_clk edge. After a core reset the packet
+  waits for the configuration and must use the USERS that the registers show.
+  After a fab reset the packet waits for ENABLE and every register reads its
+  reset value, and when the fab reset ends last the read gets the ERROR
+  response.
+- Late in a core reset STATUS must read CORE_IN_RESET with CONFIG_BUSY clear,
+  and a USERS write must complete without a wait state.
+
+Every run also checks that no port takes a transfer while its logic is in
+reset. ``s_axis_tready`` and ``m_axis_tvalid`` must be low from the fourth core
+edge of a core reset, and ``ahb_hreadyout`` high from the fourth fab edge of a
+fab reset. Between packets ``s_axis_tready`` must stay low from 3 fab cycles and
+4 core cycles after ``fab_rst_n`` falls until CONTROL is written.
+
+The specification leaves three outcomes open, and the bench accepts either
+result in each case:
+
+- An event whose transfer a core reset cuts may be counted once or dropped.
+  SELECTED and IRQ_STATUS must agree with the count.
+- The done event of a result whose last beat is taken in the first core cycles
+  after a fab reset may be counted or lost.
+- A USERS write that waits behind a transfer that a core reset drops may
+  complete during the reset or after the configuration is sent again.
+
+With the two sweep runs added, all twelve runs pass in about 7 s of simulation
+together (2.2 s and 2.0 s for the sweeps).
 
 Mutants
 -------

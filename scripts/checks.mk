@@ -25,6 +25,7 @@ FLAT_STAGE ?= final
 .PHONY: check-four-state check-four-state-negative check-scan-tile check-scan-top check-scan-negative \
   check-pin-offsets check-pin-offsets-negative check-clock-tile check-clock-top check-clock-negative \
   check-channels check-channels-negative check-flat-timing check-flat-timing-placed check-flat-timing-negative \
+  flat-timing-report flat-timing-report-negative \
   report-hold-buffers report-hold-buffers-negative
 
 # FOUR-STATE RESET
@@ -143,21 +144,32 @@ report-hold-buffers-negative:
 	test $$status -eq 1 && grep -q "^FAIL hold_buffers: no cell named hold" $(CHECKS_BUILD)/hold_buffers_negative/report.log
 
 # FLAT TIMING
-# Four sessions: flat and with the tile's views, each at SS for setup and at
-# FF for hold. The comparison runs only when all four have written their
-# endpoints.
+# Eight sessions: flat and with the tile's views, in func and shift mode, each
+# at SS for setup and at FF for hold. Four run at a time on one thread each,
+# the flat ones first since they take longest. The comparison runs only when
+# every session has written its endpoints.
+FLAT_SESSIONS := $(foreach design,flat model,$(foreach mode,func shift,$(foreach corner,slow fast,$(design)_$(mode)_$(corner))))
+FLAT_JOBS ?= 4
+
 check-flat-timing:
 	mkdir -p $(FLAT_DIR)
-	rm -f $(FLAT_DIR)/*_slow.txt $(FLAT_DIR)/*_fast.txt
-	cd $(CHECKS_ROOT) && status=0; for corner in slow fast; do for mode in flat model; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_STAGE=$(FLAT_STAGE) FLAT_ENDPOINTS=$(FLAT_DIR)/$${mode}_$$corner.txt \
-	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_TILE_LIB=$(CHECKS_VIEWS)/qrd_tile_$$corner.lib \
-	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep "^flat_timing\|^FAIL\|^Error" $(FLAT_DIR)/$${mode}_$$corner.log; \
-	  grep -q "^DONE flat_timing $$mode $$corner" $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
-	done; done; test $$status -eq 0 || { echo "FAIL flat_timing: a timing session did not finish"; exit 1; }
+	rm -f $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).txt $(FLAT_DIR)/$(session).log)
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(FLAT_JOBS) -k --output-sync=target \
+	  $(addprefix flat-timing-session-,$(FLAT_SESSIONS)) || { echo "FAIL flat_timing: a timing session did not finish"; exit 1; }; \
+	echo "flat_timing: $(words $(FLAT_SESSIONS)) sessions in $$(( $$(date +%s) - start )) s"
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/compare_timing.py $(FLAT_DIR)
+
+# One session, named design_mode_corner
+flat-timing-session-%:
+	cd $(CHECKS_ROOT) && FLAT_DESIGN=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
+	  FLAT_CORNER=$(word 3,$(subst _, ,$*)) FLAT_STAGE=$(FLAT_STAGE) FLAT_ENDPOINTS=$(FLAT_DIR)/$*.txt \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  FLAT_TILE_LIB=$(CHECKS_VIEWS)/qrd_tile_$(word 3,$(subst _, ,$*)).lib \
+	  $(STA) -threads 1 -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+	status=$$?; grep "^flat_timing\|^FAIL\|^Error" $(FLAT_DIR)/$*.log; \
+	test $$status -eq 0 && grep -q "^DONE flat_timing $(subst _, ,$*)$$" $(FLAT_DIR)/$*.log
 
 # A trial before routing: netlists and estimated parasitics of the placed
 # databases, with ideal clocks.
@@ -174,14 +186,39 @@ check-flat-timing-placed:
 	  FLAT_TOP_SPEF=$(CHECKS_BUILD)/flat_placed/rockling_qrd.spef FLAT_TILE_SPEF=$(CHECKS_BUILD)/flat_placed/qrd_tile.spef
 
 # The flat endpoints of the last run are compared with a copy of themselves in
-# which one setup slack is 20 ps better.
+# which one setup slack in func mode is 20 ps better.
+FLAT_NEGATIVE_DIR = $(CHECKS_BUILD)/flat_timing_negative
 check-flat-timing-negative:
-	mkdir -p $(CHECKS_BUILD)/flat_timing_negative
-	for corner in slow fast; do cp $(FLAT_DIR)/flat_$$corner.txt $(CHECKS_BUILD)/flat_timing_negative/; done
-	awk '!done && $$3 != "INF" { $$3 = sprintf("%.2f", $$3 + 20); done = 1 } { print }' \
-	  $(FLAT_DIR)/flat_slow.txt > $(CHECKS_BUILD)/flat_timing_negative/model_slow.txt
-	cp $(FLAT_DIR)/flat_fast.txt $(CHECKS_BUILD)/flat_timing_negative/model_fast.txt
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/compare_timing.py $(CHECKS_BUILD)/flat_timing_negative \
-	  > $(CHECKS_BUILD)/flat_timing_negative/check.log 2>&1; \
-	status=$$?; cat $(CHECKS_BUILD)/flat_timing_negative/check.log; \
-	test $$status -eq 1 && grep -q "^FAIL flat_timing: 1 endpoints differ" $(CHECKS_BUILD)/flat_timing_negative/check.log
+	mkdir -p $(FLAT_NEGATIVE_DIR)
+	for session in func_slow func_fast shift_slow shift_fast; do \
+	  cp $(FLAT_DIR)/flat_$$session.txt $(FLAT_NEGATIVE_DIR)/ || exit 1; \
+	  sed -e '1s/^session flat /session model /' $(FLAT_DIR)/flat_$$session.txt > $(FLAT_NEGATIVE_DIR)/model_$$session.txt; \
+	done
+	awk 'NR == 1 { sub(/^session flat /, "session model ") } NR > 1 && !done && $$3 != "INF" { $$3 = sprintf("%.2f", $$3 + 20); done = 1 } { print }' \
+	  $(FLAT_DIR)/flat_func_slow.txt > $(FLAT_NEGATIVE_DIR)/model_func_slow.txt
+	! cmp -s $(FLAT_DIR)/flat_func_slow.txt $(FLAT_NEGATIVE_DIR)/model_func_slow.txt
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/compare_timing.py $(FLAT_NEGATIVE_DIR) \
+	  > $(FLAT_NEGATIVE_DIR)/check.log 2>&1; \
+	status=$$?; cat $(FLAT_NEGATIVE_DIR)/check.log; \
+	test $$status -eq 1 && grep -q "^FAIL flat_timing: 1 endpoints differ .*(func setup SS 1 of " $(FLAT_NEGATIVE_DIR)/check.log
+
+# FLAT TIMING REPORT
+# Written for chip integration into the hand-off folder from the endpoints of
+# the last check-flat-timing run, which it does not repeat.
+HANDOFF_DIR ?= $(CHECKS_ROOT)/build/handoff
+flat-timing-report:
+	mkdir -p $(HANDOFF_DIR)/flat_timing
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/flat_report.py $(FLAT_DIR) --out $(HANDOFF_DIR)/flat_timing/report.txt
+
+# The endpoints of the last run without the views' shift-mode hold session
+flat-timing-report-negative:
+	mkdir -p $(FLAT_NEGATIVE_DIR)/report
+	rm -f $(FLAT_NEGATIVE_DIR)/report/*.txt
+	for session in $(filter-out model_shift_fast,$(FLAT_SESSIONS)); do \
+	  cp $(FLAT_DIR)/$$session.txt $(FLAT_NEGATIVE_DIR)/report/ || exit 1; \
+	done
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/flat_report.py $(FLAT_NEGATIVE_DIR)/report \
+	  --out $(FLAT_NEGATIVE_DIR)/report/report.txt > $(FLAT_NEGATIVE_DIR)/report/check.log 2>&1; \
+	status=$$?; cat $(FLAT_NEGATIVE_DIR)/report/check.log; \
+	test $$status -eq 1 && test ! -e $(FLAT_NEGATIVE_DIR)/report/report.txt && \
+	  grep -q "^FAIL flat_timing_report: .*/model_shift_fast.txt is missing" $(FLAT_NEGATIVE_DIR)/report/check.log

@@ -1,22 +1,29 @@
 source [file join [file dirname [info script]] timing_common.tcl]
 
 set check flat_timing
+set design $::env(FLAT_DESIGN)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set endpoint_file $::env(FLAT_ENDPOINTS)
+set session "$design $mode $corner"
+
+if { [lsearch -exact {func shift} $mode] < 0 } {
+  check_fail $check "FLAT_MODE is $mode, not func or shift"
+}
 
 # Setup is judged at the slow corner and hold at the fast one.
 set slack_property [dict get {slow slack_max fast slack_min} $corner]
+set path_side [dict get {slow max fast min} $corner]
 set analysis [dict get {slow setup fast hold} $corner]
 
 # DESIGN
 # flat: the top's netlist linked with the tile's, every copy with its own
 # SPEF. model: the same top with each tile as its Liberty view.
 read_corner_libraries $check $corner
-if { $mode eq "flat" } {
+if { $design eq "flat" } {
   set tiles [read_flat_top $check $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) \
     $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF)]
-} elseif { $mode eq "model" } {
+} elseif { $design eq "model" } {
   require_files $check $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_LIB)
   read_liberty $::env(FLAT_TILE_LIB)
   read_verilog $::env(FLAT_TOP_NETLIST)
@@ -27,7 +34,7 @@ if { $mode eq "flat" } {
     check_fail $check "the top holds [llength $tiles] instances of qrd_tile, not 8"
   }
 } else {
-  check_fail $check "FLAT_MODE is $mode, not flat or model"
+  check_fail $check "FLAT_DESIGN is $design, not flat or model"
 }
 
 # A placed design has no clock tree yet, so its clocks stay ideal.
@@ -39,8 +46,7 @@ if { $::env(FLAT_STAGE) eq "final" } {
 # registers inside the tiles would join that mean and move every port's
 # reference by about 25 ps (top-13), so they are left out while the
 # constraints are read.
-set qrd_mode func
-if { $mode eq "flat" } {
+if { $design eq "flat" } {
   set ::flat_tile_prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
   rename ::sta::all_registers ::sta::all_registers_flat
   proc ::sta::all_registers { args } {
@@ -54,8 +60,9 @@ if { $mode eq "flat" } {
     return $kept
   }
 }
-read_sdc flow/rockling_qrd/func.sdc
-if { $mode eq "flat" } {
+require_files $check flow/rockling_qrd/$mode.sdc
+read_sdc flow/rockling_qrd/$mode.sdc
+if { $design eq "flat" } {
   rename ::sta::all_registers {}
   rename ::sta::all_registers_flat ::sta::all_registers
 }
@@ -74,12 +81,36 @@ proc slack_of { pin property } {
   return [format "%.2f" $value]
 }
 
+# The startpoint of the worst path at a pin, or - where no path is timed.
+proc start_of { pin slack } {
+  if { $slack eq "INF" } {
+    return -
+  }
+  set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $::path_side]
+  if { $path eq "NULL" || $path eq "" } {
+    check_fail flat_timing "[get_full_name $pin] has a slack of $slack ps but no path"
+  }
+  return [get_full_name [[$path start_path] pin]]
+}
+
+# WHOLE DESIGN
+set worst_paths [find_timing_paths -path_delay $path_side -sort_by_slack -group_path_count 1]
+if { [llength $worst_paths] == 0 } {
+  check_fail $check "no path is timed"
+}
+set worst_path [lindex $worst_paths 0]
+set worst [format "%.2f" [get_property $worst_path slack]]
+set worst_endpoint [get_full_name [get_property $worst_path endpoint]]
+
 # ENDPOINTS
-# The top's own endpoints carry the same names in both designs. A tile input
-# pin is a check of the view in the model, and in the flat design the worst
-# slack through the pin, taken at the cells that its net reaches inside the tile.
+# Each line holds the kind, the endpoint, its slack and the startpoint of its
+# worst path. The top's own endpoints carry the same names in both designs. A
+# tile input pin is a check of the view in the model, and in the flat design
+# the worst slack through the pin, taken at the cells that its net reaches
+# inside the tile.
 set tile_prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
 set output [open $endpoint_file w]
+puts $output "session $design $mode $corner $analysis $worst $worst_endpoint"
 set count 0
 
 foreach pin [all_registers -data_pins] {
@@ -87,12 +118,15 @@ foreach pin [all_registers -data_pins] {
   if { [lsearch -exact $tile_prefixes "[lindex [split $name /] 0]/"] >= 0 } {
     continue
   }
-  puts $output "register $name [slack_of $pin $slack_property]"
+  set slack [slack_of $pin $slack_property]
+  puts $output "register $name $slack [start_of $pin $slack]"
   incr count
 }
 
 foreach port [all_outputs] {
-  puts $output "port [get_full_name $port] [slack_of $port $slack_property]"
+  set name [get_full_name $port]
+  set slack [slack_of $port $slack_property]
+  puts $output "port $name $slack [start_of [sta::find_pin $name] $slack]"
   incr count
 }
 
@@ -103,33 +137,31 @@ foreach tile $tiles {
     if { [lsearch -exact {core_clk VDD VSS} [lindex [split $name /] end]] >= 0 } {
       continue
     }
-    if { $mode eq "model" } {
-      set slack [slack_of $pin $slack_property]
-    } else {
-      set slack INF
-      set inner_net [[$pin term] net]
-      if { $inner_net eq "NULL" } {
-        check_fail $check "$name has no net inside the tile"
+    # The worst path through the pin, in both designs. In the flat design the pin slack of the
+    # tile's first cell inside read up to 28 ps better than that path (u_tile1/chain_in_r[0] at
+    # FF in top-16b: 167.2 ps against 139.5 ps), so no pin property stands in for it.
+    set slack INF
+    set start -
+    foreach path_end [find_timing_paths -through $pin -path_delay $path_side -group_path_count 1 -endpoint_path_count 1] {
+      set path_slack [get_property $path_end slack]
+      if { ![string is double -strict $path_slack] } {
+        check_fail $check "$name has the slack '$path_slack'"
       }
-      foreach leaf [get_pins -of_objects $inner_net -filter "direction == input"] {
-        set leaf_slack [slack_of $leaf $slack_property]
-        if { $slack eq "INF" || ($leaf_slack ne "INF" && $leaf_slack < $slack) } {
-          set slack $leaf_slack
-        }
+      if { $slack eq "INF" || $path_slack < $slack } {
+        set slack [format "%.2f" $path_slack]
+        set start [get_full_name [get_property $path_end startpoint]]
       }
     }
-    puts $output "tile_pin $name $slack"
+    puts $output "tile_pin $name $slack $start"
     incr count
   }
 }
 close $output
 
-# WHOLE DESIGN
-set worst [expr { $corner eq "slow" ? [worst_slack -max] : [worst_slack -min] }]
-puts [format "flat_timing %s %s: %s, worst slack %.1f ps over the whole design, %d endpoints in %s" \
-  $mode $corner $analysis $worst $count $endpoint_file]
+puts [format "flat_timing %s: %s, worst slack %.1f ps over the whole design at %s, %d endpoints in %s" \
+  $session $analysis $worst $worst_endpoint $count $endpoint_file]
 if { $count == 0 } {
   check_fail $check "no endpoints found"
 }
-puts "DONE flat_timing $mode $corner"
+puts "DONE flat_timing $session"
 exit 0

@@ -1,8 +1,8 @@
 # WHOLE SIGN-OFF
 # 'make signoff' rebuilds both levels from the RTL to GDS, runs the signoff
 # command on the tile and then on the top (each with --record, which writes
-# runs/signoff.csv), and then the project's own checks and their negative
-# runs. Every step after the layouts runs even when an earlier one fails; each
+# runs/signoff.csv), then the project's own checks and their negative runs,
+# and last the hand-off views. Every step after the layouts runs even when an earlier one fails; each
 # step's exit status is written to build/signoff/steps.txt, and the target
 # fails at the end if any step failed. A layout step that fails stops it at
 # once, because nothing after it can run.
@@ -17,15 +17,21 @@ SIGNOFF_OWN_CHECKS := check-four-state check-four-state-negative \
   check-clock-tile check-clock-top check-clock-negative \
   check-channels check-channels-negative \
   check-slvt check-slvt-negative \
-  check-flat-timing check-flat-timing-negative \
+  check-flat-timing check-flat-timing-negative flat-timing-report-negative \
   report-hold-buffers report-hold-buffers-negative
 
-.PHONY: signoff signoff-layouts signoff-runs signoff-checks check-slvt check-slvt-negative
+# Hand-off views of both levels and the flat timing report, once the checks have run
+SIGNOFF_HANDOFF := handoff check-views-negative
+
+# A release run adds --release, which allows no pending row.
+SIGNOFF_RUN_FLAGS ?= --record
+
+.PHONY: signoff signoff-layouts signoff-runs signoff-checks signoff-handoff check-slvt check-slvt-negative
 
 signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_BUILD)
 	rm -f $(SIGNOFF_STEPS)
-	$(MAKE) --no-print-directory signoff-runs signoff-checks
+	$(MAKE) --no-print-directory signoff-runs signoff-checks signoff-handoff
 	@echo "== steps (name, exit status)"; cat $(SIGNOFF_STEPS)
 	@! grep -qv " 0$$" $(SIGNOFF_STEPS)
 
@@ -36,15 +42,21 @@ signoff-layouts:
 
 # The top's 'levels' check reads the tile's whole run under build/signoff.
 signoff-runs:
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) --record signoff/qrd_tile.toml \
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) signoff/qrd_tile.toml \
 	  --out $(SIGNOFF_BUILD)/qrd_tile || status=$$?; echo "signoff-qrd_tile $$status" >> $(SIGNOFF_STEPS)
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) --record signoff/rockling_qrd.toml \
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) signoff/rockling_qrd.toml \
 	  --out $(SIGNOFF_BUILD)/rockling_qrd || status=$$?; echo "signoff-rockling_qrd $$status" >> $(SIGNOFF_STEPS)
 
 signoff-checks:
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  status=0; $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=$$?; \
 	  echo "$$check $$status" >> $(SIGNOFF_STEPS); \
+	done
+
+signoff-handoff:
+	for step in $(SIGNOFF_HANDOFF); do \
+	  status=0; $(MAKE) --no-print-directory $$step || status=$$?; \
+	  echo "$$step $$status" >> $(SIGNOFF_STEPS); \
 	done
 
 # SLVT SHARE OF THE FINAL LAYOUTS

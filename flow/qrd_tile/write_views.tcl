@@ -42,6 +42,12 @@ if { $::clock_tree_built } {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# CLOCK PIN TRANSITION
+# The top's taps drive each tile's clock pin with about 16 ps of transition at SS and 11 ps at
+# FF (top-16b). From an ideal edge every insertion inside came out 1 to 3 ps short, and flat
+# timing found the bank inputs' setup about 3 ps better and their hold 2 ps worse than the views.
+set_input_transition [dict get {slow 16 typical 13 fast 11} $corner] [get_ports core_clk]
+
 # TIMING MODEL
 set view_lib $::env(VIEWS_DIR)/qrd_tile_$corner.lib
 write_timing_model -library_name qrd_tile_$corner -cell_name qrd_tile $view_lib
@@ -73,22 +79,72 @@ proc input_slacks {} {
 # For the difference alone every input is launched at the clock's edge at the port.
 set_input_delay 0 -clock [get_clocks core_clk] [all_inputs -no_clocks]
 set derated [input_slacks]
+
+# CHECKS BY INPUT TRANSITION
+# write_timing_model gives each check arc one value, taken at an ideal input edge. In the top a
+# pin sees 8 to 105 ps of transition, and the first cell inside (often a hold buffer) is slower
+# for it. Flat timing of top-16b found the reset and scan inputs up to 35 ps worse at SS than the
+# views did (u_tile2/core_rst_n at -4.4 ps), and up to 18 ps better at FF. Each check arc
+# therefore becomes a table over the input's transition, from the slack at each transition
+# with the derates on.
+set check_transitions {2 10 20 40 80 160 320}
+set by_transition {}
+foreach transition $check_transitions {
+  set_input_transition $transition [all_inputs -no_clocks]
+  lappend by_transition [input_slacks]
+}
+set_input_transition 0 [all_inputs -no_clocks]
+
 foreach kind {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $kind
   set_timing_derate -late 1.0 $kind
 }
 set nominal [input_slacks]
 
+# EARLY CLOCK TO OUTPUT
+# The model's clock-to-output arcs are the late arrivals, which at FF judge hold. Flat timing of
+# top-16b found the chain outputs 6 ps earlier than the fast view at the neighbour's inputs, so
+# the fast view's arcs take each output's early arrival, nominal like the rest of the model.
+set early_shift {}
+if { $corner eq "fast" } {
+  foreach port [all_outputs] {
+    # Ports carry no arrival property; the driver of the port's net stands in for it.
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    foreach edge {rise fall} {
+      set late [get_property $driver arrival_max_$edge]
+      set early [get_property $driver arrival_min_$edge]
+      if { [string is double -strict $late] && [string is double -strict $early] } {
+        dict set early_shift [get_full_name $port] $edge [expr { $late - $early }]
+      }
+    }
+  }
+}
+
+# Growth of each arc over its nominal value at each transition.
 set growth {}
 dict for {name types} $derated {
   dict for {type edges} $types {
     dict for {edge with} $edges {
       set without [dict get $nominal $name $type $edge]
-      if { [string is double -strict $with] && [string is double -strict $without] } {
+      set row {}
+      foreach slacks $by_transition {
+        set at [dict get $slacks $name $type $edge]
+        if { ![string is double -strict $at] } {
+          set row {}
+          break
+        }
+        lappend row $at
+      }
+      if { [string is double -strict $with] && [string is double -strict $without] && $row ne "" } {
         if { $without < $with - 0.01 } {
           utl::error FLW 985 "$name: $type $edge slack without the derates ($without) is below that with them ($with)."
         }
-        dict set growth $name $type $edge [expr { max(0.0, $without - $with) }]
+        set derate_growth [expr { max(0.0, $without - $with) }]
+        dict set growth $name $type $edge [lmap at $row { expr { $derate_growth + $with - $at } }]
       }
     }
   }
@@ -102,14 +158,35 @@ set pin ""
 set type ""
 set edge ""
 set changed 0
+set shifted 0
+set delay_edge ""
+set index [join [lmap transition $check_transitions { format "%.5f" $transition }] ", "]
 foreach line $lines {
+  if { [regexp {^\s*lu_table_template\(template_1\)} $line] && $changed == 0 } {
+    lappend patched "  lu_table_template(check_transition) \{" \
+      "    variable_1 : constrained_pin_transition;" "    index_1(\"$index\");" "  \}"
+  }
   if { [regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin] } {
     set type ""
+    set delay_edge ""
+  } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> delay_edge] } {
+  } elseif { [regexp {^\s*(rise|fall)_transition\(} $line] } {
+    set delay_edge ""
+  } elseif { $delay_edge ne "" && [dict exists $early_shift $pin $delay_edge]
+             && [regexp {^(\s*)values\("([-0-9.eE+, ]+)"\);\s*$} $line -> indent values] } {
+    set shift [dict get $early_shift $pin $delay_edge]
+    set values [lmap value [split [string map {" " ""} $values] ","] { format "%.5f" [expr { $value - $shift }] }]
+    set line "${indent}values(\"[join $values ","]\");"
+    incr shifted
   } elseif { [regexp {timing_type : (\w+);} $line -> type] } {
-  } elseif { [regexp {^\s*(rise|fall)_constraint} $line -> edge] } {
-  } elseif { [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]
+  } elseif { [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge tail]
              && [dict exists $growth $pin $type $edge] } {
-    set line [format "%s%.5f%s" $head [expr { $value + [dict get $growth $pin $type $edge] }] $tail]
+    set line "$indent${edge}_constraint(check_transition)$tail"
+  } elseif { [regexp {^(\s*)values\("([-0-9.eE+]+)"\);\s*$} $line -> indent value]
+             && [dict exists $growth $pin $type $edge] } {
+    set values [lmap step [dict get $growth $pin $type $edge] { format "%.5f" [expr { $value + $step }] }]
+    lappend patched "${indent}index_1(\"$index\");"
+    set line "${indent}values(\"[join $values ", "]\");"
     incr changed
   }
   lappend patched $line
@@ -117,16 +194,27 @@ foreach line $lines {
 set channel [open $view_lib w]
 puts -nonewline $channel [join $patched "\n"]
 close $channel
+set first_largest 0.0
 set largest 0.0
 dict for {name types} $growth {
   dict for {type edges} $types {
-    dict for {edge value} $edges {
-      set largest [expr { max($largest, $value) }]
+    dict for {edge row} $edges {
+      set first_largest [expr { max($first_largest, [lindex $row 0]) }]
+      set largest [tcl::mathfunc::max $largest {*}$row]
     }
   }
 }
-utl::info FLW 986 [format "%d check values of the %s view take the derates, by up to %.1f ps." \
-  $changed $corner $largest]
+utl::info FLW 986 [format "%d check arcs of the %s view are tables over the input transition,\
+  grown by up to %.1f ps at %s ps and %.1f ps over the table." \
+  $changed $corner $first_largest [lindex $check_transitions 0] $largest]
+if { $corner eq "fast" } {
+  set largest_shift [tcl::mathfunc::max 0.0 {*}[lmap {name edges} $early_shift { tcl::mathfunc::max {*}[dict values $edges] }]]
+  utl::info FLW 988 [format "%d clock-to-output tables of the fast view take the early arrival, by up to %.1f ps." \
+    $shifted $largest_shift]
+  if { $shifted == 0 } {
+    utl::error FLW 989 "No clock-to-output arc of the fast view was found to take the early arrival."
+  }
+}
 if { $changed == 0 } {
   utl::error FLW 987 "No check arc of the $corner view was found to take the derates."
 }

@@ -1,0 +1,336 @@
+import argparse
+import csv
+import re
+import sys
+import traceback
+
+
+class Failure(Exception):
+    pass
+
+
+PIN = re.compile(r'^\s*pin\("?([^")]+)"?\)\s*\{')
+TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
+TABLE = re.compile(r"^\s*(\w+)\s*\([^)]*\)\s*\{")
+VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);.*)$')
+NUMBER = re.compile(r"[-+0-9.eE]+")
+
+
+def read_lines(path):
+    try:
+        with open(path) as handle:
+            return handle.read().split("\n")
+    except OSError as error:
+        raise Failure(f"{path} can't be read ({error.strerror})")
+
+
+def scale_values(text, change):
+    parts = [part.strip() for part in text.split(",")]
+    if not parts or not all(NUMBER.fullmatch(part) for part in parts):
+        raise Failure(f"values(\"{text}\") is not a list of numbers")
+    return ",".join(f"{change(float(part)):.5f}" for part in parts)
+
+
+# TILE INSERTION
+
+def clock_tree_paths(path, pin_name):
+    """{(timing_type, edge): ps} of one clock pin's min and max clock tree path."""
+    found = {}
+    pin, kind, table = None, None, None
+    for line in read_lines(path):
+        match = PIN.match(line)
+        if match:
+            pin, kind = match.group(1), None
+            continue
+        match = TIMING_TYPE.match(line)
+        if match:
+            kind = match.group(1)
+            continue
+        match = TABLE.match(line)
+        if match:
+            table = match.group(1)
+            continue
+        match = VALUES.match(line)
+        if match and pin == pin_name and kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            edge = {"cell_rise": "rise", "cell_fall": "fall"}.get(table)
+            if edge is None or "," in match.group(2):
+                raise Failure(f"{path}: {pin_name} {kind} is not a scalar cell_rise and cell_fall")
+            found[(kind, edge)] = float(match.group(2))
+    if len(found) != 4:
+        raise Failure(f"{path}: {pin_name} has {len(found)} of the 4 clock tree path values")
+    return found
+
+
+# CLOCK ARRIVAL AT THE SINKS
+
+def insertion(sinks_path, tile):
+    """Clock arrival at the sinks of each clock, by edge, in ps.
+
+    write_timing_model takes its min_clock_tree_path and max_clock_tree_path
+    over the top's registers and stops at a tile's clock pin, so that on top-16b
+    its latest falling arrival on core_clk (221.5 ps at SS, a tile pin) came out
+    below its earliest (432.2 ps). The insertion is therefore taken from the
+    arrival that write_views.tcl reads in the routed top at one corner, with
+    the SPEF, the derates at 1.0 and no source latency, at these sinks:
+
+    - the clock pins of the top's own edge-triggered registers;
+    - the banks' rclk and wclk pins;
+    - the tiles' flops, as the arrival at the tile's core_clk pin plus the
+      tile's own min_clock_tree_path (early) or max_clock_tree_path (late) from
+      its Liberty view of the same corner.
+
+    min_clock_tree_path is the earliest early arrival over all sinks, and
+    max_clock_tree_path the latest late one, for a rising and a falling clock
+    at the pin. The mean counts each sink once at the midpoint of its early and
+    late arrival, a tile's flops at the midpoint of their own range. Clock gates
+    are no sinks.
+    """
+    columns = ["clock", "kind", "pin", "rise_early_ps", "rise_late_ps", "fall_early_ps", "fall_late_ps"]
+    figures = {}
+    try:
+        with open(sinks_path) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        raise Failure(f"{sinks_path} can't be read ({error.strerror})")
+    if not rows or list(rows[0].keys()) != columns:
+        raise Failure(f"{sinks_path} has no rows under the columns {columns}")
+    for row in rows:
+        for edge in ("rise", "fall"):
+            early = float(row[f"{edge}_early_ps"])
+            late = float(row[f"{edge}_late_ps"])
+            if row["kind"] == "tile":
+                inside_early = tile[("min_clock_tree_path", edge)]
+                inside_late = tile[("max_clock_tree_path", edge)]
+                early, late, middle = early + inside_early, late + inside_late, \
+                    (early + late) / 2 + (inside_early + inside_late) / 2
+            elif row["kind"] in ("register", "bank"):
+                middle = (early + late) / 2
+            else:
+                raise Failure(f"{sinks_path}: unknown kind of sink {row['kind']}")
+            entry = figures.setdefault(row["clock"], {}).setdefault(edge, {"all": [], "kinds": {}})
+            entry["all"].append((early, late, middle, row["pin"]))
+            entry["kinds"].setdefault(row["kind"], []).append((early, late, middle, row["pin"]))
+    return figures
+
+
+def summary(entries):
+    earliest = min(entries, key=lambda entry: entry[0])
+    latest = max(entries, key=lambda entry: entry[1])
+    mean = sum(entry[2] for entry in entries) / len(entries)
+    return earliest, latest, mean
+
+
+# DERATES
+
+def derate_growth(path):
+    """{(pin, timing type, edge): ps} by which a check arc grows under the derates.
+
+    write_timing_model sets the constraints' derates aside, so every setup and
+    hold arc at an input is nominal. write_views.tcl measures the loss of each
+    input's setup and hold slack under the derates, by edge, in the model's own
+    session, and the arc grows by it.
+    """
+    growth = {}
+    try:
+        with open(path) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        raise Failure(f"{path} can't be read ({error.strerror})")
+    if not rows or list(rows[0].keys()) != ["pin", "type", "edge", "growth_ps"]:
+        raise Failure(f"{path} has no rows of growth by pin, type and edge")
+    for row in rows:
+        growth[(row["pin"], row["type"], row["edge"])] = float(row["growth_ps"])
+    return growth
+
+
+# PATCH
+
+def finish(model, growth, clocks, supplies, corner, sources):
+    """The model's lines with the derates, the insertion and the supply pins.
+
+    write_timing_model lists VDD and VSS as plain inputs without arcs. They
+    become pg_pin groups, with a voltage map at the library's nominal voltage.
+    """
+    lines = read_lines(model)
+    out = []
+    pin, kind, table = None, None, None
+    grown, largest, rewritten = set(), 0.0, 0
+    supply_pins = {}
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+
+        if line.startswith("library ("):
+            out.append("/* Generated by flow/rockling_qrd/write_views.tcl and flow/rockling_qrd/liberty_view.py")
+            out.append(f"   from {sources}. */")
+            out.append(line)
+            continue
+        if re.match(r"^\s*comment\s*:", line) and out[-1].startswith("library ("):
+            out.append('  comment                        : "Generated by write_views.tcl and liberty_view.py";')
+            continue
+
+        match = re.match(r"^(\s*)nom_voltage\s*:\s*([0-9.]+)\s*;", line)
+        if match:
+            out.append(line)
+            for name, kind_name in supplies:
+                voltage = match.group(2) if kind_name == "primary_power" else "0.0"
+                out.append(f"{match.group(1)}voltage_map ({name}, {voltage});")
+            continue
+
+        match = PIN.match(line)
+        if match:
+            pin, kind = match.group(1), None
+            names = dict(supplies)
+            if pin in names:
+                # A supply pin: direction and capacitance only, then the closing brace.
+                body = []
+                while index < len(lines) and lines[index].strip() != "}":
+                    body.append(lines[index].strip())
+                    index += 1
+                if index == len(lines) or sorted(body) != sorted(["direction : input;", "capacitance : 0.0000;"]):
+                    raise Failure(f"{model}: supply pin {pin} holds {body}, not a bare input")
+                index += 1
+                indent = line[:len(line) - len(line.lstrip())]
+                out += [f"{indent}pg_pin ({pin}) {{", f"{indent}  voltage_name : {pin};",
+                        f"{indent}  pg_type : {names[pin]};", f"{indent}}}"]
+                supply_pins[pin] = True
+                continue
+            if pin in clocks:
+                out.append(line)
+                out.extend(clock_comment(pin, clocks[pin], corner))
+                continue
+            out.append(line)
+            continue
+
+        match = TIMING_TYPE.match(line)
+        if match:
+            kind = match.group(1)
+            out.append(line)
+            continue
+        match = TABLE.match(line)
+        if match:
+            table = match.group(1)
+            out.append(line)
+            continue
+
+        match = VALUES.match(line)
+        if match and kind in ("setup_rising", "hold_rising") and table in ("rise_constraint", "fall_constraint"):
+            edge = table.split("_")[0]
+            key = (pin, kind, edge)
+            if key in growth:
+                added = growth[key]
+                line = match.group(1) + scale_values(match.group(2), lambda value: value + added) + match.group(3)
+                grown.add(key)
+                largest = max(largest, added)
+        elif match and kind in ("min_clock_tree_path", "max_clock_tree_path") and pin in clocks:
+            edge = {"cell_rise": "rise", "cell_fall": "fall"}.get(table)
+            if edge is None or "," in match.group(2):
+                raise Failure(f"{model}: {pin} {kind} is not a scalar cell_rise and cell_fall")
+            earliest, latest, _ = clocks[pin][edge]["summary"]
+            value = earliest[0] if kind == "min_clock_tree_path" else latest[1]
+            line = f"{match.group(1)}{value:.5f}{match.group(3)}"
+            rewritten += 1
+        out.append(line)
+
+    if rewritten != 4 * len(clocks):
+        raise Failure(f"{model}: {rewritten} clock tree path values rewritten, not {4 * len(clocks)}")
+    if sorted(supply_pins) != sorted(name for name, _ in supplies):
+        raise Failure(f"{model}: supply pins found {sorted(supply_pins)}, not {[name for name, _ in supplies]}")
+    if not grown:
+        raise Failure(f"{model}: no check arc took the derates")
+    unused = sorted(set(growth) - grown)
+    if unused:
+        raise Failure(f"{model}: {len(unused)} derate growths without a check arc, {unused[:3]}")
+    return out, len(grown), largest
+
+
+def clock_comment(pin, edges, corner):
+    corner_name = {"slow": "SS", "fast": "FF"}.get(corner, corner)
+    lines = [f"      /* Clock arrival at the sinks of {pin} in the routed top at {corner_name}, in ps from this pin."]
+    for edge in ("rise", "fall"):
+        earliest, latest, mean = edges[edge]["summary"]
+        lines.append(f"         {edge}: earliest {earliest[0]:.1f} ({earliest[3]}), latest {latest[1]:.1f} ({latest[3]}),"
+                     f" mean {mean:.1f} over {len(edges[edge]['all'])} sinks.")
+        for kind, entries in sorted(edges[edge]["kinds"].items()):
+            first, last, middle = summary(entries)
+            lines.append(f"         {edge}, {len(entries)} {kind} sinks: {first[0]:.1f} to {last[1]:.1f}, mean {middle:.1f}.")
+    lines[-1] += " */"
+    return lines
+
+
+def port_arcs(lines):
+    """{(port, arc): [ps]} of every check at an input and every clock-to-output at the smallest load."""
+    arcs = {}
+    pin, kind, table = None, None, None
+    for line in lines:
+        match = PIN.match(line)
+        if match:
+            pin, kind = match.group(1), None
+            continue
+        match = TIMING_TYPE.match(line)
+        if match:
+            kind = match.group(1)
+            continue
+        match = TABLE.match(line)
+        if match:
+            table = match.group(1)
+            continue
+        match = VALUES.match(line)
+        if not match or kind not in ("setup_rising", "hold_rising", "rising_edge"):
+            continue
+        if kind == "rising_edge" and table not in ("cell_rise", "cell_fall"):
+            continue
+        arc = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock to output"}[kind]
+        first = float(match.group(2).split(",")[0])
+        arcs.setdefault((re.sub(r"\[\d+\]$", "[*]", pin), arc), []).append(first)
+    return arcs
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--model", required=True)
+    parser.add_argument("--derates", required=True)
+    parser.add_argument("--sinks", required=True)
+    parser.add_argument("--tile-lib", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--sources", required=True, help="the databases and SPEF that the model came from")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    tile = clock_tree_paths(args.tile_lib, "core_clk")
+    figures = insertion(args.sinks, tile)
+    if sorted(figures) != ["core_clk", "fab_clk"]:
+        raise Failure(f"{args.sinks}: sinks on clocks {sorted(figures)}, not core_clk and fab_clk")
+    for edges in figures.values():
+        for entry in edges.values():
+            entry["summary"] = summary(entry["all"])
+    growth = derate_growth(args.derates)
+    supplies = [("VDD", "primary_power"), ("VSS", "primary_ground")]
+    lines, grown, largest = finish(args.model, growth, figures, supplies, args.corner, args.sources)
+
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines))
+    for (port, arc), values in sorted(port_arcs(lines).items()):
+        print(f"liberty_view {args.corner}: {port} {arc} {min(values):.1f} to {max(values):.1f} ps")
+    print(f"liberty_view {args.corner}: {grown} check values take the derates, by up to {largest:.1f} ps")
+    for clock in sorted(figures):
+        for edge in ("rise", "fall"):
+            earliest, latest, mean = figures[clock][edge]["summary"]
+            print(f"liberty_view {args.corner}: {clock} {edge} insertion {earliest[0]:.1f} to {latest[1]:.1f} ps,"
+                  f" mean {mean:.1f} ps over {len(figures[clock][edge]['all'])} sinks")
+            for kind, entries in sorted(figures[clock][edge]["kinds"].items()):
+                first, last, middle = summary(entries)
+                print(f"liberty_view {args.corner}: {clock} {edge} {kind} sinks {first[0]:.1f} to {last[1]:.1f} ps,"
+                      f" mean {middle:.1f} ps ({len(entries)})")
+
+
+try:
+    main()
+except Failure as failure:
+    print(f"FAIL liberty_view: {failure}")
+    sys.exit(1)
+except Exception:
+    traceback.print_exc()
+    print("FAIL liberty_view: stopped on an error")
+    sys.exit(1)
