@@ -296,7 +296,8 @@ the next packet, never to a packet already started.
 
 During ``fab_rst_n`` the slave drives ``ahb_hreadyout`` high, as AHB-Lite
 requires of a slave in reset, and the AHB master, which shares the reset,
-issues only IDLE transfers. The reset passes a two-flop synchronizer, so the
+issues only IDLE transfers. A non-IDLE transfer offered during the reset
+breaks that rule. It gets the two-cycle ERROR response and changes nothing. The reset passes a two-flop synchronizer, so the
 slave is still in reset on the first two rising edges of fab_clk after
 ``fab_rst_n`` rises. A transfer whose address phase is sampled on one of those
 two edges gets the two-cycle ERROR response and changes nothing. Transfers

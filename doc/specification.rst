@@ -390,6 +390,12 @@ Core reset alone
    transfer, and sends ENABLE and USERS again once the core is out of reset.
    ``s_axis_tready`` stays low until that transfer has completed, so the first
    packet after a core reset uses the configuration that the registers show.
+   While the core is in reset, STATUS reads CORE_IN_RESET with CONFIG_BUSY
+   clear, and a write to CONTROL or USERS completes without a wait state. A
+   write that was waiting behind the dropped transfer completes either during
+   the reset or once the configuration is sent again; the order is free. An
+   event transfer that the reset cuts is counted once or not at all, and
+   SELECTED and IRQ_STATUS agree with the count.
 
 Fab reset alone
    The registers return to their reset values and HREADYOUT is high. The core
@@ -398,7 +404,10 @@ Fab reset alone
    so no new packet starts. A packet already started completes and its result
    is streamed. Once the fab side is out of reset it sends its configuration
    (after reset, ENABLE = 0), so the core's copy always agrees with the
-   registers.
+   registers. The done event of a result whose last beat is taken in the
+   first core cycles after ``fab_rst_n`` rises, before the core has seen the
+   fab side leave reset, is counted or lost depending on the phase of the
+   clocks.
 
 Both together
    Both sides return to idle. The configuration transfer follows the later of

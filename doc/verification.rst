@@ -121,8 +121,8 @@ edge of a core reset, and ``ahb_hreadyout`` high from the fourth fab edge of a
 fab reset. Between packets ``s_axis_tready`` must stay low from 3 fab cycles and
 4 core cycles after ``fab_rst_n`` falls until CONTROL is written.
 
-The specification leaves three outcomes open, and the bench accepts either
-result in each case:
+The specification (Resets) leaves three outcomes free, and the bench accepts
+either result in each case:
 
 - An event whose transfer a core reset cuts may be counted once or dropped.
   SELECTED and IRQ_STATUS must agree with the count.
@@ -130,6 +130,14 @@ result in each case:
   after a fab reset may be counted or lost.
 - A USERS write that waits behind a transfer that a core reset drops may
   complete during the reset or after the configuration is sent again.
+
+The bench does not offer a non-IDLE AHB transfer during ``fab_rst_n``, which
+the interface rules out. The existing ``fab_reset`` run accepts an
+ERROR_COUNT of at most 1 after its packet-error sweep where the specification
+gives 0; ``fab_reset_sweep`` requires exactly 0. The random start is two-state
+(no X and no metastability); unknowns after reset are the four-state check's
+job. The tile's own sign-off configuration still lists the ten runs of the
+previous bench.
 
 With the two sweep runs added, all twelve runs pass in about 7 s of simulation
 together (2.2 s and 2.0 s for the sweeps).

@@ -480,3 +480,106 @@ reset inputs, -4.4 ps at SS at ``u_tile2/core_rst_n`` (from the top's
 ``tile2_rst_n`` register through the tile's reset distribution), where the
 views give +15.9 ps. The views' check arcs are scalars: the arc does not follow
 the slew at the pin, and the reset's internal path is long. Open.
+
+Views by input transition
+-------------------------
+
+Reading the worst path through ``u_tile2/core_rst_n`` in both designs showed
+two causes. The top's ``tile2_rst_n`` register (SDFHx1, QN through an INVx1
+and a BUFx3) reaches the tile pin with 104.5 ps of transition at SS, and the
+tile's first cells there are a chain of hold buffers, whose delay grows with
+it. The view's setup arc (222.3 ps) was taken at an ideal edge; flat timing
+needed 251.4 ps. Second, the worst path through a pin read up to 28 ps
+different from the slack property of the tile's first cell inside, which the
+check used for the flat design (``u_tile1/chain_in_r[0]`` at FF: 139.5 ps on
+the path, 167.2 ps on the pin), so the check itself mismeasured the tile pins.
+
+Changes (commit 971c2af):
+
+- Each check arc of the tile's views is a table over the input's transition
+  (2 to 320 ps), from the slack at each transition with the derates on.
+- The views are written with the clock pin at the transition that the top's
+  taps give (16 ps at SS, 11 ps at FF, top-16b) instead of an ideal edge.
+- The fast view's clock-to-output arcs take each output's early arrival.
+  ``write_timing_model`` writes the late one, which at FF is the wrong side for
+  hold: the chain outputs read 6 ps late there.
+- Flat timing takes each tile pin's slack from the worst path through it, in
+  both designs.
+
+.. list-table:: Tile inputs of top-16b, worst path through each pin, flat minus views (ps)
+   :header-rows: 1
+
+   * - pins
+     - SS, views of c0d8f86
+     - SS, views of 971c2af
+     - FF, views of c0d8f86
+     - FF, views of 971c2af
+   * - bank_rdata (512)
+     - -3.7 to -1.2
+     - -1.8 to -1.3
+     - 1.4 to 3.3
+     - 0.3 to 0.8
+   * - chain_in_y (252)
+     - -12.0 to -5.8
+     - -2.3 to -0.5
+     - -7.6 to -3.7
+     - -0.8 to 0.7
+   * - chain_in_r (126)
+     - -8.4 to -6.1
+     - -1.4 to -0.5
+     - -8.3 to -6.8
+     - -0.9 to 0.0
+   * - chain_in_cmd (51)
+     - -24.8 to -6.4
+     - -4.1 to -0.6
+     - -7.6 to 8.6
+     - -0.8 to 2.3
+   * - return_in (296)
+     - -10.2 to -4.1
+     - -1.4 to 1.8
+     - -7.1 to 1.7
+     - -2.0 to 0.1
+   * - core_rst_n (8)
+     - -35.5 to -8.2
+     - -1.5 to -1.1
+     - 2.8 to 17.2
+     - -0.1 to 0.4
+   * - scan_in (16)
+     - -35.4 to -9.6
+     - -2.2 to -1.7
+     - 4.5 to 17.8
+     - 0.4 to 0.8
+   * - pins over 10 ps, of 1,268
+     - 97
+     - 0
+     - 16
+     - 0
+
+These are scratch sessions on top-16b's routed database with the views of
+tile-17 written both ways; the top itself was built against the older views,
+so its real miss at ``u_tile2/core_rst_n`` (-4.4 ps flat) now shows in the
+views too (-7.7 ps) and the top's repair sees it from the next build on.
+
+The check also covers shift mode now (``shift.sdc``, eight sessions). There the
+ICG cells' SE pins follow ``scan_en`` by case analysis, and OpenSTA then passes
+no rising clock edge through them, so every register behind a clock gate went
+untimed in both designs (3,900 of the top's 6,816 scan inputs). Flat timing
+now holds the scan flops' SE pins at 1 instead of the port, and leaves the port
+untimed. The tile's views serve both modes with ``scan_en`` free, so in shift
+mode they still time inputs that only the functional path reads (bank_rdata,
+the chain data); flat timing does not, and the check counts those endpoints
+as missing in one design.
+
+Trunk balance at SS (trial, not kept)
+-------------------------------------
+
+The hold ECO's trunk balance works at FF, and a slower Vt adds more delay at SS
+than at FF, so in top-16b it carried the east half past the latest subtree at
+SS (tile pins from 223.4 to 232.4 ps in the ECO's own measure, 245.9 ps in
+``check-clock-top``, over the plan's 245 ps). A trial on top-16b's
+``6_1_fill.odb`` kept every subtree within 1 ps, then 5 ps, of the latest one
+at SS: the trunk stayed under 225.6 ps, but bank 3's write data from ingest
+stage 3 (launched from the east half's logic branch, captured at the bank on
+the west half's bank branch) ended at -0.7 ps of hold at FF with every cell on
+its path already at RVT. Hold decides, so the limit was not kept, and the
+trunk budget stays open.

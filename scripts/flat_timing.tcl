@@ -70,6 +70,23 @@ if { $::env(FLAT_STAGE) eq "final" } {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK GATES IN SHIFT MODE
+# An ICG cell whose SE is held at 1 passes no rising edge in OpenSTA (its conditional arc
+# carries only the falling one), so with the case on scan_en every register behind a clock gate
+# went untimed in shift mode (3,900 of the top's 6,816 scan inputs, top-16b). The case moves
+# from the port to the scan flops' SE pins, and paths from the port stay untimed as before.
+if { $mode eq "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set scan_enables [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"] \
+    -filter "lib_pin_name == SE"]
+  if { [llength $scan_enables] == 0 } {
+    check_fail $check "no scan flop's SE pin found for shift mode"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "flat_timing $design $mode $corner: scan_en held at the SE pins of [llength $scan_enables] scan flops"
+}
+
 proc slack_of { pin property } {
   set value [get_property $pin $property]
   if { [string toupper $value] eq "INF" } {
