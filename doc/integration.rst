@@ -4,78 +4,286 @@ Integration notes
 The SoC carries two instances of ``rockling_qrd``, one per carrier. Each is a
 hard block with its own core_clk and fab_clk pins, its own resets, one AHB-Lite
 slave port, one ingest stream from the channel estimator and one result stream
-to the precoder-weight unit.
+to the precoder-weight unit. The figures below come from the routed top of
+the release run (``make signoff`` of commit 971c2af from an empty build folder, runs
+tile-19 and top-19) and
+its hand-off views. Figures that pass through a bank rest on the typical-only
+Liberty of ``fakeregfile_128x64``, derated by 10%, and are estimates.
 
 Hand-off views
 --------------
+
+``make handoff`` writes every view into ``build/handoff`` with a manifest
+(``manifest.tsv``: file, level, corner, generator, run). The tile's views are
+listed because the top's GDS and netlist contain its eight instances.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
-     - made by
+     - ``qrd_tile``
+     - ``rockling_qrd``
    * - GDS
-     - ``qrd_tile``, ``rockling_qrd``
-     - ``make`` targets of each level's flow
+     - ``qrd_tile.gds`` (final database)
+     - ``rockling_qrd.gds``, with the tile merged in
    * - LEF abstract
-     - ``qrd_tile``
-     - the tile flow, from the final database
-   * - Liberty, SS and FF
-     - ``qrd_tile``
-     - the tile flow, one corner a session, from an SDC without driving cells or port loads
+     - ``qrd_tile.lef``
+     - ``rockling_qrd.lef``
+   * - Liberty at SS and FF
+     - ``qrd_tile_slow.lib``, ``qrd_tile_fast.lib``
+     - ``rockling_qrd_slow.lib``, ``rockling_qrd_fast.lib``
    * - netlist, SPEF, SDC
-     - both levels
-     - the flow and sign-off runs
+     - ``qrd_tile.v``, ``.spef``, ``.sdc``
+     - ``rockling_qrd.v``, ``.spef``, ``.sdc``
    * - flat timing report
-     - ``rockling_qrd`` with the eight tiles
-     - the flat timing script, at SS and FF
+     -
+     - ``flat_timing/report.txt``
 
-Figures that pass through a bank rest on the typical-only Liberty of
-``fakeregfile_128x64``, derated by 10%, and are estimates.
+Each Liberty view is written in a session with one corner loaded, from the
+routed database and its SPEF, with the functional constraints read without
+driving cells or port loads. ``write_timing_model`` sets the constraints' OCV
+derates aside, so the generator adds each input's loss of slack under the
+derates to its check arcs. The tile's check arcs are tables over the input's
+transition, and its fast view gives the early clock-to-output. The top's
+check arcs are single values at an ideal input edge, and its fast view gives
+the late clock-to-output of ``write_timing_model``, so hold at the SoC's side
+of the ports is best judged with the margins listed below. ``check-views``
+holds each level's LEF, both Liberty views and the netlist to the same pins,
+directions and bus widths, and the LEF to the routed outline and pin
+positions; ``check-views-negative`` shows it failing on a damaged copy.
 
-Clocks and resets
------------------
+The SDC files in the hand-off are the flow's (``qrd_mode`` flow, with
+``scan_en`` free). The sign-off modes are ``flow/rockling_qrd/func.sdc`` and
+``shift.sdc``.
 
-- core_clk: 1.125 GHz at SS, 0.63 V, 100 C. fab_clk: 500 MHz. The two are
-  asynchronous and need no phase relation.
-- In scan shift both clocks run at 100 MHz with ``scan_en`` high.
-- ``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and must be
-  held low for at least 20 ns. Either may be asserted alone. The AHB master
-  that drives the slave port is expected to share ``fab_rst_n``.
+Outline, pins and layers
+------------------------
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
 
-Port budgets are counted from the mean clock arrival at the block's own
-registers (the tiles' and the banks' clock pins aside), which sign-off takes
-as its reference, and the port registers lie within 5% of the period of it.
-The block's registers are clocked about the tiles' internal insertion after
-the trunk, so the SoC's clock tree treats the core_clk pin like that of any
-hardened block with its own tree: it balances its own registers to the
-block's insertion, which the block's Liberty view gives at SS and FF. The
-figures from the routed top are listed here once it has a whole sign-off run.
+   * - item
+     - ``rockling_qrd``
+   * - die
+     - 762.912 x 136.08 um
+   * - routing layers used
+     - M2 to M7 for signals, M1 to M9 for supplies
+   * - west edge
+     - ``s_axis_*`` then ``m_axis_*``, on M4, every fourth track from the
+       south edge up, below the tile row
+   * - south edge, west part
+     - ``ahb_*``, ``irq``, ``fab_clk``, ``fab_rst_n``, ``scan_*`` on M5
+   * - south edge, middle
+     - ``core_clk`` on the M5 track nearest the centre, ``core_rst_n`` just
+       west of it
+   * - supply
+     - ``VDD`` and ``VSS`` as M9 straps, 1.6 um wide at a pitch of 10.8 um,
+       over an M8 mesh of the same size and pitch
+   * - keep-out
+     - the abstract blocks M1 to M9 over the whole die
+
+The SoC routes no signal over the block and joins its supplies only at the M9
+straps. The M8 and M9 straps carry the block's whole current, so the SoC's
+bumps or straps above them should land on every pair.
+
+Clocks
+------
+
+core_clk runs at 1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C, with hold also
+checked at FF. fab_clk runs at 500 MHz and is asynchronous to core_clk. In
+scan shift both clocks run at 100 MHz with ``scan_en`` high.
+
+The block builds its own tree from each clock pin. The top's registers are
+clocked late by about the tiles' internal insertion, so that the whole array
+lands within 100 ps. Sign-off counts the port budgets from the mean clock
+arrival of the top's own registers, which is therefore the point that the SoC
+balances its tree to. The top's Liberty views carry it as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (in ps
+from the pin, nominal, without the clock port's driver).
+
+.. list-table:: Clock arrival at the top's own registers (rising edge, ps from the pin)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - latest
+     - mean
+     - sign-off's reference
+   * - core_clk
+     - SS
+     - 382.4
+     - 490.2
+     - 435.5
+     - 459.6
+   * - core_clk
+     - FF
+     - 247.4
+     - 312.0
+     - 277.2
+     - 287.5
+   * - fab_clk
+     - SS
+     - 73.0
+     - 83.9
+     - 78.5
+     - 101.2
+   * - fab_clk
+     - FF
+     - 43.5
+     - 49.3
+     - 46.5
+     - 56.1
+
+Sign-off's reference is the mean arrival as sign-off computes it for the port
+budgets, with the ``BUFx8_ASAP7_75t_R`` clock driver and the 5% OCV derate;
+the other columns are the Liberty view's nominal figures. The tiles' flops
+are clocked 408.2 to 473.2 ps after the core_clk pin at SS (tile pin plus the
+tile's own insertion), and the banks 398.6 to 430.2 ps. The whole array lies
+within 99.7 ps at SS and 65.9 ps at FF (``check-clock-top``, flat).
+
+The SoC treats the core_clk pin like that of any hardened block with its own
+tree: the flops that exchange data with the block are clocked at about the
+mean arrival, so that the port budgets below hold as written. fab_clk has a
+small local tree in the west cluster.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that belongs to the SoC: the input
+delay from the SoC's clock at the mean arrival to the block's pin, and the
+output delay from the block's pin to the SoC's capturing register. The block
+owns the rest. Sign-off times every port with a ``BUFx4_ASAP7_75t_R`` driver
+and a 10 fF load, and the clock pins with a ``BUFx8_ASAP7_75t_R``; the port
+registers lie within 5% of the period of the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - external budget (input and output delay)
+     - SoC's budget, input and output
+     - block's side
    * - ``s_axis_*``
      - core_clk
      - 578 ps (65% of the period)
+     - every input lands in a register; ``s_axis_tready`` comes from a
+       register
    * - ``m_axis_*``
      - core_clk
      - 355 ps (40%)
+     - every output comes from a register; ``m_axis_tready`` lands in one
    * - ``ahb_*``
      - fab_clk
      - 900 ps (45%)
+     - the outputs are decoded from the data phase's registers through a few
+       gates
+   * - ``irq``
+     - fab_clk
+     - 900 ps output
+     - from a register
+   * - ``scan_*``
+     - both
+     - 100 ps in func mode, 4,000 ps in shift mode
+     - the chains' first and last flops
 
-Every stream input lands in a register, and every stream output and ``irq``
-comes from a register. The AHB-Lite outputs are decoded from the registers of
-the data phase through a few gates, and ``s_axis_tready`` takes the port's
-``s_axis_tvalid`` and ``s_axis_tlast`` through one select into its register.
+Sign-off met every port budget in func and shift mode at SS, TT and FF, with
+a port skew of 29.5 ps against its limit of 44.4 ps (5% of the period). The
+arcs of the top's Liberty views give the block's side of each budget at SS and
+FF, and the SoC can time its side against them.
+
+Resets and crossings
+--------------------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and each enters
+only its own two-flop reset synchronizer. Each must be held low for at least
+20 ns (22 core_clk cycles, 10 fab_clk cycles). Either may be asserted alone,
+and the specification (Resets) gives what each does:
+
+- Core reset alone: the core abandons any packet or selection, and
+  ``s_axis_tready`` and ``m_axis_tvalid`` are low. The registers keep their
+  values and send ENABLE and USERS to the core again when it leaves reset, and
+  ``s_axis_tready`` stays low until that transfer has completed, so the first
+  packet uses the configuration that the registers show.
+- Fab reset alone: the registers return to their reset values (ENABLE = 0), so
+  no new packet starts. A packet already started completes and its result is
+  streamed. Events raised during the fab reset are lost.
+- First access after a reset: an AHB transfer whose address phase is sampled
+  on one of the first two fab_clk edges after ``fab_rst_n`` rises gets the
+  two-cycle ERROR response and must be repeated. An ingest beat is taken once
+  ``s_axis_tready`` is high.
+
+The AHB master is expected to share ``fab_rst_n`` and to issue only IDLE
+transfers during it. core_clk and fab_clk meet only inside the block, through
+two-flop synchronizers and four-phase handshakes, so the SoC needs no timing
+between them at the boundary.
+
+Power
+-----
+
+.. list-table:: Power on the workload run and static IR drop (sign-off)
+   :header-rows: 1
+
+   * - level
+     - power
+     - IR drop
+     - limit
+   * - ``qrd_tile``
+     - 4.25 mW
+     - 0.32% (2.2 mV)
+     - 1.0%
+   * - ``rockling_qrd``, with its tiles and banks
+     - 110.2 mW, of which 99.5 mW in the tiles and banks
+     - 0.59% (4.2 mV)
+     - 1.0%
+
+The power figures are those of the bench's workload run (three packets of
+eight users back to back) at the typical corner, sign-off's default. Each bank
+draws 6.2 mW: the specification's 2.0 mW, which sign-off adds to each
+instance, over what the typical-only Liberty of ``fakeregfile_128x64`` gives,
+so the banks' share (49.6 mW) is an estimate.
+
+The static IR-drop limit of 2% a rail is shared between the levels, because
+their drops add: 1.0% inside the tile, fed at its M6 pins, and 1.0% at the top,
+fed at its M9 straps. Each tile instance draws the power of the tile's own
+workload run, so the top's drop includes the current of the tiles through the
+mesh.
+
+Scan
+----
+
+The block has 20 scan chains, with ``scan_en`` high in shift mode and both
+clocks at 100 MHz. Every flop is a scan flop. SDFH has only QN, so a chain
+inverts from flop to flop; the scan shift check simulates every chain of the
+final netlists and confirms its length and polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - through
+     - flops each
+     - clock
+   * - 0 to 15
+     - ``u_tile<t>`` (chains 2t and 2t+1)
+     - 1,897 and 1,898
+     - core_clk
+   * - 16 to 18
+     - the top's own core_clk flops
+     - 2,234, 2,234 and 2,235
+     - core_clk
+   * - 19
+     - the top's fab_clk flops
+     - 113
+     - fab_clk
+
+Registers
+---------
+
+The AHB-Lite register map, its access rules and the interrupt are in the
+interface description (AHB-Lite registers). A write to CONTROL or USERS
+reaches the core through a handshake and affects only a packet whose first
+beat is taken after it has arrived.
 
 Software sequence
 -----------------
@@ -89,11 +297,3 @@ Software sequence
 #. Clear IRQ_STATUS bits by writing ones.
 
 A malformed packet gives PACKET_ERROR instead of a result.
-
-Power
------
-
-The block's supply pins are on M9 at the top and on M6 at each tile. The static
-IR-drop limit of 2% a rail is shared out as 1.0% inside the tile and 1.0% at the
-top, so the SoC grid must deliver the supply at the block's M9 pins within its
-own budget. Each bank counts 2.0 mW.

@@ -85,8 +85,10 @@ the port rules of the interface in every cycle.
        result taken from the first cycle after a fab reset, and accesses in
        the first cycle after
 
-Results on commit d0bfdf0 (``signoff run --only design,bench``): all ten runs
-pass, about 3 s of simulation together, selection_cycles 10,831.
+Results of the release run (``make signoff`` of 971c2af): all twelve runs
+pass at the top, 7.6 s of simulation together, selection_cycles 10,831. The
+tile's configuration still lists the ten runs of the earlier bench, which pass
+there too.
 
 Resets
 ~~~~~~
@@ -136,8 +138,7 @@ the interface rules out. The existing ``fab_reset`` run accepts an
 ERROR_COUNT of at most 1 after its packet-error sweep where the specification
 gives 0; ``fab_reset_sweep`` requires exactly 0. The random start is two-state
 (no X and no metastability); unknowns after reset are the four-state check's
-job. The tile's own sign-off configuration still lists the ten runs of the
-previous bench.
+job.
 
 With the two sweep runs added, all twelve runs pass in about 7 s of simulation
 together (2.2 s and 2.0 s for the sweeps).
@@ -145,9 +146,10 @@ together (2.2 s and 2.0 s for the sweeps).
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. On commits
-d0bfdf0 and f7d9216, run from a clean checkout as CI runs it, the bench catches 28 of 30 and 16 of 20 at the top (bars 26 and 14), and
-26 of 30 and 19 of 20 at the tile (the tile tested where it stands in the top).
+Sign-off draws 30 mutants over all modules and 20 in control logic. In the
+release run (971c2af) the bench catches 28 of 30 and 16 of 20 at the top (bars
+26 and 14), and 26 of 30 and 19 of 20 at the tile (the tile tested where it
+stands in the top), as on commits d0bfdf0 and f7d9216.
 The tile's overall score sits exactly at its bar. The survivors change no port
 of the block under its own schedule.
 

@@ -583,3 +583,135 @@ stage 3 (launched from the east half's logic branch, captured at the bank on
 the west half's bank branch) ended at -0.7 ps of hold at FF with every cell on
 its path already at RVT. Hold decides, so the limit was not kept, and the
 trunk budget stays open.
+
+Closing runs
+------------
+
+Two ``make signoff`` runs from an empty build folder, each on a clean checkout:
+commit c0d8f86 (tile-18 and top-18, 21:07 to 23:37 UTC) and commit 971c2af
+(tile-19 and top-19, 22:11 to 00:52 UTC, the release run). Both give SIGNOFF
+PASS for ``qrd_tile`` and ``rockling_qrd``. The tile came out identical in
+both (and identical to tile-17), since its files did not change; the top
+differs because the tile's views did.
+
+.. list-table:: Closing figures (sign-off unless marked)
+   :header-rows: 1
+
+   * - figure
+     - top-15 (3788e64)
+     - top-18 (c0d8f86)
+     - top-19 (971c2af)
+   * - verdict
+     - FAIL
+     - PASS
+     - PASS
+   * - setup at SS, hold at FF
+     - +21.0 ps, -3.3 ps
+     - +21.5 ps, +4.8 ps
+     - +26.2 ps, +3.2 ps
+   * - routing and DRC markers
+     - 1 and 1
+     - 0 and 0
+     - 0 and 0
+   * - first global route overflow
+     - 38
+     - 0
+     - 96 (bank 1)
+   * - tile pins at SS (check-clock-top)
+     - 198.6 to 238.6 ps
+     - 205.9 to 220.1 ps
+     - 211.5 to 218.5 ps
+   * - tile pins at FF
+     -
+     - 135.7 to 143.0 ps
+     - 140.6 to 149.4 ps
+   * - array skew at SS and FF (check-clock-top)
+     - 99.2 ps, -
+     - 92.5 ps, 70.2 ps
+     - 99.7 ps, 65.9 ps
+   * - port skew (sign-off)
+     - 43.7 ps
+     - 22.6 ps
+     - 29.5 ps
+   * - flat timing, endpoints over 10 ps
+     - 1,892 (func)
+     - 256 (func)
+     - func 0 of 32,326; shift see below
+
+In top-19 the trunk needed only two Vt swaps before the hold ECO (tile pins
+within 6.5 ps at SS as routed, the FF balance moving tiles 6 and 7 by 6 ps),
+and the data-path ECO nine. The array skew of top-19 is set by the top's own
+registers, from ``u_ingest.weight_data[77]`` (440.0 ps) to
+``u_score.norms[8][24]`` (539.8 ps), both on logic branches of the trunk; the
+tiles' flops lie between them. It passes with 0.3 ps to spare at SS, which is
+no margin against a later reroute; sign-off's own skew figure is 92.8 ps.
+
+The release run's flat timing check (971c2af's version) found 0 of 16,164 and
+0 of 16,162 endpoints over 10 ps in func mode, setup at SS and hold at FF; in
+shift mode 544 endpoints were timed in one design only, the registers behind
+clock gates that the case on ``scan_en`` left untimed (fixed in 47eedc5, run
+again on the same databases below).
+
+Global-route overflow, third attempt
+------------------------------------
+
+The overflow of top-19 lies over bank 1 (x 170.64 to 179.0 um): a gcell row at
+y 16.53 um where an M6 strap pair leaves 7 tracks and 8 nets cross, and the
+row at the bank's top edge (capacity 1). The banks block M1 to M4, so the
+horizontal capacity past bank 1 is M6 over the bank plus the band of rows
+above it, and the west cluster's traffic to the rest of the strip passes
+there. A trial from top-19's synthesis with the band 2.16 um taller (10.8 um,
+die 138.24 um high, at 4 threads) ended its global route with no overflow on
+any layer, but the input-hold hook then left 128 ingest landing inputs short
+of hold (-10.8 ps at FF), because their setup at SS fell under the hook's
+floor of 60 ps; the change would need its own run through routing, and is not
+adopted in this landing. The item stays open with its three attempts.
+
+Flat timing of the release databases
+------------------------------------
+
+The check of 47eedc5 (eight sessions, worst path through each tile pin, the
+clock gates open in shift mode) on the databases of the release run took
+984 s and passes: 0 of 64,652 endpoints differ by more than 10 ps, none is
+timed in one design only. Largest differences: registers +2.6 ps, ports
+-6.7 ps (``scan_out[11]``), tile pins -4.0 ps at SS and +2.2 ps at FF. The
+report for integration is ``build/handoff/flat_timing/report.txt``; its first
+lines are in ``runs/reports/flat_timing_report.txt``.
+
+In shift mode the check reads -0.8 ps of hold at FF at the ingest landing
+registers' D pins (``s_axis_tdata[14]`` to ``u_ingest.land_data[14]``), in
+both designs, where func mode reads +6.9 ps on the same path. With SE held at
+1 the D pins capture nothing, but OpenSTA still times their hold check, which
+has no condition in the library; sign-off's hold in shift mode is +3.2 ps.
+The cause of the 7.7 ps difference between the modes (the port's reference
+clock, which the constraints take before the clock gates are opened) is not
+confirmed.
+
+.. list-table:: Flat timing, endpoints over 10 ps
+   :header-rows: 1
+
+   * - run and check
+     - func, setup SS
+     - func, hold FF
+     - shift, setup SS
+     - shift, hold FF
+   * - top-15 (3788e64)
+     - 1,892 in both analyses
+     -
+     - not checked
+     - not checked
+   * - top-18 (c0d8f86, views and check of c0d8f86)
+     - 256 in both
+     -
+     - not checked
+     - not checked
+   * - top-19 (971c2af, its own check)
+     - 0
+     - 0
+     - 544 in one design only
+     - 544 in one design only
+   * - top-19, check of 47eedc5
+     - 0
+     - 0
+     - 0
+     - 0

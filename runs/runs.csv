@@ -39,3 +39,8 @@ top-16b,rockling_qrd,bf80863 (be0a6ee eco_hold.tcl in the final stage),6_final,1
 top-16c,rockling_qrd,be0a6ee,6_final,1.9,,2.0,0,,,,,top-16b's placement and tree; global routing again with the derate-patched tile views and the fixed hook; ECO read setup -4.7 and hold -23.0 ps before and +1.9 and +2.0 ps after 106 swaps; not judged by sign-off
 ms-bf80863,both,bf80863,5_1_grt,10.2,,,154,,,,,clean make signoff: tile rebuilt (tile-17 again) then the top stopped in global routing (EST-0005 in grt_post.tcl after a route left with congestion); first global route overflow 154 over bank 1
 top-17,rockling_qrd,5ef1868 with clock buffers held after the tree (not kept),5_1_grt,,,,0,,,,,test of the trunk layer guess: every clock buffer FIRM after the tree; clock_trunk2_2_net's guides still 24 pieces on M4; stopped after global routing
+tile-18,qrd_tile,c0d8f86,6_final,9.9,,8.1,,0,4506,60.2,31632,clean make signoff of c0d8f86 from an empty build folder; the same layout as tile-17; SIGNOFF PASS
+top-18,rockling_qrd,c0d8f86,6_final,21.5,,4.8,0,0,6351,72.2,44721,clean make signoff of c0d8f86; SIGNOFF PASS; first global route without overflow; tile pins 205.9 to 220.1 ps at SS; own checks pass but flat timing (256 endpoints over 10 ps against the views of c0d8f86)
+tile-19,qrd_tile,971c2af,6_final,9.9,,8.1,,0,4506,60.2,31632,release run: clean make signoff of 971c2af; the same layout again; views with check arcs by input transition; SIGNOFF PASS
+top-19,rockling_qrd,971c2af,6_final,26.2,,3.2,96,0,6362,72.2,44826,release run; SIGNOFF PASS; first global route overflow 96 over bank 1 (M6 90) and detailed route clean; hold ECO: 2 trunk and 9 data-path Vt swaps; tile pins 211.5 to 218.5 ps at SS; array skew 99.7 ps at SS
+grt-19a,rockling_qrd,971c2af with an M6 region adjustment of 0 over each bank (not kept),5_1_grt,,,,108,,,,,trial on top-19's 4_cts.odb: the global router counted M6 over the banks at twice its tracks (usage -94.7%) and overflowed more (108 against 96 in the same session without it)

@@ -37,13 +37,18 @@ class Failure(Exception):
     pass
 
 
+# make signoff writes runs/signoff.csv itself (--record) before the hand-off,
+# so a change there alone does not mark the checkout as modified.
 def commit(root):
     try:
-        result = subprocess.run(["git", "-C", root, "describe", "--always", "--dirty", "--abbrev=12"],
-                                capture_output=True, text=True, check=True)
+        head = subprocess.run(["git", "-C", root, "rev-parse", "--short=12", "HEAD"],
+                              capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "-C", root, "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.splitlines()
     except (OSError, subprocess.CalledProcessError) as error:
         raise Failure(f"no git commit for {root} ({error})")
-    return result.stdout.strip()
+    changed = [line for line in changed if line[3:] != "runs/signoff.csv"]
+    return head + ("-modified" if changed else "")
 
 
 def database_name(path, root):

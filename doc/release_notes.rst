@@ -1,0 +1,116 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 971c2af, built by one ``make signoff`` from an empty
+build folder on a clean checkout (runs tile-19 and top-19, 2 hours 41 minutes on this
+machine). The ``signoff`` command gives SIGNOFF PASS for ``qrd_tile`` and for
+``rockling_qrd``, and the tile meets the locked outline goal.
+
+The design is not signed off at the release bar. ``signoff run --release``
+allows no pending row, and ``signoff/pending`` still holds the items listed
+under Open items, so the release is made from the routed databases of that run
+with those items open.
+
+Views delivered
+---------------
+
+``make handoff`` writes the views below into ``build/handoff``, with
+``manifest.tsv`` (file, level, corner, generator, run) and the flat timing
+report. None of them is committed; the generators are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - views
+   * - ``qrd_tile``
+     - GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
+   * - ``rockling_qrd``
+     - GDS (tiles merged), LEF, Liberty at SS and FF with the clock insertion
+       of core_clk and fab_clk, netlist, SPEF, SDC
+   * - flat timing report
+     - ``flat_timing/report.txt``: worst paths of each group (tile to tile,
+       top to tile, tile to top, ports) and the largest differences against
+       the tile's views, at SS and FF, func and shift
+
+The views' own check (``check-views``) holds each level's LEF, Liberty views
+and netlist to the same pins, directions and bus widths, and the LEF to the
+routed outline and pin positions. It passed on the release run and fails on
+the damaged copy of ``check-views-negative``.
+
+Figures of the release run
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``qrd_tile``
+     - ``rockling_qrd``
+   * - setup slack at SS, hold slack at FF
+     - +9.9 ps, +8.1 ps
+     - +26.2 ps, +3.2 ps
+   * - clock skew, port skew, clock slew (sign-off)
+     - 41.8, 29.2, 21.1 ps
+     - 92.8, 29.5, 50.5 ps
+   * - static IR drop, power on the workload
+     - 0.32%, 4.25 mW
+     - 0.59%, 110.2 mW (banks estimated)
+   * - die
+     - 89.424 x 88.56 um, 60.2% utilization
+     - 762.912 x 136.08 um
+   * - cells placed
+     - 31,632
+     - 44,826 (tiles as macros)
+   * - routing and DRC
+     - clean
+     - clean
+   * - selection of 8 of 32, load included
+     - 10,831 cycles
+     - 10,831 cycles
+
+Own checks of the release run: four-state, scan shift through every chain,
+pin offsets (0 um over 721 links), channels (4.32 um), tile utilization,
+clock insertion and skew at both levels (array skew 99.7 ps at SS against
+100 ps), SLVT share (20.7% and 7.7%) and hold buffers pass. Flat timing failed in the
+run, because that version of the check left the registers behind clock gates
+untimed in shift mode (544 endpoints timed in one design only). The check of
+commit 47eedc5, run on the same databases, passes: 0 of 64,652 endpoints
+differ by more than 10 ps in func and shift mode, setup at SS and hold at FF.
+``make handoff`` was run again at that commit, so the hand-off folder's
+manifest names 47eedc5 and the release run's databases.
+
+Open items
+----------
+
+- Global-route overflow: the release run's first global route ends with 96
+  overflowing gcells over bank 1 (M6 90, M4 5, M5 1). The banks block M1 to
+  M4, so horizontal wires cross a bank only on M6, and an M6 strap pair
+  narrows some gcell rows there to 7 tracks. Detailed routing left no marker.
+  Three attempts are recorded in ``runs/closure.rst``.
+- Array skew: 99.7 ps at SS against 100 ps in the flat check (92.8 ps in
+  sign-off's measure). It passes, but with no margin against a later reroute.
+- In shift mode the flat check reads -0.8 ps of hold at FF at the ingest
+  landing registers' D pins (``u_ingest.land_data[14]``), in both designs.
+  With SE held at 1 those pins capture nothing, but the cell's hold check has
+  no condition and is still timed; sign-off gives +3.2 ps for hold in shift
+  mode. Not investigated further.
+- The top's Liberty views carry single-valued check arcs at an ideal input
+  edge and the late clock-to-output at FF, unlike the tile's views.
+
+Changes since the last landing
+------------------------------
+
+- The tile's views give check arcs as tables over the input's transition,
+  are written with the clock pin at the top's transition, and give the early
+  clock-to-output at FF; flat timing against them agrees within a few ps on
+  every tile pin (``runs/closure.rst``, Views by input transition).
+- Flat timing covers func and shift mode, takes each tile pin's slack from
+  the worst path through it, and writes the integrator's report.
+- The bench has two more reset runs (each reset at its minimum length in each
+  cycle of every transfer between the clocks, from a random start), and the
+  specification states the outcomes that are free.
+- ``make handoff`` and its check; the top's Liberty views and LEF.
