@@ -33,11 +33,10 @@ def scale_values(text, change):
 
 # TILE INSERTION
 
-def clock_tree_paths(path, pin_name):
-    """{(timing_type, edge): ps} of one clock pin's min and max clock tree path."""
-    found = {}
+def value_lines(lines):
+    """(pin, timing_type, table, values match) of every values line, in order."""
     pin, kind, table = None, None, None
-    for line in read_lines(path):
+    for line in lines:
         match = PIN.match(line)
         if match:
             pin, kind = match.group(1), None
@@ -51,7 +50,15 @@ def clock_tree_paths(path, pin_name):
             table = match.group(1)
             continue
         match = VALUES.match(line)
-        if match and pin == pin_name and kind in ("min_clock_tree_path", "max_clock_tree_path"):
+        if match:
+            yield pin, kind, table, match
+
+
+def clock_tree_paths(path, pin_name):
+    """{(timing_type, edge): ps} of one clock pin's min and max clock tree path."""
+    found = {}
+    for pin, kind, table, match in value_lines(read_lines(path)):
+        if pin == pin_name and kind in ("min_clock_tree_path", "max_clock_tree_path"):
             edge = {"cell_rise": "rise", "cell_fall": "fall"}.get(table)
             if edge is None or "," in match.group(2):
                 raise Failure(f"{path}: {pin_name} {kind} is not a scalar cell_rise and cell_fall")
@@ -262,22 +269,8 @@ def clock_comment(pin, edges, corner):
 def port_arcs(lines):
     """{(port, arc): [ps]} of every check at an input and every clock-to-output at the smallest load."""
     arcs = {}
-    pin, kind, table = None, None, None
-    for line in lines:
-        match = PIN.match(line)
-        if match:
-            pin, kind = match.group(1), None
-            continue
-        match = TIMING_TYPE.match(line)
-        if match:
-            kind = match.group(1)
-            continue
-        match = TABLE.match(line)
-        if match:
-            table = match.group(1)
-            continue
-        match = VALUES.match(line)
-        if not match or kind not in ("setup_rising", "hold_rising", "rising_edge"):
+    for pin, kind, table, match in value_lines(lines):
+        if kind not in ("setup_rising", "hold_rising", "rising_edge"):
             continue
         if kind == "rising_edge" and table not in ("cell_rise", "cell_fall"):
             continue
