@@ -5,10 +5,10 @@ The SoC carries two instances of ``rockling_qrd``, one per carrier. Each is a
 hard block with its own core_clk and fab_clk pins, its own resets, one AHB-Lite
 slave port, one ingest stream from the channel estimator and one result stream
 to the precoder-weight unit. The figures below come from the routed top of
-the release run (``make signoff`` of commit 971c2af from an empty build folder, runs
-tile-19 and top-19) and
-its hand-off views. Figures that pass through a bank rest on the typical-only
-Liberty of ``fakeregfile_128x64``, derated by 10%, and are estimates.
+the release run (``make signoff`` of commit 971c2af from an empty build folder,
+runs tile-19 and top-19) and its hand-off views. Figures that pass through a
+bank rest on the typical-only Liberty of ``fakeregfile_128x64``, derated by
+10%, and are estimates.
 
 Hand-off views
 --------------
@@ -46,8 +46,9 @@ derates aside, so the generator adds each input's loss of slack under the
 derates to its check arcs. The tile's check arcs are tables over the input's
 transition, and its fast view gives the early clock-to-output. The top's
 check arcs are single values at an ideal input edge, and its fast view gives
-the late clock-to-output of ``write_timing_model``, so hold at the SoC's side
-of the ports is best judged with the margins listed below. ``check-views``
+the late clock-to-output of ``write_timing_model``. That is the optimistic
+side for the SoC's hold on the block's outputs; in the tile's views the two
+differed by up to 10.6 ps. ``check-views``
 holds each level's LEF, both Liberty views and the netlist to the same pins,
 directions and bus widths, and the LEF to the routed outline and pin
 positions; ``check-views-negative`` shows it failing on a damaged copy.
@@ -83,8 +84,9 @@ Outline, pins and layers
      - the abstract blocks M1 to M9 over the whole die
 
 The SoC routes no signal over the block and joins its supplies only at the M9
-straps. The M8 and M9 straps carry the block's whole current, so the SoC's
-bumps or straps above them should land on every pair.
+straps. Sign-off's drop analysis feeds the block over all of its M9 straps, so
+the SoC should connect every pair; with fewer feed points the drop rises above
+the figure given under Power.
 
 Clocks
 ------
@@ -97,9 +99,10 @@ The block builds its own tree from each clock pin. The top's registers are
 clocked late by about the tiles' internal insertion, so that the whole array
 lands within 100 ps. Sign-off counts the port budgets from the mean clock
 arrival of the top's own registers, which is therefore the point that the SoC
-balances its tree to. The top's Liberty views carry it as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin (in ps
-from the pin, nominal, without the clock port's driver).
+balances its tree to. The top's Liberty views carry the earliest and latest
+arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock
+pin, and the mean by kind of sink in a comment there (in ps from the pin,
+nominal, without the clock port's driver).
 
 .. list-table:: Clock arrival at the top's own registers (rising edge, ps from the pin)
    :header-rows: 1
@@ -172,7 +175,7 @@ registers lie within 5% of the period of the mean clock arrival.
    * - ``m_axis_*``
      - core_clk
      - 355 ps (40%)
-     - every output comes from a register; ``m_axis_tready`` lands in one
+     - every output comes from a register; ``m_axis_tready`` ends in registers
    * - ``ahb_*``
      - fab_clk
      - 900 ps (45%)
@@ -239,9 +242,10 @@ Power
 
 The power figures are those of the bench's workload run (three packets of
 eight users back to back) at the typical corner, sign-off's default. Each bank
-draws 6.2 mW: the specification's 2.0 mW, which sign-off adds to each
-instance, over what the typical-only Liberty of ``fakeregfile_128x64`` gives,
-so the banks' share (49.6 mW) is an estimate.
+draws 6.2 mW in this analysis, which includes the specification's 2.0 mW a
+bank (``macro_mw`` of the power settings) and rests on the typical-only
+Liberty of ``fakeregfile_128x64``, so the banks' share (49.6 mW) is an
+estimate.
 
 The static IR-drop limit of 2% a rail is shared between the levels, because
 their drops add: 1.0% inside the tile, fed at its M6 pins, and 1.0% at the top,

@@ -9,10 +9,14 @@ build folder on a clean checkout (runs tile-19 and top-19, 2 hours 41 minutes on
 machine). The ``signoff`` command gives SIGNOFF PASS for ``qrd_tile`` and for
 ``rockling_qrd``, and the tile meets the locked outline goal.
 
-The design is not signed off at the release bar. ``signoff run --release``
-allows no pending row, and ``signoff/pending`` still holds the items listed
-under Open items, so the release is made from the routed databases of that run
-with those items open.
+``signoff run --release`` (the release bar), run at commit 8eed40c on the same
+databases, gives SIGNOFF PASS at both levels as well (28 and 30 checks passed,
+``runs/reports/qrd_tile_release.txt`` and ``rockling_qrd_release.txt``). The
+release run's own flat timing check failed, and passed only when run again at
+47eedc5 on its databases (below), so the criterion of one run in which every
+own check passes is not shown by a single run. ``signoff/pending`` holds one
+item, the global-route overflow under Open items, which the project tracks
+itself and the ``signoff`` command does not judge.
 
 Views delivered
 ---------------

@@ -715,3 +715,11 @@ confirmed.
      - 0
      - 0
      - 0
+
+Release bar
+-----------
+
+``signoff run --release`` at commit 8eed40c (``signoff/pending`` holding only
+the global-route overflow row) on the release run's databases: SIGNOFF PASS
+for ``qrd_tile`` (28 passed) and ``rockling_qrd`` (30 passed), with ``record``
+comparing the figures against the ``runs/signoff.csv`` of the release run.

@@ -23,10 +23,14 @@ goal met, and every own check passes but flat timing. The run's own version
 of that check left the registers behind clock gates untimed in shift mode (544
 endpoints timed in one design only); the check of commit 47eedc5, run again on
 the same databases, passes (64,652 endpoints within 10 ps in func and shift
-mode). Release 1.0 is not signed off at the release bar (`signoff run
---release`, which allows no pending row), because the global-route overflow
-over bank 1 is still open. Commits after 971c2af change only the flat timing
-check, the hand-off manifest, documents and records. Release notes:
+mode). `signoff run --release` on the same databases (commit 8eed40c) gives
+SIGNOFF PASS at both levels too (`runs/reports/*_release.txt`). Because the
+run's own flat timing check failed, the closing criterion (every own check
+passing in the same run) is met only by the check run again; a fresh
+`make signoff` at the current commit is what would show it in one run. The
+one open item is the global-route overflow over bank 1 before detailed
+routing (below). Commits after 971c2af change only the flat timing check, the
+hand-off manifest, documents and records. Release notes:
 `doc/release_notes.rst`; integration notes: `doc/integration.rst`.
 
 ## Targets and results
