@@ -49,17 +49,18 @@ handoff:
 	  pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	for corner in slow fast; do \
-	  grep "^DONE\|^FAIL\|^Error" $(HANDOFF_WORK)/$$corner.log; \
+	  grep "^DONE\|^FAIL\|^Error\|^\[ERROR" $(HANDOFF_WORK)/$$corner.log; \
 	  grep -q "^DONE write_views $$corner" $(HANDOFF_WORK)/$$corner.log || status=1; \
 	done; exit $$status
 
 	for corner in slow fast; do \
 	  $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/rockling_qrd/liberty_view.py --corner $$corner \
-	    --model $(HANDOFF_WORK)/rockling_qrd_$${corner}_model.lib --derates $(HANDOFF_WORK)/rockling_qrd_$${corner}_derates.tsv \
+	    --model $(HANDOFF_WORK)/rockling_qrd_$${corner}_model.lib --check-growth $(HANDOFF_WORK)/rockling_qrd_$${corner}_check_growth.tsv \
+	    $$(test $$corner = fast && echo --early-outputs $(HANDOFF_WORK)/rockling_qrd_fast_early_outputs.tsv) \
 	    --sinks $(HANDOFF_WORK)/rockling_qrd_$${corner}_sinks.tsv --tile-lib $(HANDOFF_NEW)/qrd_tile_$$corner.lib \
 	    --sources "rockling_qrd 6_final.odb and 6_final.spef, qrd_tile_$$corner.lib, func.sdc" \
 	    --out $(HANDOFF_NEW)/rockling_qrd_$$corner.lib > $(HANDOFF_WORK)/liberty_$$corner.log || { cat $(HANDOFF_WORK)/liberty_$$corner.log; exit 1; }; \
-	  grep "insertion\|take the derates" $(HANDOFF_WORK)/liberty_$$corner.log; \
+	  grep "insertion\|tables" $(HANDOFF_WORK)/liberty_$$corner.log; \
 	done
 
 	# Every Liberty view must read back into sta without an error.

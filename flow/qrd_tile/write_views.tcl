@@ -62,93 +62,36 @@ write_timing_model -library_name qrd_tile_$corner -cell_name qrd_tile $view_lib
 # 11.6 ps too pessimistic (top-16b). Each input pin's check arcs therefore take the difference between its slack
 # with the derates and without them, in this session: setup arcs grow by the difference in
 # setup slack, hold arcs by the difference in hold slack.
-# Slacks by the input's transition, as the arcs' rise and fall constraints are.
-set slack_kinds {setup_rising rise slack_max_rise setup_rising fall slack_max_fall
-                 hold_rising rise slack_min_rise hold_rising fall slack_min_fall}
-proc input_slacks {} {
-  set slacks {}
-  foreach port [all_inputs -no_clocks] {
-    foreach {type edge property} $::slack_kinds {
-      dict set slacks [get_full_name $port] $type $edge [get_property $port $property]
-    }
-  }
-  return $slacks
-}
+source [file join [file dirname [info script]] .. common view_arcs.tcl]
+
 # The inputs' budgets count from a reference register's clock, whose late derate would join
 # the difference; flat timing launches them from the neighbour's or the bank's clock instead.
 # For the difference alone every input is launched at the clock's edge at the port.
-set_input_delay 0 -clock [get_clocks core_clk] [all_inputs -no_clocks]
-set derated [input_slacks]
+set inputs [all_inputs -no_clocks]
+set_input_delay 0 -clock [get_clocks core_clk] $inputs
+set derated [input_slacks $inputs]
 
 # CHECKS BY INPUT TRANSITION
-# write_timing_model gives each check arc one value, taken at an ideal input edge. In the top a
-# pin sees 8 to 105 ps of transition, and the first cell inside (often a hold buffer) is slower
-# for it. Flat timing of top-16b found the reset and scan inputs up to 35 ps worse at SS than the
-# views did (u_tile2/core_rst_n at -4.4 ps), and up to 18 ps better at FF. Each check arc
-# therefore becomes a table over the input's transition, from the slack at each transition
-# with the derates on.
-set check_transitions {2 10 20 40 80 160 320}
-set by_transition {}
-foreach transition $check_transitions {
-  set_input_transition $transition [all_inputs -no_clocks]
-  lappend by_transition [input_slacks]
-}
-set_input_transition 0 [all_inputs -no_clocks]
+# In the top a pin sees 8 to 105 ps of transition. Flat timing of top-16b found the reset and
+# scan inputs up to 35 ps worse at SS than the ideal-edge views did (u_tile2/core_rst_n at
+# -4.4 ps), and up to 18 ps better at FF.
+set by_transition [slacks_by_transition $inputs]
 
 foreach kind {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $kind
   set_timing_derate -late 1.0 $kind
 }
-set nominal [input_slacks]
+set nominal [input_slacks $inputs]
 
 # EARLY CLOCK TO OUTPUT
-# The model's clock-to-output arcs are the late arrivals, which at FF judge hold. Flat timing of
-# top-16b found the chain outputs 6 ps earlier than the fast view at the neighbour's inputs, so
-# the fast view's arcs take each output's early arrival, nominal like the rest of the model.
+# Flat timing of top-16b found the chain outputs 6 ps earlier than the late fast view at the
+# neighbour's inputs.
 set early_shift {}
 if { $corner eq "fast" } {
-  foreach port [all_outputs] {
-    # Ports carry no arrival property; the driver of the port's net stands in for it.
-    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-    set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
-    if { [llength $driver] != 1 } {
-      continue
-    }
-    foreach edge {rise fall} {
-      set late [get_property $driver arrival_max_$edge]
-      set early [get_property $driver arrival_min_$edge]
-      if { [string is double -strict $late] && [string is double -strict $early] } {
-        dict set early_shift [get_full_name $port] $edge [expr { $late - $early }]
-      }
-    }
-  }
+  set early_shift [early_shift]
 }
 
-# Growth of each arc over its nominal value at each transition.
-set growth {}
-dict for {name types} $derated {
-  dict for {type edges} $types {
-    dict for {edge with} $edges {
-      set without [dict get $nominal $name $type $edge]
-      set row {}
-      foreach slacks $by_transition {
-        set at [dict get $slacks $name $type $edge]
-        if { ![string is double -strict $at] } {
-          set row {}
-          break
-        }
-        lappend row $at
-      }
-      if { [string is double -strict $with] && [string is double -strict $without] && $row ne "" } {
-        if { $without < $with - 0.01 } {
-          utl::error FLW 985 "$name: $type $edge slack without the derates ($without) is below that with them ($with)."
-        }
-        set derate_growth [expr { max(0.0, $without - $with) }]
-        dict set growth $name $type $edge [lmap at $row { expr { $derate_growth + $with - $at } }]
-      }
-    }
-  }
-}
+set growth [check_growth $derated $by_transition $nominal]
 
 set channel [open $view_lib]
 set lines [split [read $channel] "\n"]

@@ -80,24 +80,12 @@ foreach line [split $text "\n"] {
 
 # OCV IN THE CHECK ARCS
 # write_timing_model sets the derates aside, as in the tile's views, so each
-# check arc at an input is nominal. The growth of each input's setup and hold
-# slack under the derates is written out, and the arcs take it. For the
+# check arc at an input is nominal and taken at an ideal edge. The growth of
+# each input's setup and hold slack under the derates and by the input's
+# transition is written out, and the arcs become tables of it. For the
 # difference alone every input is launched at its clock's edge at the port,
 # because the budgets' reference register would add its own late derate.
-set slack_kinds {setup_rising rise slack_max_rise setup_rising fall slack_max_fall
-                 hold_rising rise slack_min_rise hold_rising fall slack_min_fall}
-proc finite { value } {
-  return [expr { [string is double -strict $value] && abs($value) < 1e20 }]
-}
-proc input_slacks { ports } {
-  set slacks {}
-  foreach port $ports {
-    foreach {type edge property} $::slack_kinds {
-      dict set slacks [get_full_name $port] $type $edge [get_property $port $property]
-    }
-  }
-  return $slacks
-}
+source [file join [file dirname [info script]] .. common view_arcs.tcl]
 set checked {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
@@ -110,6 +98,8 @@ if { [llength $checked] == 0 } {
   check_fail write_views "the $corner model has no check arc at an input"
 }
 set derated [input_slacks $checked]
+set by_transition [slacks_by_transition $checked]
+
 foreach kind {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $kind
   set_timing_derate -late 1.0 $kind
@@ -119,23 +109,30 @@ set_timing_derate -early 1.0 -cell_delay $bank_cell
 set_timing_derate -late 1.0 -cell_delay $bank_cell
 set nominal [input_slacks $checked]
 
-set channel [open $views_dir/rockling_qrd_${corner}_derates.tsv w]
-puts $channel "pin\ttype\tedge\tgrowth_ps"
-dict for {name types} $derated {
+set channel [open $views_dir/rockling_qrd_${corner}_check_growth.tsv w]
+puts $channel [join [concat pin type edge [lmap transition $check_transitions { format "growth_%s_ps" $transition }]] "\t"]
+dict for {name types} [check_growth $derated $by_transition $nominal] {
   dict for {type edges} $types {
-    dict for {edge with} $edges {
-      set without [dict get $nominal $name $type $edge]
-      # A false hold path leaves an infinite slack, and no arc to grow.
-      if { [finite $with] && [finite $without] } {
-        if { $without < $with - 0.01 } {
-          check_fail write_views "$name $type $edge slack without the derates ($without) is below that with them ($with)"
-        }
-        puts $channel [format "%s\t%s\t%s\t%.3f" $name $type $edge [expr { max(0.0, $without - $with) }]]
-      }
+    dict for {edge row} $edges {
+      puts $channel [join [concat $name $type $edge [lmap step $row { format %.3f $step }]] "\t"]
     }
   }
 }
 close $channel
+
+# EARLY CLOCK TO OUTPUT
+# Only the fast view takes it, because the SoC judges hold at FF with these
+# arcs. The slow view keeps the late arrivals for setup.
+if { $corner eq "fast" } {
+  set channel [open $views_dir/rockling_qrd_${corner}_early_outputs.tsv w]
+  puts $channel "pin\tedge\tshift_ps"
+  dict for {name edges} [early_shift] {
+    dict for {edge shift} $edges {
+      puts $channel [format "%s\t%s\t%.3f" $name $edge $shift]
+    }
+  }
+  close $channel
+}
 
 # CLOCK ARRIVAL AT THE SINKS
 # Nominal, as the model's arcs are: the derates stay at 1.0 from here on.
@@ -169,7 +166,7 @@ foreach entry $sink_pins {
   set times {}
   foreach {property edge} {arrival_min_rise rise arrival_max_rise rise arrival_min_fall fall arrival_max_fall fall} {
     set time [get_property $pin $property]
-    if { ![finite $time] } {
+    if { ![finite_time $time] } {
       check_fail write_views "[get_full_name $pin] has no $property"
     }
     lappend times [format %.3f [expr { $time - [sta::time_sta_ui [$clock time $edge]] }]]

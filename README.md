@@ -90,9 +90,11 @@ Weaknesses that pass their checks:
   capture nothing, but the cell's hold check has no condition and is still
   timed; sign-off gives +3.2 ps for hold in shift mode. Not investigated
   further.
-- The top's Liberty views carry single-valued check arcs taken at an ideal
-  input edge and the late clock-to-output at FF; the tile's views have tables
-  over the input transition and the early clock-to-output.
+- In the top's fast view, 24 of the 224 clock-to-output arcs (`scan_out` and
+  `ahb_hrdata[5,6,14]`) differ from the early arrival measured on the routed
+  top by up to 12.4 ps, because `write_timing_model`'s late arc already
+  differs from the measured late arrival by the same amount there (views of
+  the top-19 databases). The cause is not known.
 
 ## Layout of the repository
 
