@@ -723,3 +723,64 @@ Release bar
 the global-route overflow row) on the release run's databases: SIGNOFF PASS
 for ``qrd_tile`` (28 passed) and ``rockling_qrd`` (30 passed), with ``record``
 comparing the figures against the ``runs/signoff.csv`` of the release run.
+
+Array skew after global routing
+-------------------------------
+
+The release run passed ``check-clock-top`` with 0.3 ps to spare at SS: clock
+pins from 440.0 ps (``u_ingest.weight_data[77]``) to 539.8 ps
+(``u_score.norms[8][24]``), late arrivals of the flat top. Both pins read the
+same in the flat top and in the top with the tile's views (mid arrivals 412.8
+and 505.6 ps, whose spread is sign-off's 92.8 ps), so the cause lies in the
+top's own tree, not in the views.
+
+The tree is balanced on placement estimates with the clock wires at M5's RC.
+On top-19's final database that estimate and the SPEF disagree by subtree:
+
+.. list-table:: Mid arrival at SS, top-19 final database
+   :header-rows: 1
+
+   * - pin
+     - placement estimate
+     - global-route estimate (5_1_grt)
+     - routed (SPEF)
+   * - ``u_ingest.weight_data[77]/CLK`` (early leaf with one leaf buffer)
+     - 441.4 ps
+     - 433.0 ps
+     - 412.8 ps
+   * - ``u_score.norms[8][24]/CLK`` (gated norm leaf)
+     - 499.9 ps
+     - 518.6 ps
+     - 505.6 ps
+   * - spread of the pair
+     - 58.5 ps
+     - 85.6 ps
+     - 92.8 ps
+
+The routed trunk runs on M6 and M7 and is about 20 ps faster than its M5
+estimate, which moves every clock pin alike. Below the score unit's clock
+gate the routed nets are longer than their estimate (``clkbuf_4_3__f_u_score.norm_clk``
+drives 25.4 fF routed against 16.5 fF estimated, and its leaf buffer sees
+50 ps of input slew instead of 34 ps), so the gated norm leaves lose about
+26 ps against the rest. The tree step's early-leaf rounds therefore stopped
+at a spread that routing widened by 34 ps.
+
+Fix: once the design is routed globally, ``grt_post.tcl`` measures the mid
+arrivals on the global-route estimate and gives each leaf net whose earliest
+register is more than 70 ps ahead of the latest register or tile flop one
+more buffer, for up to three rounds, each followed by an incremental global
+route; timing is then repaired again with the flow's margins. The latest pin
+is measured over every register, not only the tiles' flops, because the
+gated leaves end up the latest.
+
+Trial on top-19's tree (``4_cts.odb`` of the release run, global routing
+only, 8 threads)::
+
+    [INFO FLW-0954] Round 0: clock pins at 433.0 to 524.1 ps (SS), 122 leaf nets early.
+    [INFO FLW-0954] Round 1: clock pins at 450.0 to 524.1 ps (SS), 19 leaf nets early.
+    [INFO FLW-0954] Round 2: clock pins at 454.1 to 524.1 ps (SS), 0 leaf nets early.
+    [INFO FLW-0955] 141 leaf buffers after global routing in 2 rounds.
+
+The repair after it found 24 endpoints under the 30 ps setup margin (worst
++9.6 ps, +24.8 ps after it) and inserted 38 hold buffers; the first global
+route's overflow is unchanged (96), since the step comes after it.

@@ -1,23 +1,13 @@
 set block [ord::get_db_block]
 # Clock arrivals are measured with the helpers that the constraints use.
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # LOGIC BRANCH DELAY
 # The tiles' flops are clocked the tile's internal insertion after its pin, which the tile's
 # slow view gives as min_clock_tree_path and max_clock_tree_path. Each logic branch gets a chain
 # of buffers ahead of its first buffer until the mean slow arrival of its registers reaches the
 # tile pin's arrival plus the midpoint of that insertion, so that the array lands together.
-proc tile_clock_tree_ps { lib_file type } {
-  set channel [open $lib_file]
-  set text [read $channel]
-  close $channel
-  # The brace after cell_rise(scalar) is matched by '.', which keeps the proc body balanced.
-  set pattern "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
-  if { ![regexp $pattern $text -> value] } {
-    utl::error FLW 943 "No ${type}_clock_tree_path on the clock pin in $lib_file."
-  }
-  return $value
-}
 
 # The logic branch that clocks a register pin, through buffers, inverters and clock gates.
 proc logic_branch { pin } {
@@ -58,12 +48,6 @@ proc branch_means { corner } {
     dict set sums $branch [expr { [dict get $sums $branch] + [dict get $corners $corner] * 1e12 }]
   }
   return [dict map {branch sum} $sums { expr { $sum / [dict get $counts $branch] } }]
-}
-
-proc pin_arrival_ps { pin corner } {
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr { [dict get $arrivals core_clk $corner] * 1e12 }]
 }
 
 # The constraints are read only once the tree is final: a port delay keeps the reference register

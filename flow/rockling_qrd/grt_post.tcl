@@ -1,3 +1,63 @@
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
+# EARLY LEAVES AFTER GLOBAL ROUTING
+# The tree is balanced on placement estimates, which put the score unit's gated norm leaves 15 ps
+# ahead of the latest tile flops at SS. Routed, they came 15 ps after them and the weight
+# registers' leaves 93 ps ahead of them (top-19), so the array's skew was 99.7 ps of 100 in flat
+# timing. Global routing's estimate put that pair 85.6 ps apart, against 58.5 at placement and
+# 92.8 routed. Once routed globally, each leaf net whose earliest register is more than 70 ps
+# ahead of the latest register or tile flop gets one more buffer, for up to three rounds, and
+# timing is repaired again.
+set insertion_max_ps [tile_clock_tree_ps $::env(TILE_LIB_SLOW) max]
+proc latest_clock_ps { insertion_max_ps } {
+  set latest 0.0
+  for { set t 0 } { $t < 8 } { incr t } {
+    set latest [expr { max($latest, [pin_arrival_ps [get_pins u_tile$t/core_clk] slow] + $insertion_max_ps) }]
+  }
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set latest [expr { max($latest, [dict get $corners slow] * 1e12) }]
+  }
+  return $latest
+}
+
+set leaf_buffers 0
+for { set round 0 } { $round < 3 } { incr round } {
+  estimate_parasitics -global_routing
+  set latest_ps [latest_clock_ps $insertion_max_ps]
+  set early {}
+  set earliest_ps $latest_ps
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set arrival_ps [expr { [dict get $corners slow] * 1e12 }]
+    set earliest_ps [expr { min($earliest_ps, $arrival_ps) }]
+    if { $arrival_ps < $latest_ps - 70.0 } {
+      dict set early [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  utl::info FLW 954 [format "Round %d: clock pins at %.1f to %.1f ps (SS), %d leaf nets early." \
+    $round $earliest_ps $latest_ps [dict size $early]]
+  if { [dict size $early] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  foreach net [dict keys $early] {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name clock_late_leaf \
+      -net_name clock_late_leaf_net
+    incr leaf_buffers
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves.rpt
+}
+if { $leaf_buffers > 0 } {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves_repair.rpt
+}
+utl::info FLW 955 "$leaf_buffers leaf buffers after global routing in $round rounds."
+
 # HOLD AT THE INPUT PORTS
 # An input's hold counts from its reference register's early clock to the register that takes
 # it on its late clock, with no common path between the two to give back, so OCV alone (5% of
