@@ -56,8 +56,10 @@
       "+test=ahb",
       "+test=core_reset +seed=2",
       "+test=fab_reset +seed=3",
-      "+test=both_reset +seed=4",
-      "+test=config +seed=5"
+      "+test=both_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=config +seed=5",
+      "+test=core_reset_sweep +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=fab_reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
