@@ -1,6 +1,16 @@
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
+# Buffers go in between two incremental routes, so that the next estimate sees them routed.
+proc insert_routed_buffers { load_sets cell name report } {
+  global_route -start_incremental
+  foreach loads $load_sets {
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name ${name}_net
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+}
+
 # EARLY LEAVES AFTER GLOBAL ROUTING
 # The tree is balanced on placement estimates, which put the score unit's gated norm leaves 15 ps
 # ahead of the latest tile flops at SS. Routed, they came 15 ps after them and the weight
@@ -39,15 +49,9 @@ for { set round 0 } { $round < 3 } { incr round } {
   if { [dict size $early] == 0 } {
     break
   }
-  global_route -start_incremental
-  foreach net [dict keys $early] {
-    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name clock_late_leaf \
-      -net_name clock_late_leaf_net
-    incr leaf_buffers
-  }
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves.rpt
+  set load_sets [lmap net [dict keys $early] { get_pins -of_objects [get_nets $net] -filter "direction == input" }]
+  insert_routed_buffers $load_sets BUFx4f_ASAP7_75t_L clock_late_leaf congestion_post_leaves.rpt
+  incr leaf_buffers [llength $load_sets]
 }
 if { $leaf_buffers > 0 } {
   estimate_parasitics -global_routing
@@ -99,12 +103,7 @@ for { set round 0 } { $round < 8 } { incr round } {
   if { [llength $pins] == 0 } {
     break
   }
-  global_route -start_incremental
-  foreach pin $pins {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_input -net_name hold_input_net
-  }
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_input_hold.rpt
+  insert_routed_buffers $pins BUFx2_ASAP7_75t_R hold_input congestion_post_input_hold.rpt
   incr input_buffers [llength $pins]
 }
 estimate_parasitics -global_routing
