@@ -492,6 +492,14 @@ register more than 20 ps ahead of the mean one more for up to three. The
 margin to the limit of 100 ps is for the routed tree, whose tile flops came
 about 24 ps later than the estimate at the tree step (top-14).
 
+The placement estimate that these steps use does not see how routing treats
+each subtree. In top-19 the routed trunk came about 20 ps earlier than its
+estimate everywhere, and the score unit's gated norm leaves about 26 ps later
+than the rest, so the routed array skew was 99.7 ps at SS. Once the design is
+routed globally, each leaf net whose earliest register lies more than 70 ps
+ahead of the latest register or tile flop on the global-route estimate gets
+one more buffer, for up to three rounds, and timing is repaired again.
+
 The top's four scan chains are stitched by place at placement, and stitched
 again leaf by leaf once the tree is final (each chain keeps its flops and its
 ports), so that a shift hop changes clock leaf only between leaves.

@@ -784,3 +784,32 @@ only, 8 threads)::
 The repair after it found 24 endpoints under the 30 ps setup margin (worst
 +9.6 ps, +24.8 ps after it) and inserted 38 hold buffers; the first global
 route's overflow is unchanged (96), since the step comes after it.
+
+The trial was taken on through detailed routing and the final stage (run
+top-20a, the flow of commit 4adbe2c from top-19's tree): 0 router violations,
+and the final stage's own measure before its hold ECO read setup +27.6 ps at
+SS and hold +1.8 ps at FF (+3.0 ps after 16 Vt swaps). ``check-clock-top`` on
+its final database with the release run's tile:
+
+.. list-table:: Array clock, top-19 against top-20a (``check-clock-top``)
+   :header-rows: 1
+
+   * - figure
+     - top-19
+     - top-20a
+   * - clock pins at SS
+     - 440.0 to 539.8 ps
+     - 455.3 to 539.1 ps
+   * - array skew at SS / FF
+     - 99.7 / 65.9 ps
+     - 83.8 / 63.3 ps
+   * - earliest pin at SS
+     - ``u_ingest.weight_data[77]``
+     - ``u_bank5.u_ram/rclk``
+   * - tile pins at SS
+     - 211.5 to 218.5 ps
+     - 211.5 to 218.5 ps
+
+The earliest pin is now a bank's read clock, which the tree places 30 ps
+ahead of its tile's flops on purpose, so the next 15 ps of margin would have
+to come from the banks' branches or the gated norm leaves.
