@@ -813,3 +813,13 @@ its final database with the release run's tile:
 The earliest pin is now a bank's read clock, which the tree places 30 ps
 ahead of its tile's flops on purpose, so the next 15 ps of margin would have
 to come from the banks' branches or the gated norm leaves.
+
+Flat timing of top-20a (``check-flat-timing`` of commit d93bded, with the
+release run's tile): PASS, 64,652 endpoints within 10 ps in func and shift
+mode at SS setup and FF hold. The shift-mode hold at the ingest landing
+registers' D pins, -0.8 ps in top-19, reads +3.0 ps flat and +2.2 ps with
+the views::
+
+    flat_timing flat shift fast: hold, worst slack 3.0 ps over the whole design at u_ingest.land_data[118]$_DFF_P_/D, 23090 endpoints
+    flat_timing func hold FF: 16162 endpoints compared, 6928 unconstrained in both, worst slack flat 8.57 ps, model 7.92 ps, 0 differ by more than 10 ps, 0 timed in one design only
+    PASS flat_timing: 64652 endpoints agree within 10 ps in func and shift mode at SS setup and FF hold
