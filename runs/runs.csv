@@ -44,3 +44,4 @@ top-18,rockling_qrd,c0d8f86,6_final,21.5,,4.8,0,0,6351,72.2,44721,clean make sig
 tile-19,qrd_tile,971c2af,6_final,9.9,,8.1,,0,4506,60.2,31632,release run: clean make signoff of 971c2af; the same layout again; views with check arcs by input transition; SIGNOFF PASS
 top-19,rockling_qrd,971c2af,6_final,26.2,,3.2,96,0,6362,72.2,44826,release run; SIGNOFF PASS; first global route overflow 96 over bank 1 (M6 90) and detailed route clean; hold ECO: 2 trunk and 9 data-path Vt swaps; tile pins 211.5 to 218.5 ps at SS; array skew 99.7 ps at SS
 grt-19a,rockling_qrd,971c2af with an M6 region adjustment of 0 over each bank (not kept),5_1_grt,,,,108,,,,,trial on top-19's 4_cts.odb: the global router counted M6 over the banks at twice its tracks (usage -94.7%) and overflowed more (108 against 96 in the same session without it)
+top-20a,rockling_qrd,4adbe2c (flow) from top-19's 4_cts.odb,6_final,27.6,,3.0,96,0,,,,trial of the leaf step after global routing: 141 leaf buffers; array skew 83.8 ps at SS and 63.3 ps at FF (check-clock-top); flat timing passes; figures from the final stage's own report before sign-off
