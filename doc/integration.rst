@@ -44,16 +44,15 @@ routed database and its SPEF, with the functional constraints read without
 driving cells or port loads. ``write_timing_model`` sets the constraints' OCV
 derates aside, so the generator adds each input's loss of slack under the
 derates to its check arcs. At both levels the check arcs are tables over the
-input's transition (2 to 320 ps), and the fast view gives the early
-clock-to-output, so that the SoC's hold on the block's outputs is judged
-against the earliest change. The slow view keeps the late clock-to-output.
-In the views of the routed top of run top-19 the early arcs sit 4 to 175 ps below the late ones, the most on
-``ahb_hrdata``, whose read multiplexer has short and long paths. At FF
-the fast view's arc at the smallest load agrees within
-1 ps with the early arrival on 200 of the 224 clock-to-output arcs. On
-``scan_out`` and ``ahb_hrdata[5,6,14]`` the late arc of
-``write_timing_model`` already differs from the measured late arrival by up
-to 12.4 ps, and the early arc carries the same difference. ``check-views``
+input's transition (2 to 320 ps). ``write_timing_model`` builds each
+clock-to-output table from the port buffer's own cell table and leaves out
+the top's wire load on the port's net, which is 38 fF on ``scan_out[7]``.
+Its arcs were up to 32 ps early at SS and their transitions up to 200 ps
+too sharp, so the generator replaces every clock-to-output table by the
+arrival and slew measured at the port, with each load of the table on the
+port and the SPEF read again. The slow view takes the late arrival, and the
+fast view the early one, so that the SoC's hold on the block's outputs is
+judged against the earliest change. ``check-views``
 holds each level's LEF, both Liberty views and the netlist to the same pins,
 directions and bus widths, and the LEF to the routed outline and pin
 positions; ``check-views-negative`` shows it failing on a damaged copy.

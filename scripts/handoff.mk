@@ -56,7 +56,7 @@ handoff:
 	for corner in slow fast; do \
 	  $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/rockling_qrd/liberty_view.py --corner $$corner \
 	    --model $(HANDOFF_WORK)/rockling_qrd_$${corner}_model.lib --check-growth $(HANDOFF_WORK)/rockling_qrd_$${corner}_check_growth.tsv \
-	    $$(test $$corner = fast && echo --early-outputs $(HANDOFF_WORK)/rockling_qrd_fast_early_outputs.tsv) \
+	    --outputs $(HANDOFF_WORK)/rockling_qrd_$${corner}_outputs.tsv \
 	    --sinks $(HANDOFF_WORK)/rockling_qrd_$${corner}_sinks.tsv --tile-lib $(HANDOFF_NEW)/qrd_tile_$$corner.lib \
 	    --sources "rockling_qrd 6_final.odb and 6_final.spef, qrd_tile_$$corner.lib, func.sdc" \
 	    --out $(HANDOFF_NEW)/rockling_qrd_$$corner.lib > $(HANDOFF_WORK)/liberty_$$corner.log || { cat $(HANDOFF_WORK)/liberty_$$corner.log; exit 1; }; \

@@ -14,6 +14,7 @@ TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
 TABLE = re.compile(r"^\s*(\w+)\s*\([^)]*\)\s*\{")
 VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);.*)$')
 NUMBER = re.compile(r"[-+0-9.eE]+")
+INDEX = re.compile(r'^\s*index_1\("([^"]*)"\)')
 
 
 def read_lines(path):
@@ -160,36 +161,50 @@ def check_growth(path):
     return transitions, growth
 
 
-# EARLY CLOCK TO OUTPUT
+# CLOCK TO OUTPUT BY LOAD
 
-def early_shifts(path):
-    """{(pin, edge): ps} by which each clock-to-output arc moves to the early arrival.
+OUTPUT_COLUMNS = ["pin", "load_ff", "late_rise_ps", "late_fall_ps", "early_rise_ps", "early_fall_ps",
+                  "late_rise_slew_ps", "late_fall_slew_ps", "early_rise_slew_ps", "early_fall_slew_ps"]
 
-    write_views.tcl measures, with the derates at 1.0, the spread between
-    the late and the early arrival at each output's driver. Only the fast view
-    takes it, because the SoC judges hold with it.
+
+def output_tables(path, corner):
+    """{(pin, edge): {"loads", "delays", "slews", "late"}} of each output, in table order.
+
+    write_views.tcl measures every output's arrival and slew at the port with
+    each load of the model's own table on the port and the SPEF read again.
+    write_timing_model drops the top's own wire load on the port's net from
+    its arcs, so these replace its tables. The slow view takes the late
+    arrival, and the fast view the early one, because the SoC judges hold at
+    FF with it.
     """
     try:
         with open(path) as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
     except OSError as error:
         raise Failure(f"{path} can't be read ({error.strerror})")
-    if not rows or list(rows[0].keys()) != ["pin", "edge", "shift_ps"]:
-        raise Failure(f"{path} has no rows of shift by pin and edge")
-    shifts = {}
+    if not rows or list(rows[0].keys()) != OUTPUT_COLUMNS:
+        raise Failure(f"{path} has no rows under the columns {OUTPUT_COLUMNS}")
+    kind = "late" if corner == "slow" else "early"
+    tables = {}
     for row in rows:
-        if row["edge"] not in ("rise", "fall") or not NUMBER.fullmatch(row["shift_ps"] or ""):
-            raise Failure(f"{path}: {row} is not a pin, an edge and a shift")
-        shift = float(row["shift_ps"])
-        if shift < 0:
-            raise Failure(f"{path}: {row['pin']} {row['edge']} has its early arrival after its late one")
-        shifts[(row["pin"], row["edge"])] = shift
-    return shifts
+        if not all(NUMBER.fullmatch(row[column] or "") for column in OUTPUT_COLUMNS[1:]):
+            raise Failure(f"{path}: {row} is not a pin and {len(OUTPUT_COLUMNS) - 1} numbers")
+        for edge in ("rise", "fall"):
+            entry = tables.setdefault((row["pin"], edge), {"loads": [], "delays": [], "slews": [], "late": []})
+            entry["loads"].append(float(row["load_ff"]))
+            entry["delays"].append(float(row[f"{kind}_{edge}_ps"]))
+            entry["slews"].append(float(row[f"{kind}_{edge}_slew_ps"]))
+            entry["late"].append(float(row[f"late_{edge}_ps"]))
+    for (pin, edge), entry in tables.items():
+        order = sorted(range(len(entry["loads"])), key=lambda position: entry["loads"][position])
+        for name in entry:
+            entry[name] = [entry[name][position] for position in order]
+    return tables
 
 
 # PATCH
 
-def finish(model, checks, shifts, clocks, supplies, corner, sources):
+def finish(model, checks, outputs, clocks, supplies, corner, sources):
     """The model's lines with the check tables, the insertion and the supply pins.
 
     write_timing_model lists VDD and VSS as plain inputs without arcs. They
@@ -201,7 +216,8 @@ def finish(model, checks, shifts, clocks, supplies, corner, sources):
     transitions, growth = checks
     index_line = ", ".join(f"{transition:.5f}" for transition in transitions)
     grown, largest, rewritten = set(), 0.0, 0
-    shifted, largest_shift, template = set(), 0.0, False
+    replaced, largest_change, template = set(), (0.0, None), False
+    index_values = None
     supply_pins = {}
     index = 0
     while index < len(lines):
@@ -263,12 +279,19 @@ def finish(model, checks, shifts, clocks, supplies, corner, sources):
         match = TABLE.match(line)
         if match:
             table = match.group(1)
+            index_values = None
             if table == "timing":
                 kind = None
             if kind in ("setup_rising", "hold_rising") and table in ("rise_constraint", "fall_constraint"):
                 if not re.match(r"^\s*\w+\(scalar\)\s*\{\s*$", line):
                     raise Failure(f"{model}: {pin} {kind} {table} is not a scalar arc: {line.strip()}")
                 line = line.replace("(scalar)", "(check_transition)")
+            out.append(line)
+            continue
+
+        match = INDEX.match(line)
+        if match:
+            index_values = [float(value) for value in match.group(1).split(",")]
             out.append(line)
             continue
 
@@ -286,13 +309,29 @@ def finish(model, checks, shifts, clocks, supplies, corner, sources):
             line = match.group(1) + ", ".join(f"{value + step:.5f}" for step in growth[key]) + match.group(3)
             grown.add(key)
             largest = max(largest, *growth[key])
-        elif match and kind in ("rising_edge", "falling_edge") and table in ("cell_rise", "cell_fall") and shifts is not None:
-            key = (pin, table.split("_")[1])
-            if key not in shifts:
-                raise Failure(f"{model}: {pin} clock to output {key[1]} has no early shift")
-            line = match.group(1) + scale_values(match.group(2), lambda value: value - shifts[key]) + match.group(3)
-            shifted.add(key)
-            largest_shift = max(largest_shift, shifts[key])
+        elif match and kind == "rising_edge" and table in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+            edge = table.split("_")[1] if table.startswith("cell_") else table.split("_")[0]
+            key = (pin, edge)
+            if key not in outputs:
+                raise Failure(f"{model}: {pin} clock to output {edge} was not measured")
+            entry = outputs[key]
+            if index_values is None or len(index_values) != len(entry["loads"]) \
+                    or any(abs(model_load - load) > 1e-3 for model_load, load in zip(index_values, entry["loads"])):
+                raise Failure(f"{model}: {pin} {table} loads {index_values}, measured at {entry['loads']}")
+            if table.startswith("cell_"):
+                # The model's arc keeps the wire delay and drops only wire load, so it can't exceed the measurement.
+                model_values = [float(value) for value in match.group(2).split(",")]
+                for model_value, late in zip(model_values, entry["late"]):
+                    if model_value > late + 1.0:
+                        raise Failure(f"{model}: {pin} {edge} arc {model_value:.1f} ps lies after the late arrival"
+                                      f" {late:.1f} ps measured at the same load")
+                if entry["late"][0] - model_values[0] > largest_change[0]:
+                    largest_change = (entry["late"][0] - model_values[0], key)
+                values = entry["delays"]
+                replaced.add(key)
+            else:
+                values = entry["slews"]
+            line = match.group(1) + ",".join(f"{value:.5f}" for value in values) + match.group(3)
         elif match and kind in ("min_clock_tree_path", "max_clock_tree_path") and pin in clocks:
             edge = {"cell_rise": "rise", "cell_fall": "fall"}.get(table)
             if edge is None or "," in match.group(2):
@@ -314,11 +353,10 @@ def finish(model, checks, shifts, clocks, supplies, corner, sources):
     unused = sorted(set(growth) - grown)
     if unused:
         raise Failure(f"{model}: {len(unused)} check growths without a check arc, {unused[:3]}")
-    if shifts is not None:
-        unused = sorted(set(shifts) - shifted)
-        if not shifted or unused:
-            raise Failure(f"{model}: {len(shifted)} clock-to-output tables shifted, {len(unused)} shifts unused {unused[:3]}")
-    return out, len(grown), largest, len(shifted), largest_shift
+    unused = sorted(set(outputs) - replaced)
+    if not replaced or unused:
+        raise Failure(f"{model}: {len(replaced)} clock-to-output arcs measured, {len(unused)} measurements unused {unused[:3]}")
+    return out, len(grown), largest, len(replaced), largest_change
 
 
 def clock_comment(pin, edges, corner):
@@ -353,15 +391,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True)
     parser.add_argument("--check-growth", required=True)
-    parser.add_argument("--early-outputs", help="shift of each output to its early arrival, for the fast view only")
+    parser.add_argument("--outputs", required=True, help="arrival and slew of each output by load")
     parser.add_argument("--sinks", required=True)
     parser.add_argument("--tile-lib", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--sources", required=True, help="the databases and SPEF that the model came from")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    if (args.corner == "fast") != (args.early_outputs is not None):
-        raise Failure("--early-outputs is required with the fast corner and refused with any other")
+    if args.corner not in ("slow", "fast"):
+        raise Failure(f"corner {args.corner} is neither slow nor fast")
 
     tile = clock_tree_paths(args.tile_lib, "core_clk")
     figures = insertion(args.sinks, tile)
@@ -371,9 +409,9 @@ def main():
         for entry in edges.values():
             entry["summary"] = summary(entry["all"])
     checks = check_growth(args.check_growth)
-    shifts = early_shifts(args.early_outputs) if args.early_outputs else None
+    outputs = output_tables(args.outputs, args.corner)
     supplies = [("VDD", "primary_power"), ("VSS", "primary_ground")]
-    lines, grown, largest, shifted, largest_shift = finish(args.model, checks, shifts, figures, supplies,
+    lines, grown, largest, replaced, largest_change = finish(args.model, checks, outputs, figures, supplies,
                                                            args.corner, args.sources)
 
     with open(args.out, "w") as handle:
@@ -382,9 +420,11 @@ def main():
         print(f"liberty_view {args.corner}: {port} {arc} {min(values):.1f} to {max(values):.1f} ps")
     print(f"liberty_view {args.corner}: {grown} check arcs are tables over the input transition,"
           f" grown by up to {largest:.1f} ps")
-    if shifts is not None:
-        print(f"liberty_view {args.corner}: {shifted} clock-to-output tables take the early arrival,"
-              f" by up to {largest_shift:.1f} ps")
+    arrival = "late" if args.corner == "slow" else "early"
+    change, where = largest_change
+    print(f"liberty_view {args.corner}: {replaced} clock-to-output arcs take the {arrival} arrival measured by load;"
+          f" at the smallest load the late arrival exceeds write_timing_model's arc by up to {change:.1f} ps"
+          + (f" ({where[0]} {where[1]})" if where else ""))
     for clock in sorted(figures):
         for edge in ("rise", "fall"):
             earliest, latest, mean = figures[clock][edge]["summary"]

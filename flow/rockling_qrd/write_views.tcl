@@ -120,20 +120,6 @@ dict for {name types} [check_growth $derated $by_transition $nominal] {
 }
 close $channel
 
-# EARLY CLOCK TO OUTPUT
-# Only the fast view takes it, because the SoC judges hold at FF with these
-# arcs. The slow view keeps the late arrivals for setup.
-if { $corner eq "fast" } {
-  set channel [open $views_dir/rockling_qrd_${corner}_early_outputs.tsv w]
-  puts $channel "pin\tedge\tshift_ps"
-  dict for {name edges} [early_shift] {
-    dict for {edge shift} $edges {
-      puts $channel [format "%s\t%s\t%.3f" $name $edge $shift]
-    }
-  }
-  close $channel
-}
-
 # CLOCK ARRIVAL AT THE SINKS
 # Nominal, as the model's arcs are: the derates stay at 1.0 from here on.
 # Sinks are the clock pins of the top's own edge-triggered registers and the
@@ -174,4 +160,65 @@ foreach entry $sink_pins {
   puts $channel [join [list [get_name $clock] $kind [get_full_name $pin] {*}$times] "\t"]
 }
 close $channel
-puts "DONE write_views $corner: [llength $sink_pins] clock sinks"
+
+# CLOCK TO OUTPUT BY LOAD
+# write_timing_model puts each output's whole net load, the top's own wire
+# included, on the driver and then swaps it for the table's load. Where the
+# port buffer sits far from its pin (scan_out[7] carries 38 fF of wire) the
+# arc is early and its transition far too sharp. Each arc is therefore
+# measured at every load of its table, as the port's arrival and slew with
+# that load on the port. The SPEF is read again after each set_load, because
+# a port load set on top of an already reduced net is dropped, or replaces
+# the net's parasitics where it is the larger.
+set load_axes {}
+set pin ""
+foreach line [split $text "\n"] {
+  if { [regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin] } {
+  } elseif { [regexp {^\s*index_1\("([^"]+)"\)} $line -> values] && ![dict exists $load_axes $pin]
+             && [get_ports -quiet $pin] ne "" && [get_property [get_ports $pin] direction] eq "output" } {
+    dict set load_axes $pin [lmap value [split $values ","] { string trim $value }]
+  }
+}
+if { [dict size $load_axes] == 0 } {
+  check_fail write_views "the $corner model has no clock-to-output arc"
+}
+
+proc port_arrival { port edge delay } {
+  set path [find_timing_paths -${edge}_to $port -path_delay $delay -unconstrained]
+  if { [llength $path] == 0 } {
+    check_fail write_views "[get_full_name $port] has no $delay $edge path"
+  }
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
+
+set channel [open $views_dir/rockling_qrd_${corner}_outputs.tsv w]
+puts $channel [join {pin load_ff late_rise_ps late_fall_ps early_rise_ps early_fall_ps
+  late_rise_slew_ps late_fall_slew_ps early_rise_slew_ps early_fall_slew_ps} "\t"]
+set positions [llength [lindex [dict values $load_axes] 0]]
+dict for {name axis} $load_axes {
+  if { [llength $axis] != $positions } {
+    check_fail write_views "$name has [llength $axis] loads in the $corner model, not $positions"
+  }
+}
+for { set position 0 } { $position < $positions } { incr position } {
+  dict for {name axis} $load_axes {
+    set_load [lindex $axis $position] [get_ports $name]
+  }
+  read_spef $::env(VIEW_SPEF)
+  dict for {name axis} $load_axes {
+    set port [get_ports $name]
+    set row [list $name [lindex $axis $position]]
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        lappend row [format %.3f [port_arrival $port $edge $delay]]
+      }
+    }
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      lappend row [format %.3f [get_property $port $property]]
+    }
+    puts $channel [join $row "\t"]
+  }
+}
+close $channel
+
+puts "DONE write_views $corner: [llength $sink_pins] clock sinks, [dict size $load_axes] outputs at $positions loads"

@@ -90,11 +90,12 @@ Weaknesses that pass their checks:
   capture nothing, but the cell's hold check has no condition and is still
   timed; sign-off gives +3.2 ps for hold in shift mode. Not investigated
   further.
-- In the top's fast view, 24 of the 224 clock-to-output arcs (`scan_out` and
-  `ahb_hrdata[5,6,14]`) differ from the early arrival measured on the routed
-  top by up to 12.4 ps, because `write_timing_model`'s late arc already
-  differs from the measured late arrival by the same amount there (views of
-  the top-19 databases). The cause is not known.
+- The tile's views still take `write_timing_model`'s clock-to-output tables,
+  which leave out the wire load on each output's net inside the tile (8.2 fF
+  on `chain_out_cmd_pivot[0]`, at most 3.8 fF elsewhere). The top's views
+  measure these arcs by load instead. The tile's own error has not been
+  measured; in the top, flat timing bounds it (every endpoint within 10 ps,
+  tile pins within 4.0 ps, release run of 971c2af).
 
 ## Layout of the repository
 
