@@ -1,10 +1,11 @@
 # WHOLE SIGN-OFF
 # 'make signoff' rebuilds both levels from the RTL to GDS, runs the signoff
 # command on the tile and then on the top (each with --record, which writes
-# runs/signoff.csv), then the project's own checks and their negative runs,
-# and last the hand-off views. Every step after the layouts runs even when an earlier one fails; each
-# step's exit status is written to build/signoff/steps.txt, and the target
-# fails at the end if any step failed. A layout step that fails stops it at
+# runs/signoff.csv), then again with --release against that record, then the
+# project's own checks and their negative runs, and last the hand-off views.
+# Every step after the layouts runs even when an earlier one fails; each step's
+# exit status is written to build/signoff/steps.txt, and the target fails at
+# the end if any step failed. A layout step that fails stops it at
 # once, because nothing after it can run.
 SIGNOFF_BUILD := $(CURDIR)/build/signoff
 SIGNOFF_STEPS := $(SIGNOFF_BUILD)/steps.txt
@@ -23,15 +24,18 @@ SIGNOFF_OWN_CHECKS := check-four-state check-four-state-negative \
 # Hand-off views of both levels and the flat timing report, once the checks have run
 SIGNOFF_HANDOFF := handoff check-views-negative
 
-# A release run adds --release, which allows no pending row.
+# The release bar compares the figures with the record, and the command refuses
+# --record and --release in one run, so the bar runs second, into a folder of
+# its own.
 SIGNOFF_RUN_FLAGS ?= --record
+SIGNOFF_RELEASE_BUILD := $(CURDIR)/build/signoff_release
 
-.PHONY: signoff signoff-layouts signoff-runs signoff-checks signoff-handoff check-slvt check-slvt-negative
+.PHONY: signoff signoff-layouts signoff-runs signoff-release-runs signoff-checks signoff-handoff check-slvt check-slvt-negative
 
 signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_BUILD)
 	rm -f $(SIGNOFF_STEPS)
-	$(MAKE) --no-print-directory signoff-runs signoff-checks signoff-handoff
+	$(MAKE) --no-print-directory signoff-runs signoff-release-runs signoff-checks signoff-handoff
 	@echo "== steps (name, exit status)"; cat $(SIGNOFF_STEPS)
 	@! grep -qv " 0$$" $(SIGNOFF_STEPS)
 
@@ -46,6 +50,12 @@ signoff-runs:
 	  --out $(SIGNOFF_BUILD)/qrd_tile || status=$$?; echo "signoff-qrd_tile $$status" >> $(SIGNOFF_STEPS)
 	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) signoff/rockling_qrd.toml \
 	  --out $(SIGNOFF_BUILD)/rockling_qrd || status=$$?; echo "signoff-rockling_qrd $$status" >> $(SIGNOFF_STEPS)
+
+signoff-release-runs:
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) --release signoff/qrd_tile.toml \
+	  --out $(SIGNOFF_RELEASE_BUILD)/qrd_tile || status=$$?; echo "signoff-release-qrd_tile $$status" >> $(SIGNOFF_STEPS)
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) --release signoff/rockling_qrd.toml \
+	  --out $(SIGNOFF_RELEASE_BUILD)/rockling_qrd || status=$$?; echo "signoff-release-rockling_qrd $$status" >> $(SIGNOFF_STEPS)
 
 signoff-checks:
 	for check in $(SIGNOFF_OWN_CHECKS); do \

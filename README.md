@@ -140,8 +140,9 @@ project's own checks are the `check-*` targets of `scripts/checks.mk`.
 
 `make signoff` (scripts/signoff.mk) builds both levels to GDS, runs the
 `signoff` command on the tile and then on the top with `--record` (which
-writes runs/signoff.csv; `SIGNOFF_RUN_FLAGS=--release` runs the release bar
-instead), then the project's own checks with their negative runs (four-state,
+writes runs/signoff.csv), then again with `--release` (the release bar, which
+compares against that record, into build/signoff_release), then the project's
+own checks with their negative runs (four-state,
 scan shift at both levels, pin offsets, clock insertion and skew at both
 levels, channels and tile utilization, SLVT share, flat timing and its report,
 hold buffers), and last `make handoff`, which writes the views of both levels
