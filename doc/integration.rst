@@ -5,8 +5,9 @@ The SoC carries two instances of ``rockling_qrd``, one per carrier. Each is a
 hard block with its own core_clk and fab_clk pins, its own resets, one AHB-Lite
 slave port, one ingest stream from the channel estimator and one result stream
 to the precoder-weight unit. The figures below come from the routed top of
-the release run (``make signoff`` of commit 971c2af from an empty build folder,
-runs tile-19 and top-19) and its hand-off views. Figures that pass through a
+the release run (``make signoff`` of commit 4adbe2c from an empty build folder,
+runs tile-20 and top-20) and its hand-off views, written again at commit
+bf4692d on the same databases. Figures that pass through a
 bank rest on the typical-only Liberty of ``fakeregfile_128x64``, derated by
 10%, and are estimates.
 
@@ -119,35 +120,35 @@ nominal, without the clock port's driver).
      - sign-off's reference
    * - core_clk
      - SS
-     - 382.4
-     - 490.2
-     - 435.5
-     - 459.6
+     - 396.7
+     - 489.6
+     - 439.0
+     - 463.1
    * - core_clk
      - FF
-     - 247.4
-     - 312.0
-     - 277.2
-     - 287.5
+     - 255.8
+     - 311.8
+     - 279.3
+     - 289.5
    * - fab_clk
      - SS
-     - 73.0
-     - 83.9
-     - 78.5
-     - 101.2
+     - 73.1
+     - 83.7
+     - 78.4
+     - 101.1
    * - fab_clk
      - FF
-     - 43.5
-     - 49.3
-     - 46.5
-     - 56.1
+     - 43.6
+     - 49.1
+     - 46.4
+     - 56.0
 
 Sign-off's reference is the mean arrival as sign-off computes it for the port
 budgets, with the ``BUFx8_ASAP7_75t_R`` clock driver and the 5% OCV derate;
 the other columns are the Liberty view's nominal figures. The tiles' flops
-are clocked 408.2 to 473.2 ps after the core_clk pin at SS (tile pin plus the
-tile's own insertion), and the banks 398.6 to 430.2 ps. The whole array lies
-within 99.7 ps at SS and 65.9 ps at FF (``check-clock-top``, flat).
+are clocked 408.3 to 473.2 ps after the core_clk pin at SS (tile pin plus the
+tile's own insertion), and the banks 398.7 to 430.2 ps. The whole array lies
+within 83.8 ps at SS and 63.3 ps at FF (``check-clock-top``, flat).
 
 The SoC treats the core_clk pin like that of any hardened block with its own
 tree: the flops that exchange data with the block are clocked at about the
@@ -195,7 +196,7 @@ registers lie within 5% of the period of the mean clock arrival.
      - the chains' first and last flops
 
 Sign-off met every port budget in func and shift mode at SS, TT and FF, with
-a port skew of 29.5 ps against its limit of 44.4 ps (5% of the period). The
+a port skew of 26.7 ps against its limit of 44.4 ps (5% of the period). The
 arcs of the top's Liberty views give the block's side of each budget at SS and
 FF, and the SoC can time its side against them.
 
@@ -240,7 +241,7 @@ Power
      - 0.32% (2.2 mV)
      - 1.0%
    * - ``rockling_qrd``, with its tiles and banks
-     - 110.2 mW, of which 99.5 mW in the tiles and banks
+     - 110.6 mW, of which 99.5 mW in the tiles and banks
      - 0.59% (4.2 mV)
      - 1.0%
 

@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 4adbe2c, built by one ``make signoff`` from an empty
+build folder on a clean checkout (runs tile-20 and top-20, 2 hours 19 minutes
+on this machine). Every own check of that run passes, flat timing included.
+The run's sign-off steps were started with ``--record`` and ``--release``
+together, which the ``signoff`` command refuses in one run, so the command
+was run on the same build folder at the same commit, first with ``--record``
+and then with ``--release``. Both give SIGNOFF PASS for ``qrd_tile`` and for
+``rockling_qrd`` (``runs/reports/*_signoff.txt`` and ``*_release.txt``), and
+the tile meets the locked outline goal. ``make signoff`` runs the two passes
+itself since commit bf4692d. ``signoff/pending`` holds one item, the
+global-route overflow under Open items, which the project tracks itself and
+the ``signoff`` command does not judge.
+
+The hand-off views were written again with ``make handoff`` at commit
+bf4692d on the release run's databases, because that generator measures the
+top's clock-to-output arcs (below). ``check-views`` and its negative run pass
+on them.
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+
+   * - figure
+     - ``qrd_tile``
+     - ``rockling_qrd``
+   * - setup slack at SS, hold slack at FF
+     - +9.9 ps, +8.1 ps
+     - +22.6 ps, +8.4 ps
+   * - clock skew, port skew, clock slew (sign-off)
+     - 41.8, 29.2, 21.1 ps
+     - 76.7, 26.7, 27.2 ps
+   * - skew across the array at SS and FF (``check-clock-top``)
+     -
+     - 83.8 ps, 63.3 ps
+   * - static IR drop, power on the workload
+     - 0.32%, 4.25 mW
+     - 0.59%, 110.6 mW (banks estimated)
+   * - die
+     - 89.424 x 88.56 um, 60.2% utilization
+     - 762.912 x 136.08 um
+   * - cells placed
+     - 31,632
+     - 45,005 (tiles as macros)
+   * - routing and DRC
+     - clean
+     - clean
+   * - flat timing against the tile's views
+     -
+     - 0 of 64,652 endpoints over 10 ps
+   * - selection of 8 of 32, load included
+     - 10,831 cycles
+     - 10,831 cycles
+
+Changes since release 1.0:
+
+- After global routing, each clock leaf more than 70 ps ahead of the latest
+  register or tile flop at SS gets one more buffer on the global-route
+  estimate, and timing is repaired again. The tree step's placement estimate
+  had missed how routing treats each subtree, and the array skew was 99.7 ps
+  of 100 in release 1.0 (``runs/closure.rst``, Array skew after global
+  routing).
+- The top's Liberty views have check arcs as tables over the input
+  transition, as the tile's have, and every clock-to-output table is measured
+  at the port with each load of the table and the SPEF read again, late at SS
+  and early at FF. ``write_timing_model`` had left out the top's own wire load
+  on each output net, so its arcs were up to 32 ps early at SS.
+- The tile's bench configuration runs the same twelve runs as the top's.
+- ``make signoff`` runs the release bar as a second pass.
+
+Open items of release 1.1:
+
+- Global-route overflow: 96 overflowing gcells over bank 1 in the first
+  global route (M6 90, M4 5, M5 1), as in release 1.0; detailed routing
+  left no marker. Three attempts are recorded in ``runs/closure.rst``.
+- The tile's views still take ``write_timing_model``'s clock-to-output
+  tables, which leave out the wire inside the tile on each output net (up to
+  8.2 fF). Flat timing bounds the effect in the top (tile pins within 4.0 ps),
+  but the tile's own error is not measured.
+- The sign-off of the release run was run by hand on its build folder, as
+  described above, not by ``make signoff`` itself.
+
 Release 1.0
 -----------
 
@@ -19,7 +102,7 @@ item, the global-route overflow under Open items, which the project tracks
 itself and the ``signoff`` command does not judge.
 
 Views delivered
----------------
+~~~~~~~~~~~~~~~
 
 ``make handoff`` writes the views below into ``build/handoff``, with
 ``manifest.tsv`` (file, level, corner, generator, run) and the flat timing
@@ -46,7 +129,7 @@ routed outline and pin positions. It passed on the release run and fails on
 the damaged copy of ``check-views-negative``.
 
 Figures of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +171,7 @@ differ by more than 10 ps in func and shift mode, setup at SS and hold at FF.
 manifest names 47eedc5 and the release run's databases.
 
 Open items
-----------
+~~~~~~~~~~
 
 - Global-route overflow: the release run's first global route ends with 96
   overflowing gcells over bank 1 (M6 90, M4 5, M5 1). The banks block M1 to
@@ -106,7 +189,7 @@ Open items
   edge and the late clock-to-output at FF, unlike the tile's views.
 
 Changes since the last landing
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The tile's views give check arcs as tables over the input's transition,
   are written with the clock pin at the top's transition, and give the early

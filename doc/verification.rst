@@ -85,10 +85,11 @@ the port rules of the interface in every cycle.
        result taken from the first cycle after a fab reset, and accesses in
        the first cycle after
 
-Results of the release run (``make signoff`` of 971c2af): all twelve runs
-pass at the top, 7.6 s of simulation together, selection_cycles 10,831. The
-tile's configuration still lists the ten runs of the earlier bench, which pass
-there too.
+Results of the release run (``make signoff`` of 4adbe2c, sign-off on its
+build folder): all twelve runs pass at both levels, selection_cycles 10,831.
+The tile's configuration lists the same twelve runs as the top's since that
+commit (it had the ten runs of the earlier bench before); the tile's gate-level
+simulation passes them too (24 of 24 items).
 
 Resets
 ~~~~~~
@@ -147,9 +148,9 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. In the
-release run (971c2af) the bench catches 28 of 30 and 16 of 20 at the top (bars
+release run (4adbe2c) the bench catches 28 of 30 and 16 of 20 at the top (bars
 26 and 14), and 26 of 30 and 19 of 20 at the tile (the tile tested where it
-stands in the top), as on commits d0bfdf0 and f7d9216.
+stands in the top), as in the runs of 971c2af, d0bfdf0 and f7d9216.
 The tile's overall score sits exactly at its bar. The survivors change no port
 of the block under its own schedule.
 

@@ -823,3 +823,48 @@ the views::
     flat_timing flat shift fast: hold, worst slack 3.0 ps over the whole design at u_ingest.land_data[118]$_DFF_P_/D, 23090 endpoints
     flat_timing func hold FF: 16162 endpoints compared, 6928 unconstrained in both, worst slack flat 8.57 ps, model 7.92 ps, 0 differ by more than 10 ps, 0 timed in one design only
     PASS flat_timing: 64652 endpoints agree within 10 ps in func and shift mode at SS setup and FF hold
+
+Release run of 4adbe2c
+----------------------
+
+``make signoff`` of commit 4adbe2c from an empty build folder on a clean
+checkout (runs tile-20 and top-20, 03:27 to 05:46 UTC). The run was started
+with ``SIGNOFF_RUN_FLAGS="--record --release"``, which the ``signoff`` command
+refuses in one run ("CI and releases compare figures with the record; write
+it in a run of your own"), so both sign-off steps exited 2 at once. Every
+other step passed, the own checks, flat timing and ``make handoff`` included.
+The command was then run on the same build folder at the same commit, with
+``--record`` and then with ``--release``, and gives SIGNOFF PASS at both
+levels in both. ``make signoff`` runs the two passes in that order since
+commit bf4692d.
+
+The tile came out identical to tile-19 (the same netlist and views), so the
+top repeats trial top-20a exactly. Against the release run of 971c2af:
+
+.. list-table:: Top, top-19 against top-20 (sign-off unless marked)
+   :header-rows: 1
+
+   * - figure
+     - top-19
+     - top-20
+   * - setup at SS, hold at FF
+     - +26.2 ps, +3.2 ps
+     - +22.6 ps, +8.4 ps
+   * - clock skew, port skew, clock slew
+     - 92.8, 29.5, 50.5 ps
+     - 76.7, 26.7, 27.2 ps
+   * - array skew at SS / FF (``check-clock-top``)
+     - 99.7 / 65.9 ps
+     - 83.8 / 63.3 ps
+   * - placed cells, utilization
+     - 44,826, 72.2%
+     - 45,005, 72.2%
+   * - IR drop, power
+     - 0.59%, 110.2 mW
+     - 0.59%, 110.6 mW
+   * - first global-route overflow
+     - 96
+     - 96
+   * - flat timing (``check-flat-timing``)
+     - failed in the run (old check); 0 of 64,652 over 10 ps rerun
+     - 0 of 64,652 over 10 ps in the run

@@ -45,3 +45,5 @@ tile-19,qrd_tile,971c2af,6_final,9.9,,8.1,,0,4506,60.2,31632,release run: clean 
 top-19,rockling_qrd,971c2af,6_final,26.2,,3.2,96,0,6362,72.2,44826,release run; SIGNOFF PASS; first global route overflow 96 over bank 1 (M6 90) and detailed route clean; hold ECO: 2 trunk and 9 data-path Vt swaps; tile pins 211.5 to 218.5 ps at SS; array skew 99.7 ps at SS
 grt-19a,rockling_qrd,971c2af with an M6 region adjustment of 0 over each bank (not kept),5_1_grt,,,,108,,,,,trial on top-19's 4_cts.odb: the global router counted M6 over the banks at twice its tracks (usage -94.7%) and overflowed more (108 against 96 in the same session without it)
 top-20a,rockling_qrd,4adbe2c (flow) from top-19's 4_cts.odb,6_final,27.6,,3.0,96,0,,,,trial of the leaf step after global routing: 141 leaf buffers; array skew 83.8 ps at SS and 63.3 ps at FF (check-clock-top); flat timing passes; figures from the final stage's own report before sign-off
+tile-20,qrd_tile,4adbe2c,6_final,9.9,,8.1,,0,4506,60.2,31632,release run of release 1.1: clean make signoff of 4adbe2c; the same layout as tile-17 to tile-19; SIGNOFF PASS with --record and with --release
+top-20,rockling_qrd,4adbe2c,6_final,22.6,,8.4,96,0,6381,72.2,45005,release run of release 1.1; SIGNOFF PASS with --record and with --release; the same layout as top-20a; 141 leaf buffers after global routing; array skew 83.8 ps at SS and 63.3 ps at FF; sign-off clock skew 76.7 ps and clock slew 27.2 ps; every own check passes in the run
