@@ -12,8 +12,8 @@ together, which the ``signoff`` command refuses in one run, so the command
 was run on the same build folder at the same commit, first with ``--record``
 and then with ``--release``. Both give SIGNOFF PASS for ``qrd_tile`` and for
 ``rockling_qrd`` (``runs/reports/*_signoff.txt`` and ``*_release.txt``), and
-the tile meets the locked outline goal. ``make signoff`` runs the two passes
-itself since commit bf4692d. ``signoff/pending`` holds one item, the
+the tile meets the locked outline goal (tile 27 and 28 checks passed, top 29
+and 30). ``make signoff`` runs the two passes itself since commit bf4692d. ``signoff/pending`` holds one item, the
 global-route overflow under Open items, which the project tracks itself and
 the ``signoff`` command does not judge.
 

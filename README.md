@@ -150,5 +150,5 @@ and the flat timing report into `build/handoff` with a manifest and checks
 them (`check-views`, with its negative run). Each step's exit status lands in
 build/signoff/steps.txt. From an empty build folder the run of 4adbe2c took
 2 hours 19 minutes on this machine without its sign-off steps, and the two
-sign-off passes about 80 minutes more (statuses in
+sign-off passes about 90 minutes more when run one after the other (statuses in
 `runs/reports/make_signoff_steps.txt`); it is not part of CI.
