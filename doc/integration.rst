@@ -5,9 +5,9 @@ The SoC carries two instances of ``rockling_qrd``, one per carrier. Each is a
 hard block with its own core_clk and fab_clk pins, its own resets, one AHB-Lite
 slave port, one ingest stream from the channel estimator and one result stream
 to the precoder-weight unit. The figures below come from the routed top of
-the release run (``make signoff`` of commit 4adbe2c from an empty build folder,
-runs tile-20 and top-20) and its hand-off views, written again at commit
-bf4692d on the same databases. Figures that pass through a
+the release run of release 1.2 (``make signoff`` of commit 5c564b7 from an
+empty build folder, runs tile-22 and top-22) and the hand-off views that its
+``make handoff`` wrote. Figures that pass through a
 bank rest on the typical-only Liberty of ``fakeregfile_128x64``, derated by
 10%, and are estimates.
 
@@ -46,7 +46,7 @@ driving cells or port loads. ``write_timing_model`` sets the constraints' OCV
 derates aside, so the generator adds each input's loss of slack under the
 derates to its check arcs. At both levels the check arcs are tables over the
 input's transition (2 to 320 ps). ``write_timing_model`` lumps the wire
-inside the block on each output's net into the pin's capacitance, 38 fF on
+inside the block on each output's net into the pin's capacitance, 24.8 fF on
 the top's ``scan_out[6]`` and 8.2 fF on the tile's ``chain_out_cmd_pivot[0]``,
 and times the port buffer without the wire's resistance. The next level adds
 that capacitance to its own load. The generator replaces every
@@ -122,35 +122,35 @@ nominal, without the clock port's driver).
      - sign-off's reference
    * - core_clk
      - SS
-     - 396.7
-     - 489.6
-     - 439.0
-     - 463.1
+     - 382.2
+     - 479.5
+     - 428.3
+     - 452.2
    * - core_clk
      - FF
-     - 255.8
-     - 311.8
-     - 279.3
-     - 289.5
+     - 243.3
+     - 293.5
+     - 267.1
+     - 277.3
    * - fab_clk
      - SS
-     - 73.1
+     - 72.2
      - 83.7
-     - 78.4
-     - 101.1
+     - 77.8
+     - 100.7
    * - fab_clk
      - FF
-     - 43.6
-     - 49.1
-     - 46.4
+     - 43.3
+     - 49.6
+     - 46.3
      - 56.0
 
 Sign-off's reference is the mean arrival as sign-off computes it for the port
 budgets, with the ``BUFx8_ASAP7_75t_R`` clock driver and the 5% OCV derate;
 the other columns are the Liberty view's nominal figures. The tiles' flops
-are clocked 408.3 to 473.2 ps after the core_clk pin at SS (tile pin plus the
-tile's own insertion), and the banks 398.7 to 430.2 ps. The whole array lies
-within 83.8 ps at SS and 63.3 ps at FF (``check-clock-top``, flat).
+are clocked 397.0 to 471.5 ps after the core_clk pin at SS (tile pin plus the
+tile's own insertion), and the banks 389.9 to 428.8 ps. The whole array lies
+within 85.3 ps at SS and 61.1 ps at FF (``check-clock-top``, flat).
 
 The SoC treats the core_clk pin like that of any hardened block with its own
 tree: the flops that exchange data with the block are clocked at about the
@@ -198,7 +198,7 @@ registers lie within 5% of the period of the mean clock arrival.
      - the chains' first and last flops
 
 Sign-off met every port budget in func and shift mode at SS, TT and FF, with
-a port skew of 26.7 ps against its limit of 44.4 ps (5% of the period). The
+a port skew of 20.7 ps against its limit of 44.4 ps (5% of the period). The
 arcs of the top's Liberty views give the block's side of each budget at SS and
 FF, and the SoC can time its side against them.
 
@@ -243,8 +243,8 @@ Power
      - 0.32% (2.2 mV)
      - 1.0%
    * - ``rockling_qrd``, with its tiles and banks
-     - 110.6 mW, of which 99.5 mW in the tiles and banks
-     - 0.59% (4.2 mV)
+     - 110.2 mW, of which 99.5 mW in the tiles and banks
+     - 0.69% (4.8 mV)
      - 1.0%
 
 The power figures are those of the bench's workload run (three packets of

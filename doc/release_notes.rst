@@ -1,18 +1,68 @@
 Release notes
 =============
 
-Since release 1.1
------------------
+Release 1.2
+-----------
 
-Release 1.2 has not been made. Its release run, ``make signoff`` of d91960d
-from an empty build folder on a clean checkout (runs tile-21 and top-21),
-rebuilt the tile exactly as in release 1.1 and gave it SIGNOFF PASS with
-``--record``. The top did not close. The signal wiring routed beside the
-clock trunk split it after detailed routing, the west half up to 58 ps later
-than the east, and flat timing read setup at -15.0 ps (SS) and hold at
--7.7 ps (FF), with ``u_tile1``'s clock pin at 261.4 ps against its 245 ps
-budget. The top's sign-off passes were stopped once this was known. Every own
-check of the run passed, as did ``make handoff``.
+Release 1.2 is commit 5c564b7, built by one ``make signoff`` from an empty
+build folder on a clean checkout (runs tile-22 and top-22, 3 hours on this
+machine). Every step of the run exits 0 (``runs/reports/make_signoff_steps.txt``):
+SIGNOFF PASS for ``qrd_tile`` and ``rockling_qrd`` with ``--record`` (tile 27
+checks, top 29) and with ``--release`` (tile 28, top 30), the locked outline
+goal met, every own check and its negative run passed, and ``make handoff``
+wrote the views and passed ``check-views`` and its negative run.
+``signoff/pending`` is empty.
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+
+   * - figure
+     - ``qrd_tile``
+     - ``rockling_qrd``
+   * - setup slack at SS, hold slack at FF
+     - +9.9 ps, +8.1 ps
+     - +25.4 ps, +7.1 ps
+   * - clock skew, port skew, clock slew (sign-off)
+     - 41.8, 29.2, 21.1 ps
+     - 79.8, 20.7, 34.6 ps
+   * - skew across the array at SS and FF (``check-clock-top``)
+     -
+     - 85.3 ps, 61.1 ps
+   * - root to tile pin at SS (``check-clock-top``, budget 245 ps)
+     -
+     - 199.3 to 216.6 ps
+   * - static IR drop, power on the workload
+     - 0.32%, 4.25 mW
+     - 0.69%, 110.2 mW (banks estimated)
+   * - die
+     - 89.424 x 88.56 um, 60.2% utilization
+     - 762.912 x 136.08 um
+   * - cells placed
+     - 31,632
+     - 44,799 (tiles as macros)
+   * - routing and DRC
+     - clean
+     - clean
+   * - first global-route overflow
+     -
+     - 0
+   * - flat timing against the tile's views
+     -
+     - 0 of 64,652 endpoints over 10 ps (largest difference 4.0 ps)
+   * - selection of 8 of 32, load included
+     - 10,831 cycles
+     - 10,831 cycles
+
+The tile's layout is that of release 1.1 byte for byte. The top moved, for
+the two reasons below, and its first global route no longer overflows.
+
+The release run of d91960d, the first attempt at 1.2 (runs tile-21 and
+top-21), rebuilt the same tile and gave it SIGNOFF PASS with ``--record``,
+but did not close the top: the signal wiring routed beside the clock trunk
+split it after detailed routing, the west half up to 58 ps later than the
+east, and flat timing read setup at -15.0 ps (SS) and hold at -7.7 ps (FF),
+with ``u_tile1``'s clock pin at 261.4 ps against its 245 ps budget
+(``runs/closure.rst``, Release run of d91960d).
 
 Changes since release 1.1:
 
@@ -22,16 +72,27 @@ Changes since release 1.1:
   capacitance, which the next level adds to its load, so release 1.1's top
   views counted that wire twice. With a 10 fF load their arcs read up to
   59 ps late on ``scan_out`` and 7.8 ps late on ``ahb_hrdata`` at SS, and up
-  to 56 ps late at FF, which is optimistic for the SoC's hold. ``make
-  handoff`` at the current commit writes corrected views from release 1.1's
-  databases.
+  to 56 ps late at FF, which is optimistic for the SoC's hold. Release 1.2's
+  views are written by the corrected generator. The tile's slow arcs moved by
+  up to +22.3 ps at the smallest load (``chain_out_cmd_pivot[0]``), the fast
+  ones by up to -10.1 ps (``chain_out_r[16]``).
 - The clock trunk is routed under a rule of twice the minimum spacing on M5
-  to M7 (commit aa1330e). Trial top-21a, run from top-21's clock tree with
-  the rule, closes the top (``runs/closure.rst``, Trunk spacing rule).
+  to M7 (commit aa1330e), which keeps signal wires off the tracks beside it
+  (``runs/closure.rst``, Trunk spacing rule).
 - ``check-clock-top`` holds each tile's clock pin to its 245 ps budget at SS.
 - ``make signoff`` runs the command's passes beside the own checks.
 - The eleven mutant survivors have a written argument each, and the bench is
   unchanged (``doc/verification.rst``, Mutants).
+
+Open items of release 1.2 (weaknesses that pass their checks):
+
+- The tile's overall mutant score, 26 of 30, sits exactly on its bar.
+- The trunk's west half is about 15 ps later than the east before the final
+  Vt balance, which absorbs it with 4 swaps.
+- The global-route overflow of releases 1.0 and 1.1 is gone, but no change
+  was aimed at it, so its margin is not known.
+- The flat check reads -0.5 ps of hold in shift mode at FF at
+  ``u_ingest.land_data[127]`` (sign-off +7.1 ps there), not traced.
 
 Release 1.1
 -----------

@@ -5,7 +5,7 @@ Every port of both levels is timed against the mean clock arrival at the
 registers of the level being timed, not against its clock pin. An input delay
 is the time that the outside takes before the pin, and an output delay is the
 time that the outside takes after the pin, including the capturing register's
-setup and its clock offset from our mean. The tile's numbers therefore do not
+setup and its clock offset from the block's mean. The tile's numbers therefore do not
 depend on its insertion delay, only on how far apart the registers of the array
 are clocked.
 
@@ -75,7 +75,7 @@ clock up to ``s`` earlier for setup or later for hold.
 - Hold needs ``(uh - Omin) + (uh - Imin) >= s + uh``, which gives
   ``Omin + Imin <= uh - s = -90 ps``.
 
-We split the hop as below. The landing side takes the larger share, because it
+The hop is split as below. The landing side takes the larger share, because it
 carries the hold delay.
 
 .. list-table::

@@ -85,8 +85,9 @@ the port rules of the interface in every cycle.
        result taken from the first cycle after a fab reset, and accesses in
        the first cycle after
 
-Results of the release run (``make signoff`` of 4adbe2c, sign-off on its
-build folder): all twelve runs pass at both levels, selection_cycles 10,831.
+Results of the release runs of releases 1.1 and 1.2 (``make signoff`` of
+4adbe2c and of 5c564b7, sign-off on each build folder): all twelve runs pass at
+both levels, selection_cycles 10,831.
 The tile's configuration lists the same twelve runs as the top's since that
 commit (it had the ten runs of the earlier bench before); the tile's gate-level
 simulation passes them too (24 of 24 items).
@@ -148,13 +149,13 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. In the
-release run (4adbe2c) the bench catches 28 of 30 and 16 of 20 at the top (bars
+release runs of 4adbe2c and 5c564b7 the bench catches 28 of 30 and 16 of 20 at the top (bars
 26 and 14), and 26 of 30 and 19 of 20 at the tile (the tile tested where it
 stands in the top), as in the runs of 971c2af, d0bfdf0 and f7d9216, and at
 the tile again in the run of d91960d. The tile's overall score sits exactly at
 its bar.
 
-We looked for a test for each of the eleven survivors. None of them changes a
+A test was sought for each of the eleven survivors. None of them changes a
 port of the block in any input sequence that the specification allows, so each
 keeps an argument instead of a test, and the bench is unchanged. To check the
 arguments, every top output was compared in every cycle with and without each
@@ -267,7 +268,7 @@ The top's gatesim simulates its synthesized and final netlists with each of
 the eight tiles taken from its RTL, because the tile is a macro there. The
 tile's own assertions therefore run in it, driven by the top's netlist. They
 are gated by the tile's ``core_rst_n`` pin and its ``checks_armed`` flag, and
-in the release run of 4adbe2c every gatesim run passed from three
+in the release runs of 4adbe2c and 5c564b7 every gatesim run passed from three
 random starts and from all ones, so none fired. The tile's netlist runs only
 in the tile's own gatesim, where its assertions are no longer present.
 

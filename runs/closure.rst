@@ -1051,5 +1051,62 @@ with every endpoint within 4.0 ps. The top's flow of fd05632 from an empty
 top folder, on tile-21's views, then reproduced the trial exactly:
 ``4_cts.odb`` equals top-21's, and ``5_1_grt.odb``, ``5_2_route.odb``,
 ``6_final.odb`` and ``6_final.v`` equal top-21a's byte for byte, as does
-``6_final.spef`` apart from its date line. A whole ``make signoff`` of the
-current commit has not been made.
+``6_final.spef`` apart from its date line. The release run of 5c564b7 (below)
+built the same top once more from an empty build folder.
+
+Release run of 5c564b7 (release 1.2)
+------------------------------------
+
+``make signoff`` of 5c564b7 ran from an empty build folder on a clean
+checkout (runs tile-22 and top-22, 16:31 to 19:31 UTC, the tile at 6 threads
+and the top at 8). The tile's ``6_final.odb`` is equal to tile-20's and
+tile-21's byte for byte, and the top's ``3_place.odb``, ``4_cts.odb`` and
+``5_1_grt.odb`` are equal to those of the flow of fd05632 from an empty top
+folder, and its ``6_final.odb`` and ``6_final.v`` to trial top-21a's. The
+first global route ends with 0 overflow. Every step of the run exits 0
+(``runs/reports/make_signoff_steps.txt``): both levels give SIGNOFF PASS with
+``--record`` and with ``--release``, every own check and its negative run
+pass, and ``make handoff`` and ``check-views-negative`` pass.
+
+.. list-table:: Top, top-20 (release 1.1) against top-22 (release 1.2), sign-off unless marked
+   :header-rows: 1
+
+   * - figure
+     - top-20
+     - top-22
+   * - setup at SS, hold at FF
+     - +22.6 ps, +8.4 ps
+     - +25.4 ps, +7.1 ps
+   * - clock skew, port skew, clock slew
+     - 76.7, 26.7, 27.2 ps
+     - 79.8, 20.7, 34.6 ps
+   * - array skew at SS / FF (``check-clock-top``)
+     - 83.8 / 63.3 ps
+     - 85.3 / 61.1 ps
+   * - root to tile pin at SS (``check-clock-top``)
+     - 211.5 to 218.5 ps
+     - 199.3 to 216.6 ps
+   * - placed cells, utilization
+     - 45,005, 72.2%
+     - 44,799, 72.2%
+   * - IR drop, power
+     - 0.59%, 110.6 mW
+     - 0.69%, 110.2 mW
+   * - first global-route overflow
+     - 96
+     - 0
+   * - flat timing (``check-flat-timing``), largest difference
+     - 0 of 64,652 over 10 ps; 6.7 ps
+     - 0 of 64,652 over 10 ps; 4.0 ps
+
+The top moved for two reasons: the tile's views now give the clock-to-output
+arcs measured by load (up to 22.3 ps later at SS on ``chain_out_cmd_pivot[0]``
+at the smallest load), which moved the top's placement and timing repair,
+and the trunk is routed under its spacing rule. The IR drop rose from 0.59% to
+0.69% (VSS, 4.83 mV at ``clock_bank4``); the limit is 1.0%. Flat timing in
+shift mode reads -0.5 ps of hold at FF at ``u_ingest.land_data[127]``'s D pin
+in the flat design and -0.1 ps against the views, the pin that release 1.0
+showed at -0.8 ps. With SE held at 1 the flop captures nothing there, but
+the cell's hold check has no condition. The check compares the two designs
+and does not judge slack; sign-off reads +7.1 ps at the same pin in shift mode
+at FF. Why the flat session and sign-off differ there has not been traced.

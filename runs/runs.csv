@@ -50,3 +50,5 @@ top-20,rockling_qrd,4adbe2c,6_final,22.6,,8.4,96,0,6381,72.2,45005,release run o
 tile-21,qrd_tile,d91960d,6_final,9.9,,8.1,,0,4506,60.2,31632,release run of d91960d: the same layout as tile-20 byte for byte; SIGNOFF PASS with --record (27 checks); views with measured clock-to-output tables
 top-21,rockling_qrd,d91960d,6_final,-15.0,,-7.7,0,0,,72.2,,release run of d91960d (not released): the trunk split in two halves after detailed routing (west 39 to 58 ps late by coupling beside clock_repeater_0_net); u_tile1 pin at 261.4 ps against 245; figures from flat timing (func SS setup and FF hold); top sign-off stopped; every own check and make handoff passed; first global route without overflow
 top-21a,rockling_qrd,aa1330e (flow) from top-21's 4_cts.odb,6_final,25.4,,7.1,0,0,6357,72.2,44799,trial of the trunk spacing rule: tile pins 171.8 to 191.4 ps before the final Vt balance; SIGNOFF PASS (29 checks; without --record and without the lock beside it); check-clock-top array skew 85.3 ps at SS and 61.1 ps at FF; tile pins up to 216.6 ps; flat timing within 4.0 ps
+tile-22,qrd_tile,5c564b7,6_final,9.9,,8.1,,0,4506,60.2,31632,release run of release 1.2: clean make signoff of 5c564b7; the same layout as tile-20 and tile-21 byte for byte; SIGNOFF PASS with --record and with --release; views with measured clock-to-output tables
+top-22,rockling_qrd,5c564b7,6_final,25.4,,7.1,0,0,6357,72.2,44799,release run of release 1.2; SIGNOFF PASS with --record and with --release; 6_final.odb and 6_final.v equal to top-21a's byte for byte; trunk spacing rule; array skew 85.3 ps at SS and 61.1 ps at FF; tile pins 199.3 to 216.6 ps at SS; sign-off clock skew 79.8 ps and clock slew 34.6 ps; first global route without overflow; every own check passes in the run

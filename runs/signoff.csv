@@ -14,17 +14,17 @@ qrd_tile,synth_cells,30032
 qrd_tile,timed_endpoints,15580
 qrd_tile,wire_length_um,104399
 rockling_qrd,bench_selection_cycles,10831
-rockling_qrd,cell_area_um2,6380.98
+rockling_qrd,cell_area_um2,6357.39
 rockling_qrd,core_area_um2,99952.1
 rockling_qrd,die_area_um2,103817
 rockling_qrd,excepted_endpoints,420
 rockling_qrd,exceptions,11
-rockling_qrd,hold_slack_ns,0.008428
+rockling_qrd,hold_slack_ns,0.007104
 rockling_qrd,max_delays_ns,0.8888
 rockling_qrd,multicycles,3
 rockling_qrd,period_ns,0.8888
-rockling_qrd,power_mw,110.618
-rockling_qrd,setup_slack_ns,0.022634
+rockling_qrd,power_mw,110.166
+rockling_qrd,setup_slack_ns,0.02536
 rockling_qrd,synth_cells,41258
 rockling_qrd,timed_endpoints,32356
-rockling_qrd,wire_length_um,464214
+rockling_qrd,wire_length_um,460714
