@@ -60,31 +60,52 @@ if { $design eq "flat" } {
     return $kept
   }
 }
+# CLOCK GATES IN SHIFT MODE
+# An ICG cell whose SE is held at 1 passes no rising edge in OpenSTA (its conditional arc
+# carries only the falling one), so with the case on scan_en every register behind a clock gate
+# went untimed in shift mode (3,900 of the top's 6,816 scan inputs, top-16b). The case is put on
+# the scan flops' SE pins instead of the port, and paths from the port stay untimed as before.
+# That must happen while the constraints are read: the port budgets take their reference from
+# the registers' mean clock arrival there, and with the gated registers left out the reference
+# was 7.2 ps earlier than sign-off's at FF (u_ingest.beat_sum[3] instead of
+# u_ingest.g_square[7].u_square.square[5] in top-22), which read -0.5 ps of hold on
+# s_axis_tdata[127] where sign-off reads +7.1 ps. With the case on the SE pins while the
+# constraints are read, the reference of top-22 at FF is 258.8 ps (u_score.selected[22]),
+# 0.8 ps after sign-off's 258.0 ps, and that hold reads +7.9 ps against the views.
+if { $mode eq "shift" } {
+  set ::flat_scan_enables [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"] \
+    -filter "lib_pin_name == SE"]
+  if { [llength $::flat_scan_enables] == 0 } {
+    check_fail $check "no scan flop's SE pin found for shift mode"
+  }
+  set ::flat_scan_en_cases 0
+  rename ::set_case_analysis ::set_case_analysis_flat
+  proc ::set_case_analysis { value pins } {
+    if { [llength $pins] == 1 && [lindex $pins 0] eq [get_ports scan_en] } {
+      ::set_case_analysis_flat $value $::flat_scan_enables
+      incr ::flat_scan_en_cases
+    } else {
+      ::set_case_analysis_flat $value $pins
+    }
+  }
+}
 require_files $check flow/rockling_qrd/$mode.sdc
 read_sdc flow/rockling_qrd/$mode.sdc
 if { $design eq "flat" } {
   rename ::sta::all_registers {}
   rename ::sta::all_registers_flat ::sta::all_registers
 }
+if { $mode eq "shift" } {
+  rename ::set_case_analysis {}
+  rename ::set_case_analysis_flat ::set_case_analysis
+  if { $::flat_scan_en_cases != 1 } {
+    check_fail $check "the shift constraints set the case on scan_en $::flat_scan_en_cases times, not once"
+  }
+  set_false_path -from [get_ports scan_en]
+  puts "flat_timing $design $mode $corner: scan_en held at the SE pins of [llength $::flat_scan_enables] scan flops"
+}
 if { $::env(FLAT_STAGE) eq "final" } {
   set_propagated_clock [all_clocks]
-}
-
-# CLOCK GATES IN SHIFT MODE
-# An ICG cell whose SE is held at 1 passes no rising edge in OpenSTA (its conditional arc
-# carries only the falling one), so with the case on scan_en every register behind a clock gate
-# went untimed in shift mode (3,900 of the top's 6,816 scan inputs, top-16b). The case moves
-# from the port to the scan flops' SE pins, and paths from the port stay untimed as before.
-if { $mode eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  set scan_enables [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"] \
-    -filter "lib_pin_name == SE"]
-  if { [llength $scan_enables] == 0 } {
-    check_fail $check "no scan flop's SE pin found for shift mode"
-  }
-  set_case_analysis 1 $scan_enables
-  puts "flat_timing $design $mode $corner: scan_en held at the SE pins of [llength $scan_enables] scan flops"
 }
 
 proc slack_of { pin property } {
