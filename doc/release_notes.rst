@@ -1,6 +1,19 @@
 Release notes
 =============
 
+Since release 1.2
+-----------------
+
+- ``check-flat-timing`` reads the shift constraints with the ``scan_en`` case
+  on the scan flops' SE pins (commit 8c067f8). With the case on the port the
+  registers behind clock gates stayed out of the port budgets' mean clock
+  arrival, the reference came 7.2 ps early at FF, and the release run's flat
+  timing report showed -0.5 ps of hold on ``s_axis_tdata[127]`` in shift mode,
+  where sign-off reads +7.1 ps. On the release databases the check of
+  8c067f8 passes with that hold at +7.1 ps flat (``runs/closure.rst``,
+  Shift-mode reference of the flat check). ``make handoff`` writes the
+  corrected flat timing report.
+
 Release 1.2
 -----------
 
@@ -91,8 +104,9 @@ Open items of release 1.2 (weaknesses that pass their checks):
   Vt balance, which absorbs it with 4 swaps.
 - The global-route overflow of releases 1.0 and 1.1 is gone, but no change
   was aimed at it, so its margin is not known.
-- The flat check reads -0.5 ps of hold in shift mode at FF at
-  ``u_ingest.land_data[127]`` (sign-off +7.1 ps there), not traced.
+- The flat check read -0.5 ps of hold in shift mode at FF at
+  ``u_ingest.land_data[127]`` (sign-off +7.1 ps there); see Since release
+  1.2.
 
 Release 1.1
 -----------

@@ -1110,3 +1110,34 @@ showed at -0.8 ps. With SE held at 1 the flop captures nothing there, but
 the cell's hold check has no condition. The check compares the two designs
 and does not judge slack; sign-off reads +7.1 ps at the same pin in shift mode
 at FF. Why the flat session and sign-off differ there has not been traced.
+
+Shift-mode reference of the flat check
+--------------------------------------
+
+In the release run of 5c564b7 the flat check read -0.5 ps of hold at FF in
+shift mode at ``u_ingest.land_data[127]``'s D pin (from ``s_axis_tdata[127]``),
+and -0.1 ps against the views, where sign-off reads +7.1 ps at the same pin
+and mode. A path report at that pin in the views' session showed the input's
+reference at ``u_ingest.beat_sum[3]``'s clock pin, 250.8 ps after core_clk,
+against sign-off's ``u_ingest.g_square[7].u_square.square[5]`` at 258.0 ps.
+The port budgets count from the mean clock arrival of the top's registers,
+taken while the constraints are read. The check read the shift constraints
+with the case on the ``scan_en`` port and moved it to the scan flops' SE pins
+afterwards; while the port held it, every clock gate's SE was at 1, OpenSTA
+passed no rising edge through the gates, and the registers behind them were
+left out of the mean.
+
+Commit 8c067f8 puts the case on the SE pins while the constraints are read.
+The views' session then takes its reference at ``u_score.selected[22]``,
+258.8 ps, and reads +7.9 ps at that pin. The check also stops if the shift
+constraints do not set the case on ``scan_en`` exactly once; with that case
+taken out of a scratch copy of the constraints, the views' session at FF
+stopped with "FAIL flat_timing: the shift constraints set the case on scan_en
+0 times, not once".
+
+``check-flat-timing`` of 8c067f8 on the release 1.2 databases (8 sessions, 4
+at a time) passes: 0 of 64,652 endpoints differ by more than 10 ps, shift-mode
+hold at FF is +7.08 ps flat and +7.17 ps on the views (the func-mode figures),
+and the largest differences are 3.0 ps at registers, 3.7 ps at ports and
+2.3 ps at tile pins. ``check-flat-timing-negative``,
+``flat-timing-report`` and ``flat-timing-report-negative`` pass with it.

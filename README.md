@@ -90,12 +90,18 @@ Weaknesses that pass their checks:
   eleven survivors at both levels change no port under the pass schedule or
   the interface's handshakes, and keep a written argument each
   (`doc/verification.rst`, Mutants).
-- The flat check in shift mode reads -0.5 ps of hold at FF at
-  `u_ingest.land_data[127]`'s D pin (input `s_axis_tdata[127]`), whose flop
-  captures nothing with SE held at 1. The check compares the flat design with
-  the one on the tile's views and does not judge slack; sign-off reads
-  +7.1 ps at the same pin in shift mode at FF. Why the two differ has not
-  been traced (release 1.0 showed -0.8 ps there).
+- In the release run the flat check read -0.5 ps of hold in shift mode at FF
+  at `u_ingest.land_data[127]`'s D pin (input `s_axis_tdata[127]`), where
+  sign-off reads +7.1 ps. The check read the shift constraints with the case
+  on the `scan_en` port, which left the registers behind clock gates out of
+  the port budgets' mean clock arrival, so its reference came 7.2 ps early.
+  Since commit 8c067f8 the check puts that case on the scan flops' SE pins
+  while the constraints are read; on the release 1.2 databases it then
+  passes with shift-mode hold at +7.1 ps flat and +7.2 ps on the views,
+  largest differences registers 3.0 ps, ports 3.7 ps, tile pins 2.3 ps
+  (`runs/closure.rst`, Shift-mode reference of the flat check). Release
+  1.2's hand-off holds the flat timing report of the run; `make handoff` at
+  the current commit writes it with the corrected reading.
 - Release 1.1's top Liberty views count each output's inside wire twice
   (above). Anyone holding release 1.1's hand-off should take release 1.2's
   views.
