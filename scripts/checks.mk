@@ -26,7 +26,8 @@ FLAT_STAGE ?= final
   check-pin-offsets check-pin-offsets-negative check-clock-tile check-clock-top check-clock-negative \
   check-channels check-channels-negative check-flat-timing check-flat-timing-placed check-flat-timing-negative \
   flat-timing-report flat-timing-report-negative \
-  report-hold-buffers report-hold-buffers-negative
+  report-hold-buffers report-hold-buffers-negative \
+  report-power report-power-negative
 
 # FOUR-STATE RESET
 check-four-state:
@@ -151,6 +152,32 @@ report-hold-buffers-negative:
 	  > $(CHECKS_BUILD)/hold_buffers_negative/report.log 2>&1; \
 	status=$$?; cat $(CHECKS_BUILD)/hold_buffers_negative/report.log; \
 	test $$status -eq 1 && grep -q "^FAIL hold_buffers: no cell named hold" $(CHECKS_BUILD)/hold_buffers_negative/report.log
+
+# POWER BY UNIT
+# Sign-off's instance table of each level, split by unit and by clock branch.
+POWER_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff
+POWER_DIR := $(CHECKS_BUILD)/power
+
+report-power:
+	mkdir -p $(POWER_DIR)
+	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/power_breakdown.py \
+	  --odb $(CHECKS_TILE)/6_final.odb --instances $(POWER_SIGNOFF)/qrd_tile/power/instances.tsv \
+	  --report $(POWER_SIGNOFF)/qrd_tile/report.json --level tile --clock core_clk > $(POWER_DIR)/qrd_tile.txt
+	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/power_breakdown.py \
+	  --odb $(CHECKS_TOP)/6_final.odb --instances $(POWER_SIGNOFF)/rockling_qrd/power/instances.tsv \
+	  --report $(POWER_SIGNOFF)/rockling_qrd/report.json --level top --clock core_clk --clock fab_clk \
+	  > $(POWER_DIR)/rockling_qrd.txt
+	cat $(POWER_DIR)/qrd_tile.txt $(POWER_DIR)/rockling_qrd.txt
+
+# An instance table with a line cut short must stop the report.
+report-power-negative:
+	mkdir -p $(POWER_DIR)/negative
+	head -100 $(POWER_SIGNOFF)/qrd_tile/power/instances.tsv | sed '50s/\t[^\t]*$$//' > $(POWER_DIR)/negative/instances.tsv
+	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/power_breakdown.py \
+	  --odb $(CHECKS_TILE)/6_final.odb --instances $(POWER_DIR)/negative/instances.tsv \
+	  --level tile --clock core_clk > $(POWER_DIR)/negative/report.log 2>&1; \
+	status=$$?; cat $(POWER_DIR)/negative/report.log; \
+	test $$status -eq 1 && grep -q "^ERROR power_breakdown: line 50 " $(POWER_DIR)/negative/report.log
 
 # FLAT TIMING
 # Eight sessions: flat and with the tile's views, in func and shift mode, each

@@ -54,12 +54,17 @@ signoff-layouts:
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory rockling_qrd-final
 
-# The top's 'levels' check reads the tile's whole run under build/signoff.
+# The top's 'levels' check reads the tile's whole run under build/signoff. The
+# power report splits both runs' instance tables by unit.
 signoff-runs:
 	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) signoff/qrd_tile.toml \
 	  --out $(SIGNOFF_BUILD)/qrd_tile || status=$$?; echo "signoff-qrd_tile $$status" >> $(SIGNOFF_STEPS)
 	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) signoff/rockling_qrd.toml \
 	  --out $(SIGNOFF_BUILD)/rockling_qrd || status=$$?; echo "signoff-rockling_qrd $$status" >> $(SIGNOFF_STEPS)
+	for step in report-power report-power-negative; do \
+	  status=0; $(MAKE) --no-print-directory $$step || status=$$?; \
+	  echo "$$step $$status" >> $(SIGNOFF_STEPS); \
+	done
 
 signoff-release-runs:
 	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) --release signoff/qrd_tile.toml \
