@@ -142,6 +142,7 @@ module qrd_tile
   qrd_tile_control u_control (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cmd_valid(cmd_valid),
     .cmd_start(cmd_start),
     .cmd_pivot(cmd_pivot),

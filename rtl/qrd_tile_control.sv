@@ -4,6 +4,7 @@ module qrd_tile_control
 (
   input  logic                              core_clk,
   input  logic                              core_rst_n,
+  input  logic                              scan_en,
 
   // landed chain fields
   input  logic                              cmd_valid,
@@ -348,14 +349,32 @@ module qrd_tile_control
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (result_write && !result_odd) begin
-      even_entry <= result_entry;
-    end
-    if (result_write && result_odd) begin
-      bank_wdata <= {result_entry, even_entry};
-      bank_waddr <= result_addr;
-    end
+  // The write-back registers load in one cycle of each row slot pair, so
+  // they take a gated clock instead of a load enable.
+  logic even_clk;
+  logic word_clk;
+
+  qrd_clock_gate u_even_gate (
+    .clk(core_clk),
+    .enable(result_write && !result_odd),
+    .scan_en(scan_en),
+    .gated_clk(even_clk)
+  );
+
+  qrd_clock_gate u_word_gate (
+    .clk(core_clk),
+    .enable(result_write && result_odd),
+    .scan_en(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_entry <= result_entry;
+  end
+
+  always_ff @(posedge word_clk) begin
+    bank_wdata <= {result_entry, even_entry};
+    bank_waddr <= result_addr;
   end
 
   // COMMAND AND r LAUNCH

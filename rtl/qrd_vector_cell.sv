@@ -162,13 +162,29 @@ module qrd_vector_cell
   // ROW DIRECTIONS FOR A, B AND C
   assign a_quadrant = phi_q[a_row][N];
 
-  always_ff @(posedge core_clk) begin
-    if (a_load) begin
-      a_direction <= phi_q[a_row][N-1:0];
-    end
-    if (bc_load) begin
-      bc_direction <= g_q[bc_row];
-    end
+  logic a_clk;
+  logic bc_clk;
+
+  qrd_clock_gate u_a_gate (
+    .clk(core_clk),
+    .enable(a_load),
+    .scan_en(scan_en),
+    .gated_clk(a_clk)
+  );
+
+  qrd_clock_gate u_bc_gate (
+    .clk(core_clk),
+    .enable(bc_load),
+    .scan_en(scan_en),
+    .gated_clk(bc_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_direction <= phi_q[a_row][N-1:0];
+  end
+
+  always_ff @(posedge bc_clk) begin
+    bc_direction <= g_q[bc_row];
   end
 
 endmodule

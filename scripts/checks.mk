@@ -27,7 +27,7 @@ FLAT_STAGE ?= final
   check-channels check-channels-negative check-flat-timing check-flat-timing-placed check-flat-timing-negative \
   flat-timing-report flat-timing-report-negative \
   report-hold-buffers report-hold-buffers-negative \
-  report-power report-power-negative
+  report-power report-power-negative estimate-power-tile
 
 # FOUR-STATE RESET
 check-four-state:
@@ -168,6 +168,21 @@ report-power:
 	  --report $(POWER_SIGNOFF)/rockling_qrd/report.json --level top --clock core_clk --clock fab_clk \
 	  > $(POWER_DIR)/rockling_qrd.txt
 	cat $(POWER_DIR)/qrd_tile.txt $(POWER_DIR)/rockling_qrd.txt
+
+# Estimate before routing, for a tile database, with the activity of an
+# earlier sign-off run of the tile.
+POWER_ESTIMATE_STAGE ?= 4_cts
+POWER_ESTIMATE_RUN ?= $(POWER_SIGNOFF)/qrd_tile
+
+estimate-power-tile:
+	mkdir -p $(POWER_DIR)
+	cd $(CHECKS_ROOT) && POWER_RUN=$(POWER_ESTIMATE_RUN) POWER_DATABASE=$(CHECKS_TILE)/$(POWER_ESTIMATE_STAGE).odb \
+	  POWER_TABLE=$(POWER_DIR)/qrd_tile_$(POWER_ESTIMATE_STAGE).tsv \
+	  $(OPENROAD) -exit -no_splash scripts/power_estimate.tcl > $(POWER_DIR)/qrd_tile_$(POWER_ESTIMATE_STAGE).log
+	grep -A9 "^Group" $(POWER_DIR)/qrd_tile_$(POWER_ESTIMATE_STAGE).log
+	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/power_breakdown.py \
+	  --odb $(CHECKS_TILE)/$(POWER_ESTIMATE_STAGE).odb --instances $(POWER_DIR)/qrd_tile_$(POWER_ESTIMATE_STAGE).tsv \
+	  --level tile --clock core_clk
 
 # An instance table with a line cut short must stop the report.
 report-power-negative:
