@@ -47,6 +47,11 @@ export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TILE_FLOW_DIR)/post_pdn.tcl
 
+# Repair keeps slews 20% under the library's 320 ps. The scan enable fans out
+# to every register, and in tile-23 one BUFx24 on 76 SE pins routed to 341 ps
+# at FF, where the global-route estimate had passed it.
+export SLEW_MARGIN = 20
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -32,6 +32,18 @@ if { [info exists ::env(ECO_ANALYSIS)] } {
   # Sign-off's func mode holds scan_en at 0; the flow's constraints leave it free.
   set_case_analysis 0 [get_ports scan_en]
 
+  # Clock buffers stay as they are. A faster buffer on the free branch also
+  # clocks the landing registers earlier, which cost the input paths from
+  # chain_in_r_valid 3.4 ps of setup in tile-23 (16 of its 39 swaps).
+  proc drives_clock { db_inst } {
+    foreach iterm [$db_inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        return 1
+      }
+    }
+    return 0
+  }
+
   proc eco_worst { } {
     set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow \
       -from [all_registers -clock_pins] -to [all_registers -data_pins]] 0] slack]
@@ -57,7 +69,7 @@ if { [info exists ::env(ECO_ANALYSIS)] } {
     set count 0
     foreach name [lsort -unique $names] {
       set db_inst [[ord::get_db_block] findInst $name]
-      if { $db_inst eq "NULL" || [$db_inst isDoNotTouch] } {
+      if { $db_inst eq "NULL" || [$db_inst isDoNotTouch] || [drives_clock $db_inst] } {
         continue
       }
       set master [[$db_inst getMaster] getName]
