@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reads that had only the
 requirements and the plan. Each finding below is a failing case worked through
 the plan, with the fix that the specification now carries and the test or run
-that covers it. A second read of the plan added cases S1 to S5. No requirement
-was eased.
+that covers it. A second read of the plan added cases S1 to S5, and a read of the clock
+gating for the power goals added G1 to G6. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,56 @@ was eased.
        synchronizer's first stage.
      - ``check-scan-top`` (shift through every chain of the final netlist) and
        sign-off's crossings check in ``make signoff``.
+   * - G1
+     - Clock gating: 20 more gates in the top and 4 in each tile put about
+       2,600 more flops behind ICGs. The top's rounds only delay early leaves,
+       so a gated leaf that routes late (the score unit's gated norm leaves
+       came 26 ps late in top-19, at 99.7 ps of array skew) cannot be pulled
+       in, and the array skew can pass 100 ps.
+     - high
+     - The tree builder gets every gated net, and the rounds after the tree and
+       after global routing measure every leaf, gated ones included, against
+       the latest register or tile flop. A late gated branch is judged at the
+       tree stage of the trial before the release run.
+     - ``check-clock-top`` (array skew at SS and FF on the routed top, latest
+       leaf by gate) and sign-off's clock skew in ``make signoff``.
+   * - G2
+     - Clock gating: the freeze record listed no tile change, while the tile
+       gains four gates and a new tree, so the top's flat timing would be set
+       against views of the old tile.
+     - medium
+     - The freeze record lists the tile's changes; the tile's views and the
+       top come from the rebuilt tile in the same run.
+     - ``make signoff`` (tile views, top, ``check-flat-timing``).
+   * - G3
+     - Clock gating: free-running registers feed gated ones with no cell
+       between (``land_data`` to ``weight_data``), so a gated leaf that is late
+       at FF leaves only clock-to-Q for hold.
+     - medium
+     - Hold repair after the tree and after global routing inserts buffers on
+       such paths, and the final stage mends what is left.
+     - Sign-off's hold at FF in func and shift on the routed top.
+   * - G4
+     - Clock gating: the plan said every enable comes from the top's
+       registers, but the bank gates take the tiles' ``bank_ren`` and
+       ``bank_wen`` through an OR, and the gates' SE pins take ``scan_en``.
+     - low
+     - The plan names both. ``scan_en`` is 0 by case analysis in func and 1 in
+       shift, and the bank enables are timed through the tile's views.
+     - Sign-off's setup at SS and hold at FF at the gates' enable pins.
+   * - G5
+     - Clock gating: slips in the plan's power text (one row at 0.17 mW for
+       130 flops, 20 gates where the top gains 36, the tile's write-back
+       load rate, and no estimate for the banks).
+     - low
+     - The plan's text is corrected; the bank estimate is stated.
+     - Sign-off's power of both levels and ``make report-power``.
+   * - G6
+     - The tile schedule gave the B/C loop and the Givens recurrence in
+       figures for 14 micro-rotations, while the built design has 12 and two
+       padding registers in the loop.
+     - low
+     - The plan gives the padding registers, their clock gate and the figures
+       at 12.
+     - The tile's assertion that the Givens bits of a row slot are ready
+       before its first candidate enters B and C, in every bench run.

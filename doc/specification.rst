@@ -263,13 +263,16 @@ covers the pivot-column reads and the phase engine.
   advances by 130 cycles a tile.
 - The B/C loop (a ``y`` value back to the B and C inputs for the next row)
   takes exactly 16 cycles: an input register, the gain stage and
-  MICRO_ROTATIONS micro-rotation stages, each one register.
+  MICRO_ROTATIONS micro-rotation stages, each one register, and with fewer
+  than 14 micro-rotations as many padding registers as make up 16 (two at the
+  built 12). The padding registers share the B/C clock gate.
 - The Givens recurrence, from the Givens engine's input register to its output
   register, takes at most 15 cycles: one for the gain stage with its rounding,
-  then one for each micro-rotation with its sign-driven add-subtract. A row
-  then takes 15 cycles inside a tile and 17 across a tile boundary. Over eight
-  rows that is 122 cycles against the 128 of the rotation, so ``r`` keeps
-  ahead of ``y``. In the built schedule, with 12 micro-rotations, ``r`` from
+  then one for each micro-rotation with its sign-driven add-subtract. At 14
+  micro-rotations a row then takes 15 cycles inside a tile and 17 across a
+  tile boundary. Over eight rows that is 122 cycles against the 128 of the
+  rotation, so ``r`` keeps ahead of ``y``. At the built 12 the figures are 13,
+  15 and 106 cycles. In the built schedule, with 12 micro-rotations, ``r`` from
   the previous tile lands 4 cycles before the command (9 cycles later for
   each further micro-rotation) and waits in its landing register until the
   Givens engine takes its first row, 20 cycles after the command, so the hop
@@ -531,6 +534,200 @@ M5 straps every 2.7 um, M6 every 5.4 um, M7 every 5.4 um and M8 and M9 every
 10.8 um, and M5 straps every 1.08 um over each bank, whose supply pins are M4
 bars. SLVT cells stay at or below 32% of the cells of the tile and of the top.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.2 drew 4.25 mW in the start tile and 110.2 mW at the top on the
+workload run (sign-off's power, typical corner), against goals of 3.6 mW and
+100 mW, with at most 9.5 mW in the top's own cells. The clock made up most of
+it:
+
+- Every bank draws 1.345 pJ on each edge of each clock pin, about 6.05 mW a
+  bank while idle, and the banks read or write in 5 to 12% of cycles.
+- The tile's free-running tree drew 1.15 mW and its 396 free-running flops
+  0.54 mW. The tree builder had put BUFx24 at every level, leaves included.
+- The top's own cells drew 10.63 mW: 5.66 mW in the buffers of the
+  free-running trees (960 on core_clk, the rest on fab_clk) and 0.10 mW in
+  the gated ones, 4.00 mW in free-running flops, 0.12 mW in gated flops and
+  0.75 mW of logic.
+
+A free-running flop costs about 1.39 uW at its clock pin and about 0.8 uW of
+leaf buffer. Most of the top's free-running flops work in one phase of a
+selection only: the ingest pipeline while the 32 columns load, the argmax
+pipeline for 36 cycles a user and the norm update for 40. The tile's
+write-back registers load in every other cycle of a Givens row slot, about
+9% of all cycles, and its direction registers once a row slot. The breakdown by
+unit comes from ``scripts/power_breakdown.py`` on sign-off's instance table
+(``make report-power``).
+
+We therefore put each such register group behind one ``qrd_clock_gate``, with
+SE on ``scan_en``. Every register-group enable is made from registers of its
+own level, never from an input port, and the landing registers of ports stay
+on the free clock. The bank gates take the access enables, which come from
+registers in the tile (``bank_ren``, ``bank_wen``) or in the top. The
+register-group enables are of two kinds:
+
+- A register that loads only under a condition takes that condition as its
+  enable, and the condition leaves its logic. Its behaviour is unchanged.
+- A pipeline stage that loaded in every cycle is clocked while any stage of its
+  pipeline holds a valid entry. Each stage is read only under its own valid,
+  which the enable covers, so a closed gate never changes a value that is used.
+
+A group with a synchronous reset has the reset in its enable, so it is still
+reset while its pipeline is idle. The banks' clock pins are gated as well,
+because the macro draws its clock energy on every edge. The open share below
+is the share of core_clk edges that each gate passes in the workload run of
+the RTL (32,685 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers (flops)
+     - enable
+     - why the enable is safe
+     - release 1.2 power, open share
+   * - ``u_ingest.u_weight_gate``
+     - ``weight_data``, ``weight_beat`` (130)
+     - ``land_weight``
+     - the load condition itself
+     - 0.18 mW, 0.04%
+   * - ``u_ingest.u_round_gate``
+     - ``round_entries``, ``round_column``, ``round_beat`` (113)
+     - ``land_column``
+     - the load condition itself
+     - 0.16 mW, 4.7%
+   * - ``u_ingest.u_sum_gate``
+     - the eight squarers, ``square_*``, ``half_*``, ``beat_*`` except the
+       valids (about 710)
+     - ``round_valid``, any ``square_valid`` bit or ``half_valid``
+     - every stage is read only under its valid, and the norm under
+       ``beat_valid``
+     - 0.99 mW, 4.7%
+   * - ``u_ingest.u_column_gate``
+     - ``column_sum``, ``norm_index`` (41)
+     - ``beat_valid``
+     - the load condition of the sum; the score engine reads the index only
+       with ``norm_valid``, one cycle after the closing beat
+     - 0.06 mW, 4.7%
+   * - ``u_ingest.g_stage[t].u_stage.u_write_gate``, 8 gates
+     - ``pending``, ``waddr``, ``wdata``, ``mask_upper`` (42 each)
+     - ``in_valid``, ``write_any`` or the bank's reset
+     - the pending flags change only on a capture, a write or the reset, and
+       the write port loads only under ``write_any``
+     - 0.47 mW in all, 2.7%
+   * - ``u_score.u_scan_gate``
+     - operand read, partial products, pair and quad sums, score, with
+       their index, last and eligible bits (583)
+     - ``scanning`` or any of ``read_valid``, ``partial_valid``,
+       ``pair_valid``, ``quad_valid``
+     - every stage is read only under its valid, and the best score under
+       ``score_valid``
+     - 0.81 mW, 2.6%
+   * - ``u_score.u_best_gate``
+     - ``best_score``, ``argmax_index`` (57)
+     - ``take``
+     - the load condition itself
+     - 0.08 mW, 0.35%
+   * - ``u_score.u_update_gate``
+     - the two squarers, ``square_index``, ``energy*``, ``subtract_*``
+       (about 313)
+     - ``update_valid``, any ``square_valid`` bit or ``energy_valid``
+     - every stage is read only under its valid, and the norm update under
+       ``subtract_valid``
+     - 0.44 mW, 2.9%
+   * - ``u_score.u_selected_gate``
+     - ``selected`` (32)
+     - reset, ``clear_selected`` or ``argmax_done``
+     - the flags change only in those cycles
+     - 0.04 mW, 0.18%
+   * - ``u_sequencer.u_pivot_gate``
+     - ``result_pivots`` (40)
+     - ``argmax_done`` in ARGMAX
+     - the load condition itself
+     - 0.06 mW, 0.07%
+   * - ``u_sequencer.u_write_back_gate``
+     - ``write_back_entry``, ``write_back_index`` (37)
+     - ``land_valid``
+     - the bank 0 write and the norm update read them only under
+       ``write_back_valid``, one cycle later
+     - 0.05 mW, 2.3%
+   * - ``u_core_crossing.u_pending_gate``
+     - ``pending_selected`` (48)
+     - ``done_event``
+     - the load condition itself
+     - 0.07 mW, 0.01%
+   * - ``u_core_crossing.u_event_gate``
+     - ``event_selected``, ``event_done``, ``event_error`` (50)
+     - ``event_send``
+     - the load condition itself
+     - 0.07 mW, 0.01%
+   * - ``u_bank<t>.u_read_gate``, 8 gates
+     - the macro's ``rclk``
+     - ``ram_ren``, tile or top read
+     - the macro acts on an edge only with ``ren_in``, which is the same
+       signal
+     - 1.345 pJ an edge, 3.0 mW of a bank's 6.05 mW when idle, 10.0%
+       (bank 0 6.2%)
+   * - ``u_bank<t>.u_write_gate``, 8 gates
+     - the macro's ``wclk``
+     - ``ram_wen``, tile or top write
+     - the macro acts on an edge only with ``wen_in``, which is the same
+       signal
+     - the other 3.0 mW, 11.8% (bank 0 8.8%)
+   * - ``u_tile<t>.u_control.u_even_gate``
+     - ``even_entry`` (32)
+     - ``result_write`` and not ``result_odd``
+     - the load condition itself
+     - 0.04 mW in the start tile
+   * - ``u_tile<t>.u_control.u_word_gate``
+     - ``bank_wdata``, ``bank_waddr`` (71)
+     - ``result_write`` and ``result_odd``
+     - the load condition itself
+     - 0.10 mW in the start tile
+   * - ``u_tile<t>.u_vector_cell.u_a_gate``
+     - ``a_direction`` (12)
+     - ``a_load``
+     - the load condition itself
+     - 0.02 mW in the start tile
+   * - ``u_tile<t>.u_vector_cell.u_bc_gate``
+     - ``bc_direction`` (12)
+     - ``bc_load``
+     - the load condition itself
+     - 0.02 mW in the start tile
+
+The flop counts are those of the groups in release 1.2's netlist, or of the
+RTL where that report gives no group, and the powers are the flops' clock pins
+at 1.39 uW each. The new gates cover about 2,490 of the 2,812 free-running
+core_clk flops. Weighted by the open share they leave about 75 flops' worth of
+clock on, so we expect about 2,420 x 1.39 uW = 3.4 mW less at the clock pins
+and about 2,420 x 0.8 uW = 1.9 mW less in leaf buffers. The 20 register
+gates and 16 bank gates add their own clock pins to the free tree. The top's
+own cells would then draw about 5.3 mW and those pins instead of 10.63 mW.
+The banks' clock energy falls from 48.4 mW to about 5.1 mW (3.03 mW a pin
+times its open share), so with the tiles unchanged the top would draw about
+56 mW. These are estimates from the figures above; the measured figures are
+in the closure record.
+
+Left on the free clock are the stream landing (``u_ingest.land_data`` and its
+flags), the return landing in the sequencer, the east turnaround register and
+the control state. The two landings and the turnaround take a tile pin or an
+input port directly, and the control flops are too few to pay for a gate.
+
+In the tile, the chain link and the return stage stay on the free clock,
+because they cross to the neighbouring tile flop to flop and their hold at FF
+is set against the neighbour's clock arrival. So do ``givens_m_q`` and
+``swap_r_q``, whose load enables come late in the cycle from the Givens
+sequence and which launch the tile's longest path, and the control state.
+
+The tile's tree is built from BUFx4, BUFx8 and BUFx12f (LVT). Left to itself
+the tree builder characterizes BUFx24 alone and puts it at every level, which
+cost 1.15 mW on the free-running branch of release 1.2, 23 BUFx24 leaves
+driving about 17 flops each and 20 BUFx24 delay cells among them. With the
+smaller buffers and the new gates, the estimate at the tree stage (placement
+parasitics, release 1.2's activity) falls from 4.29 to 3.57 mW, and the
+insertion at SS from 306 to 296 ps.
+
 Sizes
 -----
 
@@ -580,8 +777,8 @@ locked 36,000 that the size check allows. The whole design is then about
 RTL freeze
 ----------
 
-The RTL is frozen at the RTL of commit f7d9216: the files under ``rtl/`` are
-unchanged since that commit. The first full pass (tile-13 to tile-15, top-09
+The RTL was frozen at the RTL of commit f7d9216, and the files under ``rtl/``
+changed since then only as listed below. The first full pass (tile-13 to tile-15, top-09
 to top-13) called for no RTL change: its misses were met in the constraints
 (the split of the hop's minimum between the tiles, the second setup cycle from
 ``scan_in`` outside shift mode), in the clock trees and in an ECO on the routed
@@ -595,6 +792,21 @@ routing layers, the scan order, the tile's views and two hooks of the top's
 flow (input hold after global routing, Vt swaps on the routed top).
 
 Changes since the freeze:
+
+- ``qrd_bank``, ``qrd_ingest``, ``qrd_ingest_stage``, ``qrd_score``,
+  ``qrd_sequencer`` and ``qrd_core_crossing``: clock gates on the banks'
+  clock pins and on the register groups that idle outside their phase
+  (Power, Clock gating). Sign-off's power of release 1.2 gave the top 110.2 mW
+  and its own cells 10.63 mW on the workload run, against goals of 100 mW and
+  9.5 mW. The testbench is unchanged and passes.
+
+- ``qrd_tile_control`` and ``qrd_vector_cell``: clock gates on the write-back
+  registers and on the A and B/C direction registers, which loaded by enable
+  on the free-running tree (Power, Clock gating). Sign-off's power of release
+  1.2 gave the start tile 4.25 mW against the goal of 3.6 mW. The tile's tree
+  moved from BUFx24 to BUFx4, BUFx8 and BUFx12f in the same change. The
+  tile's views, and so the top's flat timing against them, come from the
+  rebuilt tile.
 
 - ``qrd_tile_control``: the tile's assertions start only once the tile has
   been held in reset. The top drives the tile's ``core_rst_n`` from a register,

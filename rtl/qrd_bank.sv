@@ -3,6 +3,7 @@ module qrd_bank
   import qrd_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       check_enable,  // access checks only
 
   // TILE PORT
@@ -38,12 +39,32 @@ module qrd_bank
   assign ram_wdata = tile_wen ? tile_wdata : top_wdata;
   assign ram_wmask = tile_wen ? {BANK_DATA_WIDTH{1'b1}} : top_wmask;
 
+  // CLOCK GATES
+  // The macro draws its clock energy on every edge of each clock pin, idle or
+  // not, so each port is clocked only in the cycles that it reads or writes.
+  logic read_clk;
+  logic write_clk;
+
+  qrd_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (ram_ren),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  qrd_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (ram_wen),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   fakeregfile_128x64 u_ram (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (ram_ren),
     .raddr_in  (ram_raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (ram_wen),
     .waddr_in  (ram_waddr),
     .wdata_in  (ram_wdata),

@@ -5,6 +5,7 @@ module qrd_core_crossing
   input  logic                       clk,
   input  logic                       rst_n,          // synchronous, core domain
   input  logic                       fab_rst_n,      // fab reset level, from a fab flop
+  input  logic                       scan_en,
 
   // CONFIGURATION FROM FAB
   input  logic                       config_req,
@@ -108,18 +109,31 @@ module qrd_core_crossing
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_event) begin
-      pending_selected <= done_selected;
-    end
+  logic pending_clk;
+  logic event_clk;
+
+  qrd_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (done_event),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_selected <= done_selected;
   end
 
-  always_ff @(posedge clk) begin
-    if (event_send) begin
-      event_done <= pending_done;
-      event_error <= pending_error;
-      event_selected <= pending_selected;
-    end
+  qrd_clock_gate u_event_gate (
+    .clk       (clk),
+    .enable    (event_send),
+    .scan_en   (scan_en),
+    .gated_clk (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_done <= pending_done;
+    event_error <= pending_error;
+    event_selected <= pending_selected;
   end
 
 endmodule

@@ -168,11 +168,18 @@ module qrd_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (land_weight) begin
-      weight_beat <= beat_index[1:0];
-      weight_data <= land_data;
-    end
+  logic weight_clk;
+
+  qrd_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (land_weight),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight_beat <= beat_index[1:0];
+    weight_data <= land_data;
   end
 
   // ROUNDING
@@ -180,6 +187,7 @@ module qrd_ingest
   logic [4:0]              round_column;
   logic [3:0]              round_beat;
   logic [INGEST_WIDTH-1:0] round_entries;
+  logic                    round_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,15 +197,20 @@ module qrd_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (land_column) begin
-      round_column <= column_beat[8:4];
-      round_beat <= column_beat[3:0];
-      for (int p = 0; p < 2 * ENTRIES_PER_BEAT; p++) begin
-        round_entries[BANK_WIDTH*p +: BANK_WIDTH] <=
-          {{4{land_data[INPUT_WIDTH*p+15]}}, land_data[INPUT_WIDTH*p+4 +: 12]}
-          + BANK_WIDTH'(land_data[INPUT_WIDTH*p+3]);
-      end
+  qrd_clock_gate u_round_gate (
+    .clk       (clk),
+    .enable    (land_column),
+    .scan_en   (scan_en),
+    .gated_clk (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    round_column <= column_beat[8:4];
+    round_beat <= column_beat[3:0];
+    for (int p = 0; p < 2 * ENTRIES_PER_BEAT; p++) begin
+      round_entries[BANK_WIDTH*p +: BANK_WIDTH] <=
+        {{4{land_data[INPUT_WIDTH*p+15]}}, land_data[INPUT_WIDTH*p+4 +: 12]}
+        + BANK_WIDTH'(land_data[INPUT_WIDTH*p+3]);
     end
   end
 
@@ -275,12 +288,24 @@ module qrd_ingest
   logic [SQUARE_LATENCY-1:0][4:0]  square_column;
   logic [SQUARE_LATENCY-1:0]       square_first;
   logic [SQUARE_LATENCY-1:0]       square_last;
+  logic                            half_valid;
+  logic                            sum_clk;
+
+  // The squarers and beat sums are clocked while any of their stages holds
+  // a valid beat. Every stage is read only under its own valid, so a closed
+  // gate between columns or packets changes no value that is used.
+  qrd_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (round_valid || square_valid != '0 || half_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
 
   for (genvar p = 0; p < 2 * ENTRIES_PER_BEAT; p++) begin : g_square
     qrd_square #(
       .WIDTH (SQUARE_WIDTH)
     ) u_square (
-      .clk    (clk),
+      .clk    (sum_clk),
       .value  (round_entries[BANK_WIDTH*p +: SQUARE_WIDTH]),
       .square (squares[p])
     );
@@ -294,7 +319,7 @@ module qrd_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     square_column <= {square_column[SQUARE_LATENCY-2:0], round_column};
     square_first <= {square_first[SQUARE_LATENCY-2:0], round_beat == 4'd0};
     square_last <= {square_last[SQUARE_LATENCY-2:0], round_beat == 4'(COLUMN_BEATS - 1)};
@@ -304,7 +329,6 @@ module qrd_ingest
   localparam int BEAT_SUM_WIDTH = 2 * SQUARE_WIDTH;
 
   logic [1:0][BEAT_SUM_WIDTH-1:0] half_sum;
-  logic                           half_valid;
   logic [4:0]                     half_column;
   logic                           half_first;
   logic                           half_last;
@@ -324,7 +348,7 @@ module qrd_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     for (int h = 0; h < 2; h++) begin
       half_sum[h] <= BEAT_SUM_WIDTH'(squares[4*h])
                    + BEAT_SUM_WIDTH'(squares[4*h+1])
@@ -342,11 +366,18 @@ module qrd_ingest
 
   // COLUMN NORM
   logic [NORM_WIDTH-1:0] column_sum;
+  logic                  column_clk;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      column_sum <= (beat_first ? NORM_WIDTH'(0) : column_sum) + NORM_WIDTH'(beat_sum);
-    end
+  qrd_clock_gate u_column_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_sum <= (beat_first ? NORM_WIDTH'(0) : column_sum) + NORM_WIDTH'(beat_sum);
+    norm_index <= beat_column;
   end
 
   always_ff @(posedge clk) begin
@@ -355,10 +386,6 @@ module qrd_ingest
     end else begin
       norm_valid <= beat_valid && beat_last;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    norm_index <= beat_column;
   end
 
   assign norm_value = column_sum;

@@ -21,6 +21,7 @@ module qrd_ingest_stage
   localparam int ENTRY_WIDTH = 2 * BANK_WIDTH;
 
   logic        buffer_clk;
+  logic        write_clk;
   logic [INGEST_WIDTH-1:0] entries [2];   // even beat, odd beat
   logic [4:0]  column [2];
   logic [3:0]  pending [2];               // one bit an entry, lowest first
@@ -67,11 +68,21 @@ module qrd_ingest_stage
 
   assign write_value = entries[write_half][ENTRY_WIDTH*write_entry +: ENTRY_WIDTH];
 
+  // WRITE CLOCK
+  // The pending flags keep their synchronous reset, so the reset opens the
+  // gate as well.
+  qrd_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (in_valid || write_any || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   // PENDING ENTRIES
   // A capture restarts its buffer. That only happens to a buffer still
   // pending when a malformed packet ends early, whose bank contents are
   // undefined anyway.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       pending[0] <= 4'd0;
       pending[1] <= 4'd0;
@@ -95,7 +106,7 @@ module qrd_ingest_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_any) begin
       waddr <= {write_half, write_entry, column[write_half][4:1]};
       wdata <= {write_value, write_value};

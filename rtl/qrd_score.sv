@@ -69,11 +69,21 @@ module qrd_score
   logic [SQUARE_WIDTH:0]       subtract_energy;
   logic [NORM_WIDTH-1:0]       subtract_norm;
   logic [NORM_WIDTH:0]         difference;
+  logic                        update_clk;
+
+  // The update pipeline is clocked while any of its stages holds a valid
+  // entry. Every stage is read only under its own valid.
+  qrd_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (update_valid || square_valid != '0 || energy_valid),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
 
   qrd_square #(
     .WIDTH (BANK_WIDTH)
   ) u_real_square (
-    .clk    (clk),
+    .clk    (update_clk),
     .value  (update_entry[BANK_WIDTH-1:0]),
     .square (real_square)
   );
@@ -81,7 +91,7 @@ module qrd_score
   qrd_square #(
     .WIDTH (BANK_WIDTH)
   ) u_imaginary_square (
-    .clk    (clk),
+    .clk    (update_clk),
     .value  (update_entry[2*BANK_WIDTH-1:BANK_WIDTH]),
     .square (imaginary_square)
   );
@@ -100,7 +110,7 @@ module qrd_score
 
   logic [NORM_WIDTH-1:0] norms [CANDIDATES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     square_index <= {square_index[SQUARE_LATENCY-2:0], update_index};
     energy <= (SQUARE_WIDTH+1)'(real_square) + (SQUARE_WIDTH+1)'(imaginary_square);
     energy_index <= square_index[SQUARE_LATENCY-1];
@@ -136,8 +146,16 @@ module qrd_score
 
   // SELECTED CANDIDATES
   logic [CANDIDATES-1:0] selected;
+  logic                  selected_clk;
 
-  always_ff @(posedge clk) begin
+  qrd_clock_gate u_selected_gate (
+    .clk       (clk),
+    .enable    (!rst_n || clear_selected || argmax_done),
+    .scan_en   (scan_en),
+    .gated_clk (selected_clk)
+  );
+
+  always_ff @(posedge selected_clk) begin
     if (!rst_n || clear_selected) begin
       selected <= '0;
     end else if (argmax_done) begin
@@ -164,8 +182,24 @@ module qrd_score
     end
   end
 
+  // CANDIDATE SCAN CLOCK
+  // The operand and product stages are clocked from the first scan cycle
+  // until the last candidate leaves the quad sums. Every stage is read only
+  // under its own valid.
+  logic read_valid;
+  logic partial_valid;
+  logic pair_valid;
+  logic quad_valid;
+  logic scan_clk;
+
+  qrd_clock_gate u_scan_gate (
+    .clk       (clk),
+    .enable    (scanning || read_valid || partial_valid || pair_valid || quad_valid),
+    .scan_en   (scan_en),
+    .gated_clk (scan_clk)
+  );
+
   // Operand read
-  logic                    read_valid;
   logic                    read_last;
   logic                    read_eligible;
   logic [4:0]              read_index;
@@ -180,7 +214,7 @@ module qrd_score
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     read_last <= scan_index == 5'(CANDIDATES - 1);
     read_eligible <= !selected[scan_index];
     read_index <= scan_index;
@@ -189,13 +223,12 @@ module qrd_score
   end
 
   // Partial products, weight times 3-bit slices of the norm
-  logic                                  partial_valid;
   logic                                  partial_last;
   logic                                  partial_eligible;
   logic [4:0]                            partial_index;
   logic [CHUNKS-1:0][PARTIAL_WIDTH-1:0]  partial;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     for (int n = 0; n < CHUNKS; n++) begin
       partial[n] <= read_weight * read_norm[CHUNK_WIDTH*n +: CHUNK_WIDTH];
     end
@@ -205,13 +238,12 @@ module qrd_score
   end
 
   // Pair sums
-  logic                            pair_valid;
   logic                            pair_last;
   logic                            pair_eligible;
   logic [4:0]                      pair_index;
   logic [PAIRS-1:0][PAIR_WIDTH-1:0] pair;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     for (int n = 0; n < PAIRS; n++) begin
       pair[n] <= PAIR_WIDTH'(partial[2*n]) + (PAIR_WIDTH'(partial[2*n+1]) << CHUNK_WIDTH);
     end
@@ -221,13 +253,12 @@ module qrd_score
   end
 
   // Quad sums
-  logic                             quad_valid;
   logic                             quad_last;
   logic                             quad_eligible;
   logic [4:0]                       quad_index;
   logic [QUADS-1:0][QUAD_WIDTH-1:0] quad;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     for (int n = 0; n < QUADS; n++) begin
       quad[n] <= QUAD_WIDTH'(pair[2*n]) + (QUAD_WIDTH'(pair[2*n+1]) << (2 * CHUNK_WIDTH));
     end
@@ -243,7 +274,7 @@ module qrd_score
   logic [4:0]             score_index;
   logic [SCORE_WIDTH-1:0] score;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     score <= SCORE_WIDTH'(quad[0])
            + (SCORE_WIDTH'(quad[1]) << (4 * CHUNK_WIDTH))
            + (SCORE_WIDTH'(quad[2]) << (8 * CHUNK_WIDTH));
@@ -272,6 +303,7 @@ module qrd_score
   logic                   best_valid;
   logic [SCORE_WIDTH-1:0] best_score;
   logic                   take;
+  logic                   best_clk;
 
   assign take = score_valid && score_eligible && (!best_valid || score > best_score);
 
@@ -283,11 +315,16 @@ module qrd_score
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      best_score <= score;
-      argmax_index <= score_index;
-    end
+  qrd_clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_score <= score;
+    argmax_index <= score_index;
   end
 
   always_ff @(posedge clk) begin

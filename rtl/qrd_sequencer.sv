@@ -5,6 +5,7 @@ module qrd_sequencer
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         check_enable,  // assertions only
+  input  logic                         scan_en,
 
   // INGEST
   input  logic                         packet_end,
@@ -142,10 +143,17 @@ module qrd_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ARGMAX && argmax_done) begin
-      result_pivots[user] <= argmax_index;
-    end
+  logic pivot_clk;
+
+  qrd_clock_gate u_pivot_gate (
+    .clk       (clk),
+    .enable    (state == ARGMAX && argmax_done),
+    .scan_en   (scan_en),
+    .gated_clk (pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
+    result_pivots[user] <= argmax_index;
   end
 
   // LAUNCH
@@ -218,7 +226,16 @@ module qrd_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_back_clk;
+
+  qrd_clock_gate u_write_back_gate (
+    .clk       (clk),
+    .enable    (land_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_back_clk)
+  );
+
+  always_ff @(posedge write_back_clk) begin
     write_back_index <= return_count[4:0];
     write_back_entry <= {round_r(land_data[2*ROTATOR_WIDTH-1:ROTATOR_WIDTH]),
                          round_r(land_data[ROTATOR_WIDTH-1:0])};

@@ -152,6 +152,7 @@ module rockling_qrd
   qrd_core_crossing u_core_crossing (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .fab_rst_n        (fab_reset_n),
     .config_req       (config_req),
     .config_enable_in (fab_config_enable),
@@ -266,6 +267,7 @@ module rockling_qrd
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .check_enable   (core_rst_n),
+    .scan_en        (scan_en),
     .packet_end     (packet_end),
     .load_done      (load_done),
     .load_users     (load_users),
@@ -764,6 +766,7 @@ module rockling_qrd
 
   qrd_bank u_bank0 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .check_enable (bank_check_enable[0]),
     .tile_ren   (tile0_ren),
     .tile_raddr (tile0_raddr),
@@ -781,6 +784,7 @@ module rockling_qrd
 
   qrd_bank u_bank1 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .check_enable (bank_check_enable[1]),
     .tile_ren   (tile1_ren),
     .tile_raddr (tile1_raddr),
@@ -798,6 +802,7 @@ module rockling_qrd
 
   qrd_bank u_bank2 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .check_enable (bank_check_enable[2]),
     .tile_ren   (tile2_ren),
     .tile_raddr (tile2_raddr),
@@ -815,6 +820,7 @@ module rockling_qrd
 
   qrd_bank u_bank3 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .check_enable (bank_check_enable[3]),
     .tile_ren   (tile3_ren),
     .tile_raddr (tile3_raddr),
@@ -832,6 +838,7 @@ module rockling_qrd
 
   qrd_bank u_bank4 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .check_enable (bank_check_enable[4]),
     .tile_ren   (tile4_ren),
     .tile_raddr (tile4_raddr),
@@ -849,6 +856,7 @@ module rockling_qrd
 
   qrd_bank u_bank5 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .check_enable (bank_check_enable[5]),
     .tile_ren   (tile5_ren),
     .tile_raddr (tile5_raddr),
@@ -866,6 +874,7 @@ module rockling_qrd
 
   qrd_bank u_bank6 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .check_enable (bank_check_enable[6]),
     .tile_ren   (tile6_ren),
     .tile_raddr (tile6_raddr),
@@ -883,6 +892,7 @@ module rockling_qrd
 
   qrd_bank u_bank7 (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .check_enable (bank_check_enable[7]),
     .tile_ren   (tile7_ren),
     .tile_raddr (tile7_raddr),

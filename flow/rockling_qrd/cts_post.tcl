@@ -86,8 +86,8 @@ for { set t 0 } { $t < 8 } { incr t } {
 utl::info FLW 945 "$delay_cells delay buffers on the logic branches after $round rounds."
 
 # BANK CLOCK DELAY
-# Each bank's clock comes 30 ps ahead of its tile's flops, which eases the hold of the writes
-# from the tile and leaves their setup as it was.
+# Each bank's clock pins, behind their gates, come 30 ps ahead of its tile's flops, which eases
+# the hold of the writes from the tile and leaves their setup as it was.
 set bank_cells 0
 for { set round 0 } { $round < 24 } { incr round } {
   set moved 0
@@ -274,3 +274,7 @@ hold_summary
 repair_timing_helper
 detailed_placement
 check_placement
+
+# BANK GATES AFTER REPAIR
+estimate_parasitics -placement
+report_bank_clocks

@@ -25,23 +25,41 @@ proc center_x { iterm } {
   return [expr { ([$box xMin] + [$box xMax]) / 2 }]
 }
 
-# BANK CLOCKS
-# The banks leave the clock before the tree is built, so the builder puts them on no macro tree.
-# Each bank then gets a buffer of its own beside its clock pins, fed from the trunk next to its
-# tile, which the post-tree hook delays to just ahead of the tile's flops. Hung on the register
-# tree's leaves (top-10) they came about 150 ps after the tile's flops, and the writes from the
-# tile needed 5,934 hold buffers.
-set bank_clock_pins {}
+# BANK CLOCK GATES
+# Each bank port is clocked through a clock gate of its own (u_read_gate on rclk, u_write_gate on
+# wclk), which drives that one pin with no tree. The gates leave core_clk before the tree is built,
+# so the loop below neither moves them to a logic branch nor hands their outputs to the tree
+# builder. Each bank's two gates then hang on a buffer of their own beside the bank's clock pins,
+# fed from the trunk next to its tile, which the post-tree hook delays until the bank pins come
+# just ahead of the tile's flops. Hung on the register tree's leaves (top-10) the bank pins came
+# about 150 ps after the tile's flops, and the writes from the tile needed 5,934 hold buffers.
+#
+# A bank clock pin loads its gate with 25 fF. The ICGx1 of the wrapper drove it with 386 ps of
+# slew at SS, over the 320 ps limit, and its tables give about 220 ps at TT, against the 60 ps
+# that sign-off allows a clock pin. Each bank gate therefore becomes an ICGx5 in SLVT, which gave
+# 46 ps at SS after the tree (about 39 ps at TT from its tables).
+set bank_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set banks {}
+set bank_gates {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "fakeregfile_128x64" } {
-    if { ![regexp {^u_bank(\d+)\.u_ram$} [$inst getName] -> index] } {
-      utl::error FLW 947 "Bank [$inst getName] has no tile index in its name."
+  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
+    continue
+  }
+  if { ![regexp {^u_bank(\d+)\.u_ram$} [$inst getName] -> index] } {
+    utl::error FLW 947 "Bank [$inst getName] has no tile index in its name."
+  }
+  dict set banks $index $inst
+  foreach pin {wclk rclk} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr { $net eq "NULL" ? "NULL" : [$net getFirstOutput] }]
+    if { $driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]] \
+        || [llength [$net getITerms]] != 2 } {
+      utl::error FLW 937 "[$inst getName]/$pin is not driven by a clock gate of its own."
     }
-    foreach pin {rclk wclk} {
-      set iterm [$inst findITerm $pin]
-      $iterm disconnect
-      dict lappend bank_clock_pins $index $iterm
-    }
+    set gate [$driver getInst]
+    $gate swapMaster $bank_gate_master
+    [$gate findITerm CLK] disconnect
+    dict lappend bank_gates $index [list $gate [$inst findITerm $pin]]
   }
 }
 
@@ -112,13 +130,16 @@ for { set t 0 } { $t < 8 } { incr t } {
     [lindex $parents $t]]
 }
 
-dict for {index iterms} $bank_clock_pins {
-  set box [[lindex $iterms 0] getBBox]
-  set x [expr { [[[[lindex $iterms 0] getInst] getBBox] xMin] - 3.0 * $dbu }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set bank_net [clock_buffer clock_bank$index $branch_master $x $y [lindex $parents $index]]
-  foreach iterm $iterms {
-    $iterm connect $bank_net
+# The gates go level with their pins at the east end of the rows beside the bank, which stop at
+# its halo, and the bank's buffer just west of them. Detailed placement legalizes all three.
+dict for {index entries} $bank_gates {
+  set bank_x [[[dict get $banks $index] getBBox] xMin]
+  set bank_net [clock_buffer clock_bank$index $branch_master [expr { $bank_x - 5.2 * $dbu }] \
+    [[[lindex $entries 0 1] getBBox] yMin] [lindex $parents $index]]
+  foreach entry $entries {
+    lassign $entry gate iterm
+    $gate setLocation [expr { round($bank_x - 3.8 * $dbu) }] [[$iterm getBBox] yMin]
+    [$gate findITerm CLK] connect $bank_net
   }
 }
 
@@ -160,4 +181,4 @@ set_wire_rc -clock -layer M5
 set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $tree_nets] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 utl::info FLW 941 "Clock trunk with 8 taps, [llength $tree_nets] nets for the tree builder,\
-  [dict size $bank_clock_pins] bank clock buffers."
+  [dict size $bank_gates] bank clock buffers."

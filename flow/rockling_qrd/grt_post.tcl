@@ -117,3 +117,6 @@ foreach corner {fast slow} {
       [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
   }
 }
+
+# BANK GATES AFTER GLOBAL ROUTING
+report_bank_clocks

@@ -11,8 +11,8 @@ INGEST_SOURCES := $(RTL)/qrd_pkg.sv $(RTL)/macro/fakeregfile_128x64.sv $(RTL)/qr
 	$(RTL)/qrd_ingest.sv tb_ingest.sv
 RESULT_SOURCES := $(RTL)/qrd_pkg.sv $(RTL)/macro/fakeregfile_128x64.sv $(RTL)/qrd_clock_gate.sv \
 	../models/ICGx1_ASAP7_75t_R.sv $(RTL)/qrd_bank.sv $(RTL)/qrd_result.sv tb_result.sv
-REGS_SOURCES := $(RTL)/qrd_pkg.sv $(RTL)/qrd_sync.sv $(RTL)/qrd_reset_sync.sv \
-	$(RTL)/qrd_ahb_regs.sv $(RTL)/qrd_core_crossing.sv tb_regs.sv
+REGS_SOURCES := $(RTL)/qrd_pkg.sv $(RTL)/qrd_sync.sv $(RTL)/qrd_reset_sync.sv $(RTL)/qrd_clock_gate.sv \
+	../models/ICGx1_ASAP7_75t_R.sv $(RTL)/qrd_ahb_regs.sv $(RTL)/qrd_core_crossing.sv tb_regs.sv
 TOP_SOURCES := $(RTL)/qrd_pkg.sv $(filter-out $(RTL)/qrd_pkg.sv,$(wildcard $(RTL)/*.sv)) \
 	$(RTL)/macro/fakeregfile_128x64.sv
 

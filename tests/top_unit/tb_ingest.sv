@@ -67,6 +67,7 @@ module tb_ingest;
   for (genvar t = 0; t < TILES; t++) begin : g_bank
     qrd_bank u_bank (
       .clk          (clk),
+      .scan_en      (1'b0),
       .check_enable (rst_n),
       .tile_ren   (1'b0),
       .tile_raddr ('0),

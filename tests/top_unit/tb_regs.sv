@@ -101,6 +101,7 @@ module tb_regs;
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .fab_rst_n        (fab_reset_n),
+    .scan_en          (1'b0),
     .config_req       (config_req),
     .config_enable_in (fab_enable),
     .config_users_in  (fab_users),

@@ -45,6 +45,7 @@ module tb_result;
 
   qrd_bank u_bank0 (
     .clk          (clk),
+    .scan_en      (1'b0),
     .check_enable (rst_n),
     .tile_ren   (1'b0),
     .tile_raddr ('0),
