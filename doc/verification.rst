@@ -153,7 +153,11 @@ release runs of 4adbe2c and 5c564b7 the bench catches 28 of 30 and 16 of 20 at t
 26 and 14), and 26 of 30 and 19 of 20 at the tile (the tile tested where it
 stands in the top), as in the runs of 971c2af, d0bfdf0 and f7d9216, and at
 the tile again in the run of d91960d. The tile's overall score sits exactly at
-its bar.
+its bar. The clock gates of release 1.3 (function runs of 40f9689 at both
+levels) leave the same scores and the same eleven survivors, some under new
+numbers. Two gate mutants were drawn at the top (the reset term of a staging
+gate's enable, and a gate's test enable stuck at 1); sign-off's proof showed
+that neither changes an output, and replaced them.
 
 A test was sought for each of the eleven survivors. None of them changes a
 port of the block in any input sequence that the specification allows, so each
@@ -280,6 +284,13 @@ of the tile's lines and branches, and 99.8% of the top's lines (836 of 838)
 and 99.1% of its branches (331 of 334). The points left are a sequencer state
 that no legal sequence enters and two else arms of enables that are always set
 while their register group runs. No exclusion is used.
+
+With the clock gates of release 1.3 (commit 40f9689) the top reaches 100% of
+its lines and 99.0% of its branches (three points left), and the tile 100% of
+both. The third point at the top is new: the else arm of ``argmax_done`` in
+the update of ``selected``, whose gate opens only on a reset, a clear or
+``argmax_done``, so with the gate open and the first two false the third is
+always true. In release 1.2 the top read 100% and 99.4%.
 
 Not yet run
 -----------

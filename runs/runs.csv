@@ -52,3 +52,5 @@ top-21,rockling_qrd,d91960d,6_final,-15.0,,-7.7,0,0,,72.2,,release run of d91960
 top-21a,rockling_qrd,aa1330e (flow) from top-21's 4_cts.odb,6_final,25.4,,7.1,0,0,6357,72.2,44799,trial of the trunk spacing rule: tile pins 171.8 to 191.4 ps before the final Vt balance; SIGNOFF PASS (29 checks; without --record and without the lock beside it); check-clock-top array skew 85.3 ps at SS and 61.1 ps at FF; tile pins up to 216.6 ps; flat timing within 4.0 ps
 tile-22,qrd_tile,5c564b7,6_final,9.9,,8.1,,0,4506,60.2,31632,release run of release 1.2: clean make signoff of 5c564b7; the same layout as tile-20 and tile-21 byte for byte; SIGNOFF PASS with --record and with --release; views with measured clock-to-output tables
 top-22,rockling_qrd,5c564b7,6_final,25.4,,7.1,0,0,6357,72.2,44799,release run of release 1.2; SIGNOFF PASS with --record and with --release; 6_final.odb and 6_final.v equal to top-21a's byte for byte; trunk spacing rule; array skew 85.3 ps at SS and 61.1 ps at FF; tile pins 199.3 to 216.6 ps at SS; sign-off clock skew 79.8 ps and clock slew 34.6 ps; first global route without overflow; every own check passes in the run
+tile-23,qrd_tile,fc50411,6_final,-3.4,,11.7,,0,4461.8,59.6,32021,trial of the power changes (tree from BUFx4/8/12f; gates on write-back and direction registers): sign-off 3.498 mW against 3.6; setup -3.4 ps on chain_in_r_valid to u_chain_link.r after the final ECO swapped 16 clock buffers to SLVT; SE slew 341 ps at FF on one BUFx24 net; insertion 296 ps at SS at the tree stage; views written for trial top-23
+top-23a,rockling_qrd,40f9689 (flow) with the bank gates alone in the RTL and release 1.2's tile views,5_1_grt,14.6,,-2.9,192,,,,,trial of the bank clock gates in the tree step: ICGx5 gates on each bank's own buffer; bank pins 18 to 27 ps ahead of their tile's flops at SS; gate enables +251 ps setup and +83 ps hold; overflow over bank 1 and hold -2.9 ps at s_axis_tready at FF; not routed
