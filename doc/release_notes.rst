@@ -13,6 +13,18 @@ Since release 1.2
   8c067f8 passes with that hold at +7.1 ps flat (``runs/closure.rst``,
   Shift-mode reference of the flat check). ``make handoff`` writes the
   corrected flat timing report.
+- Workload power (``runs/closure.rst``, Workload power): clock gates on each
+  bank's read and write clock, on 13 register groups of the top and on 4 of
+  the tile, and a tile tree from BUFx4, BUFx8 and BUFx12f in place of BUFx24
+  (commits fc50411 and 40f9689). The function at the ports is unchanged: the
+  locked testbench passes at both levels, and every output of its twelve runs
+  equals release 1.2's in every cycle. Trial tile-23 signed off at 3.498 mW
+  on the workload against 4.25 mW, with a setup and a slew fault that the
+  final ECO and the slew margin now address (commit 094459e).
+- ``make report-power`` splits each level's sign-off power by unit and clock
+  branch, and ``make estimate-power-tile`` estimates a tile database before
+  routing with a sign-off run's activity.
+- Each bank's clock gates are ICGx5 in SLVT, 16 more SLVT cells at the top.
 
 Release 1.2
 -----------

@@ -54,6 +54,90 @@ proc branch_means { corner } {
 # that the first reading picked.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# DEEP GATES
+# A gate with a large group behind it sits a level or two deeper in its branch's tree and drives
+# a deeper subtree, so its registers land after the rest of the branch. The score unit's norm gate
+# (1,152 registers) landed 45 to 60 ps after the branch's other gates in trial top-23, and the
+# rounds after global routing, which can only delay early leaves, then put 790 buffers on the
+# rest of the array. Such a gate moves up its branch's tree one buffer at a time, for up to three
+# rounds, while its registers' mean lies more than 20 ps after the mean of the branch's other
+# registers.
+proc clock_gate_of { pin } {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for { set hop 0 } { $hop < 32 && $net ne "NULL" } { incr hop } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $inst
+    }
+    if { ![regexp {^(BUF|INV|CKINV)} $master] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set gates_moved 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set branch_sum {}
+  set branch_count {}
+  set gate_sum {}
+  set gate_count {}
+  set gate_branch {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set branch [logic_branch $pin]
+    if { $branch eq "" } {
+      continue
+    }
+    set arrival_ps [expr { [dict get $corners slow] * 1e12 }]
+    dict incr branch_count $branch
+    dict lappend branch_sum $branch $arrival_ps
+    set gate [clock_gate_of $pin]
+    if { $gate ne "" } {
+      dict incr gate_count $gate
+      dict lappend gate_sum $gate $arrival_ps
+      dict set gate_branch $gate $branch
+    }
+  }
+  set moved 0
+  dict for {gate sum} $gate_sum {
+    set branch [dict get $gate_branch $gate]
+    set gate_total [tcl::mathop::+ {*}$sum]
+    set others [expr { [dict get $branch_count $branch] - [dict get $gate_count $gate] }]
+    if { $others == 0 } {
+      continue
+    }
+    set gate_mean [expr { $gate_total / [dict get $gate_count $gate] }]
+    set branch_mean [expr { ([tcl::mathop::+ {*}[dict get $branch_sum $branch]] - $gate_total) / $others }]
+    if { $gate_mean < $branch_mean + 20.0 } {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if { $driver eq "NULL" || [string match clock_logic* [[$driver getInst] getName]] } {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    utl::info FLW 956 [format "Gate %s: registers at %.1f ps, the rest of branch %d at %.1f ps (SS), clock taken from %s." \
+      [$gate getName] $gate_mean $branch $branch_mean [$upper getName]]
+    incr moved
+  }
+  incr gates_moved $moved
+  if { $moved == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 957 "$gates_moved moves of deep clock gates up their branch's tree."
+
 set insertion_max_ps [tile_clock_tree_ps $::env(TILE_LIB_SLOW) max]
 set insertion_ps [expr { ([tile_clock_tree_ps $::env(TILE_LIB_SLOW) min] + $insertion_max_ps) / 2.0 }]
 set delay_cells 0
