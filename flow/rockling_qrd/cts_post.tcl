@@ -62,7 +62,10 @@ estimate_parasitics -placement
 # rounds after global routing, which can only delay early leaves, then put 790 buffers on the
 # rest of the array. Such a gate moves up its branch's tree one buffer at a time, for up to three
 # rounds, while its registers' mean lies more than 20 ps after the mean of the branch's other
-# registers.
+# registers. A move stands only if the worst setup into the group's D pins stays positive or does
+# not get worse: in trial top-24 the norm update (about 820 ps of logic into the norm registers)
+# met timing only because those registers came after its launch, and two moves left it 62 ps
+# short at global routing.
 proc clock_gate_of { pin } {
   set net [[sta::sta_to_db_pin $pin] getNet]
   for { set hop 0 } { $hop < 32 && $net ne "NULL" } { incr hop } {
@@ -83,13 +86,23 @@ proc clock_gate_of { pin } {
   return ""
 }
 
+proc group_setup_ps { data_pins } {
+  set path [lindex [find_timing_paths -to $data_pins -path_delay max -corner slow -group_path_count 1] 0]
+  if { $path eq "" } {
+    return 1e6
+  }
+  return [expr { [get_property $path slack] }]
+}
+
 set gates_moved 0
+set gates_kept {}
 for { set round 0 } { $round < 3 } { incr round } {
   set branch_sum {}
   set branch_count {}
   set gate_sum {}
   set gate_count {}
   set gate_branch {}
+  set gate_data {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     set branch [logic_branch $pin]
     if { $branch eq "" } {
@@ -103,6 +116,7 @@ for { set round 0 } { $round < 3 } { incr round } {
       dict incr gate_count $gate
       dict lappend gate_sum $gate $arrival_ps
       dict set gate_branch $gate $branch
+      dict lappend gate_data $gate {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"]
     }
   }
   set moved 0
@@ -123,11 +137,28 @@ for { set round 0 } { $round < 3 } { incr round } {
     if { $driver eq "NULL" || [string match clock_logic* [[$driver getInst] getName]] } {
       continue
     }
+    if { [lsearch -exact $gates_kept [$gate getName]] >= 0 } {
+      continue
+    }
+    set data_pins [dict get $gate_data $gate]
+    set before_ps [group_setup_ps $data_pins]
+    set lower [$clock_pin getNet]
     set upper [[[$driver getInst] findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $upper
-    utl::info FLW 956 [format "Gate %s: registers at %.1f ps, the rest of branch %d at %.1f ps (SS), clock taken from %s." \
-      [$gate getName] $gate_mean $branch $branch_mean [$upper getName]]
+    estimate_parasitics -placement
+    set after_ps [group_setup_ps $data_pins]
+    if { $after_ps < 0.0 && $after_ps < $before_ps } {
+      $clock_pin disconnect
+      $clock_pin connect $lower
+      estimate_parasitics -placement
+      lappend gates_kept [$gate getName]
+      utl::info FLW 958 [format "Gate %s: registers at %.1f ps, kept in place, since the move takes setup into them from %.1f to %.1f ps (SS)." \
+        [$gate getName] $gate_mean $before_ps $after_ps]
+      continue
+    }
+    utl::info FLW 956 [format "Gate %s: registers at %.1f ps, the rest of branch %d at %.1f ps (SS), clock taken from %s, setup into them %.1f ps." \
+      [$gate getName] $gate_mean $branch $branch_mean [$upper getName] $after_ps]
     incr moved
   }
   incr gates_moved $moved
