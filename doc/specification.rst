@@ -496,6 +496,16 @@ register more than 20 ps ahead of the mean one more for up to three. The
 margin to the limit of 100 ps is for the routed tree, whose tile flops came
 about 24 ps later than the estimate at the tree step (top-14).
 
+Most of the top's registers sit behind clock gates, each with a subtree of its
+own below its logic branch. A gate with a large group sits deeper in the
+branch's tree and drives a deeper subtree, so its registers land after the
+rest of the branch. Once the tree is built, such a gate takes its clock one
+buffer higher in its branch's tree while its registers' mean lies more than
+20 ps after the mean of the branch's other registers, for up to three rounds.
+A move stands only if the worst setup into the group's D pins stays positive
+or does not get worse, because the norm update (``subtract_energy`` into the
+norm registers) relies on its capture coming after its launch.
+
 The placement estimate that these steps use does not see how routing treats
 each subtree. In top-19 the routed trunk came about 20 ps earlier than its
 estimate everywhere, and the score unit's gated norm leaves about 26 ps later

@@ -54,3 +54,7 @@ tile-22,qrd_tile,5c564b7,6_final,9.9,,8.1,,0,4506,60.2,31632,release run of rele
 top-22,rockling_qrd,5c564b7,6_final,25.4,,7.1,0,0,6357,72.2,44799,release run of release 1.2; SIGNOFF PASS with --record and with --release; 6_final.odb and 6_final.v equal to top-21a's byte for byte; trunk spacing rule; array skew 85.3 ps at SS and 61.1 ps at FF; tile pins 199.3 to 216.6 ps at SS; sign-off clock skew 79.8 ps and clock slew 34.6 ps; first global route without overflow; every own check passes in the run
 tile-23,qrd_tile,fc50411,6_final,-3.4,,11.7,,0,4461.8,59.6,32021,trial of the power changes (tree from BUFx4/8/12f; gates on write-back and direction registers): sign-off 3.498 mW against 3.6; setup -3.4 ps on chain_in_r_valid to u_chain_link.r after the final ECO swapped 16 clock buffers to SLVT; SE slew 341 ps at FF on one BUFx24 net; insertion 296 ps at SS at the tree stage; views written for trial top-23
 top-23a,rockling_qrd,40f9689 (flow) with the bank gates alone in the RTL and release 1.2's tile views,5_1_grt,14.6,,-2.9,192,,,,,trial of the bank clock gates in the tree step: ICGx5 gates on each bank's own buffer; bank pins 18 to 27 ps ahead of their tile's flops at SS; gate enables +251 ps setup and +83 ps hold; overflow over bank 1 and hold -2.9 ps at s_axis_tready at FF; not routed
+top-23,rockling_qrd,40f9689 with tile-23's views,5_1_grt,-13.1,,-4.5,0,,,,,trial of the whole gated RTL: the norm gate's 1152 registers at 520 to 539 ps at SS against about 480 for the rest; the rounds after global routing put 790 leaf buffers on the array; stopped in detailed routing
+tile-24,qrd_tile,40f9689,6_final,6.4,,11.9,,0,4474.9,59.8,32064,tile of the make signoff of 40f9689 (stopped before the top's tree step); the ECO leaves clock buffers alone (9 swaps) and repair keeps a slew margin; sign-off run by hand on its build: every check passes but record (power 3.4755 mW against release 1.2's recorded 4.2467); clock skew 54.1 ps; views for top-25 and top-26
+top-24,rockling_qrd,49241ac from top-23's placement with tile-23's views,5_1_grt,-61.9,,6.2,0,,,,,deep gates moved up their branch (12 moves): clock pins 418.8 to 488.6 ps at SS and 34 leaf buffers after global routing; the norm update (subtract_energy to norms) 61.9 ps short; stopped in detailed routing
+top-25,rockling_qrd,49241ac from the placement of the make signoff of 40f9689 with tile-24's views,5_1_grt,-32.0,,,0,,,,,10 deep-gate moves; clock pins 417.5 to 486.3 ps at SS and 2 leaf buffers after global routing; the norm update 32.0 ps short; stopped in detailed routing

@@ -17,29 +17,33 @@ strip of banks, the top's own cells in the strip's west and middle. `make
 pictures` draws it, and the tile (`doc/images/qrd_tile.png`), from the final
 databases.
 
-**Status (release 1.2, commit 5c564b7).** Release 1.2 is built by one `make
-signoff` of 5c564b7 from an empty build folder on a clean checkout (runs
-tile-22 and top-22): SIGNOFF PASS for `qrd_tile` and `rockling_qrd` with
-`--record` and with `--release`, every own check and its negative run passed,
-`make handoff` and its check passed, and the locked outline goal met. Every
-step of that run exits 0 (`runs/reports/make_signoff_steps.txt`).
+**Status (release 1.2 is the current release, commit 5c564b7; work towards
+release 1.3 on main).** Release 1.2 is built by one `make signoff` of 5c564b7
+from an empty build folder on a clean checkout (runs tile-22 and top-22):
+SIGNOFF PASS for `qrd_tile` and `rockling_qrd` with `--record` and with
+`--release`, every own check and its negative run passed, `make handoff` and
+its check passed. Every step of that run exits 0
+(`runs/reports/make_signoff_steps.txt`).
 
-Against release 1.1 the tile's layout is unchanged byte for byte; its views
-now give clock-to-output tables measured by load, and both levels' views no
-longer count an output's inside wire twice (release 1.1's top views did: arcs
-up to 59 ps late on `scan_out` at SS with a 10 fF load, and up to 56 ps late
-at FF, which is optimistic for the SoC's hold). The top moved with the tile's
-views and with the clock trunk's spacing rule, which closed the failed release
-run of d91960d (`runs/closure.rst`, Release run of d91960d; Trunk spacing
-rule). Release notes: `doc/release_notes.rst`; integration notes:
+Release 1.3 carries power goals: at most 3.6 mW for the tile and 100 mW for
+the top on the workload, with at most 9.5 mW in the top's own cells (release
+1.2: 4.25, 110.2 and 10.63 mW). Main has clock gates on the banks' clocks and
+on the register groups of both levels that idle outside their phase, a tile
+tree without BUFx24, and a top tree step that lifts deep clock gates
+(`runs/closure.rst`, Workload power). Release 1.3 is not made: no `make
+signoff` of the current commit has run whole. The figures of this work come
+from trial runs, named in the table below and in `runs/runs.csv`.
+
+Release notes: `doc/release_notes.rst`; integration notes (release 1.2):
 `doc/integration.rst`.
 
 ## Targets and results
 
 Every figure comes from the release run of release 1.2 (commit 5c564b7, runs
-tile-22 and top-22) unless the last column says otherwise. "sign-off" is the
-`signoff` command on that run's build folder; report excerpts are in
-`runs/reports/`, and the recorded figures in `runs/signoff.csv`.
+tile-22 and top-22) unless the last column names a trial of the power work.
+"sign-off" is the `signoff` command on that run's build folder; report
+excerpts are in `runs/reports/`, and the recorded figures (release 1.2) in
+`runs/signoff.csv`.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -54,6 +58,9 @@ tile-22 and top-22) unless the last column says otherwise. "sign-off" is the
 | clock skew, port skew, clock slew | 100 ps; 44.4 ps; 60 ps | tile 41.8, 29.2, 21.1 ps; top 79.8, 20.7, 34.6 ps | sign-off |
 | static IR drop | 1.0% a level (2% a rail) | tile 0.32%, top 0.69% | sign-off |
 | power on the workload | | tile 4.25 mW, top 110.2 mW (each bank 6.2 mW, an estimate from its typical-only model plus the specification's 2.0 mW) | sign-off |
+| tile power on the workload (release 1.3 goal) | at most 3.6 mW | 3.48 mW (clock 1.08, sequential 1.27, logic 1.12, leakage 0.08) | trial tile-24 (commit 40f9689): SIGNOFF PASS with `--record`, setup +6.4 ps, hold +11.9 ps, clock skew 54.1 ps, IR 0.15% |
+| top power on the workload (release 1.3 goal) | at most 100 mW | TOP_POWER | TOP_POWER_FROM |
+| top's own cells on the workload (release 1.3 goal) | at most 9.5 mW | TOP_OWN | TOP_POWER_FROM |
 | tile outline | at most 7,942 um2 (locked goal) | 7,919.4 um2 | sign-off |
 | tile utilization | 60% | 60.2% | `check-channels` |
 | plain channels between tiles | 10 um | 4.32 um | `check-channels` |
