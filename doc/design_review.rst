@@ -152,10 +152,12 @@ gating for the power goals added G1 to G6. No requirement was eased.
        came 26 ps late in top-19, at 99.7 ps of array skew) cannot be pulled
        in, and the array skew can pass 100 ps.
      - high
-     - The tree builder gets every gated net, and the rounds after the tree and
-       after global routing measure every leaf, gated ones included, against
-       the latest register or tile flop. A late gated branch is judged at the
-       tree stage of the trial before the release run.
+     - The tree step lifts a gate up its branch's tree while its registers
+       land more than 20 ps after the rest of the branch, unless the move
+       makes setup into the group worse and negative, and the rounds after
+       global routing measure every leaf, gated ones included. In trial
+       top-24 the norm gate (1,152 registers) landed 50 ps late and was
+       lifted, which broke the norm update; the step now keeps it (top-26).
      - ``check-clock-top`` (array skew at SS and FF on the routed top, latest
        leaf by gate) and sign-off's clock skew in ``make signoff``.
    * - G2
