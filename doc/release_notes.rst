@@ -25,6 +25,12 @@ Since release 1.2
   branch, and ``make estimate-power-tile`` estimates a tile database before
   routing with a sign-off run's activity.
 - Each bank's clock gates are ICGx5 in SLVT, 16 more SLVT cells at the top.
+- The top's tree step lifts deep clock gates up their branch's tree, unless
+  that costs setup into their registers (commits 49241ac and 40bc3a1).
+- Trials tile-24 and top-26 (``runs/closure.rst``, Workload power): the tile
+  signs off at 3.48 mW, and the top's own cells draw 3.95 mW against
+  10.63 mW; the top is open on slew at five pins (``signoff/pending``).
+  Release 1.3 is not made.
 
 Release 1.2
 -----------

@@ -58,3 +58,4 @@ top-23,rockling_qrd,40f9689 with tile-23's views,5_1_grt,-13.1,,-4.5,0,,,,,trial
 tile-24,qrd_tile,40f9689,6_final,6.4,,11.9,,0,4474.9,59.8,32064,tile of the make signoff of 40f9689 (stopped before the top's tree step); the ECO leaves clock buffers alone (9 swaps) and repair keeps a slew margin; sign-off run by hand on its build: every check passes but record (power 3.4755 mW against release 1.2's recorded 4.2467); clock skew 54.1 ps; views for top-25 and top-26
 top-24,rockling_qrd,49241ac from top-23's placement with tile-23's views,5_1_grt,-61.9,,6.2,0,,,,,deep gates moved up their branch (12 moves): clock pins 418.8 to 488.6 ps at SS and 34 leaf buffers after global routing; the norm update (subtract_energy to norms) 61.9 ps short; stopped in detailed routing
 top-25,rockling_qrd,49241ac from the placement of the make signoff of 40f9689 with tile-24's views,5_1_grt,-32.0,,,0,,,,,10 deep-gate moves; clock pins 417.5 to 486.3 ps at SS and 2 leaf buffers after global routing; the norm update 32.0 ps short; stopped in detailed routing
+top-26,rockling_qrd,40bc3a1 (flow) from the placement of the make signoff of 40f9689 with tile-24's views,6_final,5.0,,4.7,0,0,6411.6,72.2,45068,deep gates lifted unless setup into them gets worse (6 moves; norm and sum gates kept); routed clean; sign-off by hand: 53.96 mW (own cells 3.94 mW; banks 6.21; tiles 43.80); fails on slew at 5 pins (406 ps at SS) and on the record only; port skew 43.5 ps; array skew 94.4 ps at SS; flat timing 14 endpoints over 10 ps at return_in_data[0]

@@ -59,8 +59,8 @@ excerpts are in `runs/reports/`, and the recorded figures (release 1.2) in
 | static IR drop | 1.0% a level (2% a rail) | tile 0.32%, top 0.69% | sign-off |
 | power on the workload | | tile 4.25 mW, top 110.2 mW (each bank 6.2 mW, an estimate from its typical-only model plus the specification's 2.0 mW) | sign-off |
 | tile power on the workload (release 1.3 goal) | at most 3.6 mW | 3.48 mW (clock 1.08, sequential 1.27, logic 1.12, leakage 0.08) | trial tile-24 (commit 40f9689): SIGNOFF PASS with `--record`, setup +6.4 ps, hold +11.9 ps, clock skew 54.1 ps, IR 0.15% |
-| top power on the workload (release 1.3 goal) | at most 100 mW | TOP_POWER | TOP_POWER_FROM |
-| top's own cells on the workload (release 1.3 goal) | at most 9.5 mW | TOP_OWN | TOP_POWER_FROM |
+| top power on the workload (release 1.3 goal) | at most 100 mW | 53.96 mW (own cells 3.94, banks 6.21, tiles 43.80; the banks from their typical-only model, an estimate) | sign-off of trial top-26 with tile-24 (flow of 40bc3a1): goals pass; the run fails on slew at 5 pins and on the record |
+| top's own cells on the workload (release 1.3 goal) | at most 9.5 mW | 3.94 mW (clock trees 2.23, free flops 0.55, gated flops 0.32, logic and gates 0.84) | the same run; `runs/reports/power_top26.txt` |
 | tile outline | at most 7,942 um2 (locked goal) | 7,919.4 um2 | sign-off |
 | tile utilization | 60% | 60.2% | `check-channels` |
 | plain channels between tiles | 10 um | 4.32 um | `check-channels` |
@@ -77,8 +77,13 @@ excerpts are in `runs/reports/`, and the recorded figures (release 1.2) in
 
 ## Open items
 
-- Release 1.3 is not made. The trials of the power work leave the top open:
-  TOP_OPEN
+- Release 1.3 is not made. Trial top-26 (with tile-24) meets the power goals
+  but leaves the top open (`runs/closure.rst`, Top-26 routed and signed off
+  by hand): slew over 320 ps at five pins after routing (pending), flat
+  timing 15.6 ps apart at the tiles' `return_in_data[0]` (pending), setup
+  +5.0 ps and hold +4.7 ps (the work keeps +5 ps), port skew 43.5 ps against
+  44.4 ps, and array skew 94.4 ps against 100 ps. The hand-off views and
+  `check-views` have not run on these trials.
 - The tile meets its power goal in trial tile-24 (3.48 mW against 3.6 mW,
   SIGNOFF PASS). Of its own checks, `check-clock-tile` (insertion 314.6 ps
   and skew 47.5 ps at SS), `check-scan-tile` and `check-four-state` pass on
