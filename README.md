@@ -87,9 +87,10 @@ excerpts are in `runs/reports/`, and the recorded figures (release 1.2) in
 - The tile meets its power goal in trial tile-24 (3.48 mW against 3.6 mW,
   SIGNOFF PASS). Of its own checks, `check-clock-tile` (insertion 314.6 ps
   and skew 47.5 ps at SS), `check-scan-tile` and `check-four-state` pass on
-  it (`runs/reports/own_checks_tile24.txt`); the checks that need a routed
-  top (pin offsets, channels, flat timing, SLVT share) have not run. Its
-  sign-off clock skew rose from 41.8 to 54.1 ps.
+  it (`runs/reports/own_checks_tile24.txt`), and with top-26 pin offsets,
+  channels, tile utilization (59.8%) and SLVT share (19.2%) pass
+  (`runs/reports/own_checks_top26.txt`). Its sign-off clock skew rose from
+  41.8 to 54.1 ps.
 - `signoff/pending` lists the items that the trials leave failing.
 
 Weaknesses that pass their checks:
