@@ -1,4 +1,4 @@
-# ECO ON THE ROUTED TOP: SLOWER VT ON THE LAST HOLD MISSES
+# ECO ON THE ROUTED TOP: SLOWER VT ON THE LAST HOLD MISSES, FASTER VT ON THE LAST SETUP MISSES
 # Repair after global routing ended top-15 at +6.2 ps of hold at FF, and sign-off found -3.3 ps
 # on five endpoints. With sign-off's parasitics loaded into the flow's session the five slacks
 # came out as sign-off's to 0.01 ps, so the gap is the parasitics alone: the global-route
@@ -18,7 +18,9 @@ source [file join [file dirname [info script]] .. common extraction.tcl]
 if { [info exists ::env(ECO_ANALYSIS)] } {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 6_1_fill.odb 6_1_fill.sdc
-  set hold_margin_ps 3.0
+  # Hold keeps at least +5 ps at sign-off. Trial top-26 ended at +4.7 ps at FF with no endpoint
+  # under the former 3 ps margin, so the ECO now takes every path under 8 ps.
+  set hold_margin_ps 8.0
   set setup_margin_ps 12.0
 
   if { ![info exists ::env(RCX_RULES)] || $::env(RCX_RULES) eq "" } {
@@ -210,6 +212,66 @@ if { [info exists ::env(ECO_ANALYSIS)] } {
   }
   utl::info FLW 978 "Hold ECO: $swapped swaps, [misses $hold_margin_ps] endpoints left under the\
     $hold_margin_ps ps margin; [summary]."
+
+  # SETUP BY VT
+  # Setup keeps at least +5 ps at sign-off too, and trial top-26 ended at +5.0 ps at SS
+  # (u_score.score[51]). Cells on the data path of a setup check at SS with less than 10 ps take
+  # the next faster Vt (RVT to LVT, LVT to SLVT), each only while the worst hold through its
+  # outputs at FF keeps the hold margin above, so that no hold swap is undone.
+  set setup_target_ps 10.0
+  set faster {R L L SL}
+  set sped 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target_ps \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      set pins [[$path_end path] pins]
+      set start [lsearch -exact $pins [get_property $path_end startpoint]]
+      if { $start < 1 } {
+        utl::error FLW 968 "The startpoint of a setup path is not on its pin list."
+      }
+      foreach pin [lrange $pins 1 $start] {
+        set inst [$pin instance]
+        if { $inst ne "NULL" } {
+          dict set cells [get_full_name $inst] $inst
+        }
+      }
+    }
+    set count 0
+    dict for {name inst} $cells {
+      set db_inst [sta::sta_to_db_inst $inst]
+      if { $db_inst eq "NULL" || [$db_inst isDoNotTouch] } {
+        continue
+      }
+      set master [[$db_inst getMaster] getName]
+      if { ![regexp {^(.*)_(R|L)$} $master -> stem flavor] } {
+        continue
+      }
+      set twin [[ord::get_db] findMaster ${stem}_[dict get $faster $flavor]]
+      if { $twin eq "NULL" } {
+        continue
+      }
+      set hold_ok 1
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $output slack_min]
+        if { [string is double -strict $slack] && $slack < $hold_margin_ps } {
+          set hold_ok 0
+        }
+      }
+      if { !$hold_ok } {
+        continue
+      }
+      $db_inst swapMaster $twin
+      lappend ::eco_swaps [$db_inst getName] [$twin getName]
+      incr count
+    }
+    incr sped $count
+    utl::info FLW 969 "Setup ECO round $round: $count cells to a faster Vt; [summary]."
+    if { $count == 0 } {
+      break
+    }
+  }
+  utl::info FLW 971 "Setup ECO: $sped swaps; [summary]."
   set channel [open $::env(RESULTS_DIR)/6_eco_hold_swaps.txt w]
   foreach {name master} $::eco_swaps {
     puts $channel [list $name $master]

@@ -12,6 +12,27 @@ if { [info commands ::global_route_flow] eq "" } {
   }
 }
 
+# LONG WIRES
+# Trial top-26 routed five nets over the slew limit of 320 ps at SS (406.1 ps at
+# u_ingest.round_entries[20] D), each a BUFx3 left from placement's repair on a single wire of
+# 160 to 200 um along the bottom rows, from the land registers near x = 120 um to the round
+# registers near x = 282 um. After global routing the repair's estimate passed them with its 20%
+# margin, while the routed wire alone took 113 to 129 ps and the far end's transition reached
+# 358 to 406 ps. 200 nets of the routed top-26 ran longer than 120 um, all but a few of them
+# inside the limit. The repair after global routing therefore also splits every wire longer than
+# 120 um, whatever its estimate.
+set ::long_wire_um 120
+if { [info commands ::repair_design_flow] eq "" } {
+  rename ::repair_design ::repair_design_flow
+  proc ::repair_design { args } {
+    if { [lsearch -exact $args -max_wire_length] < 0 } {
+      lappend args -max_wire_length $::long_wire_um
+    }
+    utl::info FLW 967 "repair_design $args"
+    ::repair_design_flow {*}$args
+  }
+}
+
 # M6 CAPACITY OVER THE BANKS
 # The banks block M1 to M4, so a net that crosses a bank runs on M6, where the core grid's strap
 # pairs (0.672 um with their gap) fill whole gcell rows. Top-15's 38 overflowing gcells lay over
