@@ -63,11 +63,12 @@ estimate_parasitics -placement
 # rest of the array. Such a gate moves up its branch's tree one buffer at a time, for up to three
 # rounds, while its registers' mean lies more than 20 ps after the mean of the branch's other
 # registers. A move stands only if the worst setup into the group's D pins stays positive or does
-# not get worse by more than 1 ps (trial top-26 kept the sum gate in place for a change of less
-# than 0.1 ps, which the repair after the tree mends and the estimate does not resolve): in trial
-# top-24 the norm update (about 820 ps of logic into the norm registers)
-# met timing only because those registers came after its launch, and two moves left it 62 ps
-# short at global routing.
+# not get worse. Trial top-26 kept the ingest's sum gate in place for a change of less than 0.1 ps;
+# trial top-27 allowed changes under 1 ps, moved that gate twice, and left the norm update 33.7 ps
+# short where top-26's repair after global routing had left 26.0 ps, with or without the long-wire
+# rule, so the rule stays strict. In trial top-24 the norm update (about 820 ps of logic into the
+# norm registers) met timing only because those registers came after its launch, and two moves
+# left it 62 ps short at global routing.
 proc clock_gate_of { pin } {
   set net [[sta::sta_to_db_pin $pin] getNet]
   for { set hop 0 } { $hop < 32 && $net ne "NULL" } { incr hop } {
@@ -150,7 +151,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     $clock_pin connect $upper
     estimate_parasitics -placement
     set after_ps [group_setup_ps $data_pins]
-    if { $after_ps < 0.0 && $after_ps < $before_ps - 1.0 } {
+    if { $after_ps < 0.0 && $after_ps < $before_ps } {
       $clock_pin disconnect
       $clock_pin connect $lower
       estimate_parasitics -placement
