@@ -59,3 +59,7 @@ tile-24,qrd_tile,40f9689,6_final,6.4,,11.9,,0,4474.9,59.8,32064,tile of the make
 top-24,rockling_qrd,49241ac from top-23's placement with tile-23's views,5_1_grt,-61.9,,6.2,0,,,,,deep gates moved up their branch (12 moves): clock pins 418.8 to 488.6 ps at SS and 34 leaf buffers after global routing; the norm update (subtract_energy to norms) 61.9 ps short; stopped in detailed routing
 top-25,rockling_qrd,49241ac from the placement of the make signoff of 40f9689 with tile-24's views,5_1_grt,-32.0,,,0,,,,,10 deep-gate moves; clock pins 417.5 to 486.3 ps at SS and 2 leaf buffers after global routing; the norm update 32.0 ps short; stopped in detailed routing
 top-26,rockling_qrd,40bc3a1 (flow) from the placement of the make signoff of 40f9689 with tile-24's views,6_final,5.0,,4.7,0,0,6411.6,72.2,45068,deep gates lifted unless setup into them gets worse (6 moves; norm and sum gates kept); routed clean; sign-off by hand: 53.96 mW (own cells 3.94 mW; banks 6.21; tiles 43.80); fails on slew at 5 pins (406 ps at SS) and on the record only; port skew 43.5 ps; array skew 94.4 ps at SS; flat timing 14 endpoints over 10 ps at return_in_data[0]
+top-26e,rockling_qrd,14a77fb (final stage) on top-26's 6_1_fill.odb with tile-24's views,6_final,5.0,,6.7,,,,,,trial of the routed ECO alone: hold paths under 8 ps to a slower Vt (6 swaps: hold 4.7 to 8.1 ps at FF) then setup paths under 10 ps to a faster Vt where hold keeps 8 ps (4 swaps: setup unchanged at 5.0 ps; the worst path is SLVT throughout; hold 6.7 ps); not signed off
+top-27,rockling_qrd,14a77fb (flow) from top-26's placement with tile-24's views,5_1_grt,-31.8,,9.6,0,,,,,deep-gate rule allowing changes under 1 ps: sum gate moved twice (8 moves); repair after global routing splits wires over 120 um (216 buffers in 191 nets); the norm update 33.7 ps short after the first repair and 31.8 ps after the second (top-26: 26.0 and 21.0); stopped in detailed routing
+top-27c,rockling_qrd,14a77fb (flow) without the long-wire rule from top-27's tree,5_1_grt,-33.8,,6.4,,,,,,isolates the long-wire rule: the first repair after global routing ends 33.8 ps short on the norm update (33.7 with the rule); stopped after that repair
+top-28,rockling_qrd,83cc71d (flow) from top-26's tree with tile-24's views,6_final,5.9,,6.3,0,0,,72.2,,top-26's tree through the global-route stage with the long-wire rule (218 buffers in 195 nets; norm update 21.2 ps short after the second repair, as top-26's 21.0) and the routed ECO: setup -12.6 ps at SS before it, then 4 hold swaps (hold 8.9 ps) and 21 setup swaps (setup +5.9 ps, hold +6.3 ps); 0 router markers; no pin over the slew limit at SS in an sta session with the flow's final SPEF; not signed off

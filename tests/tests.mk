@@ -7,7 +7,7 @@ CI_OUT := $(CURDIR)/build/ci
 
 # MODEL
 test-model:
-	$(PYTHON) -m pytest -q tests/test_model.py tests/test_stitch_spef.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_stitch_spef.py tests/test_power_compare.py
 	$(PYTHON) model/gen_cases.py --check
 
 # UNIT TESTS
