@@ -4,33 +4,120 @@ Release notes
 Since release 1.2
 -----------------
 
-- ``check-flat-timing`` reads the shift constraints with the ``scan_en`` case
-  on the scan flops' SE pins (commit 8c067f8). With the case on the port the
-  registers behind clock gates stayed out of the port budgets' mean clock
-  arrival, the reference came 7.2 ps early at FF, and the release run's flat
-  timing report showed -0.5 ps of hold on ``s_axis_tdata[127]`` in shift mode,
-  where sign-off reads +7.1 ps. On the release databases the check of
-  8c067f8 passes with that hold at +7.1 ps flat (``runs/closure.rst``,
-  Shift-mode reference of the flat check). ``make handoff`` writes the
-  corrected flat timing report.
+Release 1.3 is not made. One ``make signoff`` of commit 83cc71d from an empty
+build folder on a clean checkout (runs tile-25 and top-29) meets the three
+power goals of release 1.3 and gives SIGNOFF PASS for ``qrd_tile``, but
+SIGNOFF FAIL for ``rockling_qrd`` on port skew at SS: 46.0 ps against
+44.4 ps at ``u_result.spare_valid``, 1 of 259 port registers
+(``runs/closure.rst``, Release run of 83cc71d). Every own check of that run
+and ``make handoff`` pass.
+
+.. list-table:: Figures of the run of 83cc71d against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - ``qrd_tile`` 1.2
+     - ``qrd_tile`` 83cc71d
+     - ``rockling_qrd`` 1.2
+     - ``rockling_qrd`` 83cc71d
+   * - power on the workload (goals 3.6 and 100 mW)
+     - 4.25 mW
+     - 3.48 mW
+     - 110.2 mW
+     - 53.96 mW
+   * - the top's own cells (goal 9.5 mW); banks; tiles
+     -
+     -
+     - 10.63; 49.57; 49.97 mW
+     - 3.95; 6.21; 43.80 mW
+   * - setup at SS, hold at FF
+     - +9.9, +8.1 ps
+     - +6.4, +11.9 ps
+     - +25.4, +7.1 ps
+     - +6.0, +6.3 ps
+   * - clock skew, port skew, clock slew
+     - 41.8, 29.2, 21.1 ps
+     - 54.1, 27.3, 17.9 ps
+     - 79.8, 20.7, 34.6 ps
+     - 76.4, 46.0 (over 44.4), 52.8 ps
+   * - static IR drop
+     - 0.32%
+     - 0.15%
+     - 0.69%
+     - 0.27%
+   * - array skew at SS and FF; root to tile pin at SS
+     -
+     -
+     - 85.3, 61.1 ps; 199.3 to 216.6 ps
+     - 98.9, 55.0 ps; at most 219.6 ps
+   * - SLVT share
+     - 20.7%
+     - 19.2%
+     - 7.7%
+     - 9.7%
+   * - cells placed
+     - 31,632
+     - 32,064
+     - 44,799
+     - 45,248
+
+Why the figures move:
+
+- Power: the tile's free-running tree fell from 1.15 to 0.59 mW with BUFx4,
+  BUFx8 and BUFx12f in place of BUFx24, and its free flops from 0.54 to
+  0.38 mW behind the write-back and direction gates. At the top the banks
+  fell from 49.6 to 6.2 mW with their read and write clocks gated, the top's
+  clock trees from 5.75 to 2.23 mW and its free flops from 4.00 to 0.55 mW
+  behind 13 gates, and the tiles as the top counts them from 49.97 to
+  43.80 mW (``runs/closure.rst``, Workload power, and the table by unit in
+  Release run of 83cc71d).
+- Tile timing and skew: the smaller tree buffers spread the tile's clock
+  wider (sign-off clock skew 41.8 to 54.1 ps, the tile view's tree 211.2 to
+  273.9 ps); the final ECO now leaves clock buffers alone.
+- Top setup: the gated groups sit at different depths of the tree, and the
+  norm update needs its capture after its launch; the routed ECO closes
+  setup with 21 cells to a faster Vt (-12.4 to +6.0 ps).
+- Port skew, array skew and the top's clock slew: the extremes are
+  ``u_result.spare_valid`` (46.0 ps ahead of the port registers' mean),
+  ``u_result.fill_row[1]`` against ``u_tile4``'s flops (98.9 ps) and
+  ``u_ingest.round_valid``'s clock pin (52.8 ps). The tree's leaves were not
+  traced further for this record.
+- SLVT share at the top: the banks' ICGx5 gates and the ECO's swaps.
+
+Changes since release 1.2:
+
 - Workload power (``runs/closure.rst``, Workload power): clock gates on each
   bank's read and write clock, on 13 register groups of the top and on 4 of
   the tile, and a tile tree from BUFx4, BUFx8 and BUFx12f in place of BUFx24
   (commits fc50411 and 40f9689). The function at the ports is unchanged: the
   locked testbench passes at both levels, and every output of its twelve runs
-  equals release 1.2's in every cycle. Trial tile-23 signed off at 3.498 mW
-  on the workload against 4.25 mW, with a setup and a slew fault that the
-  final ECO and the slew margin now address (commit 094459e).
-- ``make report-power`` splits each level's sign-off power by unit and clock
-  branch, and ``make estimate-power-tile`` estimates a tile database before
-  routing with a sign-off run's activity.
-- Each bank's clock gates are ICGx5 in SLVT, 16 more SLVT cells at the top.
+  equals release 1.2's in every cycle. Each bank's clock gates are ICGx5 in
+  SLVT. The tile's final ECO leaves clock buffers alone and its repair keeps
+  a 20% slew margin (commit 094459e).
 - The top's tree step lifts deep clock gates up their branch's tree, unless
-  that costs setup into their registers (commits 49241ac and 40bc3a1).
-- Trials tile-24 and top-26 (``runs/closure.rst``, Workload power): the tile
-  signs off at 3.48 mW, and the top's own cells draw 3.95 mW against
-  10.63 mW; the top is open on slew at five pins (``signoff/pending``).
-  Release 1.3 is not made.
+  that makes setup into their registers negative and worse (commits 49241ac,
+  40bc3a1 and 83cc71d).
+- The top's repair after global routing splits every wire over 120 um; trial
+  top-26 had routed five such wires over the slew limit (commit 14a77fb).
+- The routed ECO at the top takes hold paths under 8 ps to a slower Vt, and
+  then gives setup paths under 10 ps a faster Vt where hold keeps 8 ps
+  (commit 14a77fb).
+- ``check-flat-timing`` and ``check-clock-top`` read each net that crosses a
+  tile's edge whole (commit cf38995, ``scripts/stitch_spef.py``). Before,
+  one part of each such net (the top's or one tile's) stood for the whole in
+  the flat session, in every release so far; on trial top-26 the corrected
+  check moved the tile pins' largest difference from 15.6 to 2.1 ps.
+- ``check-flat-timing`` reads the shift constraints with the ``scan_en`` case
+  on the scan flops' SE pins (commit 8c067f8). With the case on the port the
+  registers behind clock gates stayed out of the port budgets' mean clock
+  arrival, the reference came 7.2 ps early at FF, and release 1.2's flat
+  timing report showed -0.5 ps of hold on ``s_axis_tdata[127]`` in shift
+  mode, where sign-off reads +7.1 ps (``runs/closure.rst``, Shift-mode
+  reference of the flat check).
+- ``make report-power`` splits each level's sign-off power by unit and clock
+  branch, ``scripts/power_compare.py`` sets two such reports side by side,
+  and ``make estimate-power-tile`` estimates a tile database before routing
+  with a sign-off run's activity.
 
 Release 1.2
 -----------

@@ -10,102 +10,115 @@ rotation tiles (`qrd_tile`, 89.424 x 88.56 um) in one row over a strip of
 eight 128x64 register-file banks, under the top `rockling_qrd`
 (762.9 x 136.1 um).
 
-![Routed rockling_qrd, run top-22](doc/images/rockling_qrd.png)
+![Routed rockling_qrd, run top-29](doc/images/rockling_qrd.png)
 
-The routed top of run top-22 (release 1.2): eight tiles in a row over the
-strip of banks, the top's own cells in the strip's west and middle. `make
-pictures` draws it, and the tile (`doc/images/qrd_tile.png`), from the final
-databases.
+The routed top of run top-29 (the release run of 83cc71d): eight tiles in a
+row over the strip of banks, the top's own cells in the strip's west and
+middle. `make pictures` draws it, and the tile (`doc/images/qrd_tile.png`),
+from the final databases.
 
-**Status (release 1.2 is the current release, commit 5c564b7; work towards
-release 1.3 on main).** Release 1.2 is built by one `make signoff` of 5c564b7
-from an empty build folder on a clean checkout (runs tile-22 and top-22):
-SIGNOFF PASS for `qrd_tile` and `rockling_qrd` with `--record` and with
-`--release`, every own check and its negative run passed, `make handoff` and
-its check passed. Every step of that run exits 0
-(`runs/reports/make_signoff_steps.txt`).
+**Status (release 1.2 is the current release, commit 5c564b7; release 1.3 is
+not made).** Release 1.2 is built by one `make signoff` of 5c564b7 from an
+empty build folder on a clean checkout (runs tile-22 and top-22): SIGNOFF
+PASS for `qrd_tile` and `rockling_qrd` with `--record` and with `--release`,
+every own check and its negative run passed, `make handoff` and its check
+passed (`runs/reports/make_signoff_steps.txt`).
 
 Release 1.3 carries power goals: at most 3.6 mW for the tile and 100 mW for
 the top on the workload, with at most 9.5 mW in the top's own cells (release
-1.2: 4.25, 110.2 and 10.63 mW). Main has clock gates on the banks' clocks and
-on the register groups of both levels that idle outside their phase, a tile
-tree without BUFx24, and a top tree step that lifts deep clock gates
-(`runs/closure.rst`, Workload power). Release 1.3 is not made: no `make
-signoff` of the current commit has run whole. The figures of this work come
-from trial runs, named in the table below and in `runs/runs.csv`.
+1.2: 4.25, 110.2 and 10.63 mW). One `make signoff` of commit 83cc71d from an
+empty build folder on a clean checkout (runs tile-25 and top-29) meets all
+three: tile 3.48 mW, top 53.96 mW, the top's own cells 3.95 mW. It gives
+SIGNOFF PASS for `qrd_tile`, and SIGNOFF FAIL for `rockling_qrd` on one item
+of 29 checks: port skew 46.0 ps at SS against 44.4 ps, at one register
+(`u_result.spare_valid`, 46.0 ps ahead of the port registers' mean). Every
+own check of that run, flat timing included, and `make handoff` pass. So
+release 1.3 is not made; its figures below come from that run
+(`runs/closure.rst`, Release run of 83cc71d).
 
-Release notes: `doc/release_notes.rst`; integration notes (release 1.2):
-`doc/integration.rst`.
+Release notes: `doc/release_notes.rst`; integration notes (release 1.2, the
+current release): `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.2 (commit 5c564b7, runs
-tile-22 and top-22) unless the last column names a trial of the power work.
-"sign-off" is the `signoff` command on that run's build folder; report
-excerpts are in `runs/reports/`, and the recorded figures (release 1.2) in
-`runs/signoff.csv`.
+Every figure comes from the run of commit 83cc71d by `make signoff` from an
+empty build folder on a clean checkout (runs tile-25 and top-29), which
+release 1.3 would be but for the top's port skew. "sign-off" is the
+`signoff` command on that run's build folder; report excerpts are in
+`runs/reports/`, and the figures that its `--record` runs wrote are in
+`runs/signoff.csv`. Release 1.2's figures are in `doc/release_notes.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | one 8-of-32 selection, load included | at most 18,000 cycles | 10,831 cycles | sign-off, bench run `test=workload` |
 | result bit-exact to the model | every beat | twelve bench runs pass at both levels | sign-off, bench |
 | mutants caught | 26 of 30, 14 of 20 control | top 28 and 16, tile 26 and 19 | sign-off |
-| coverage | 90% of lines and branches | top 100% and 99.4%, tile 100% and 100% | sign-off |
-| tile timing at SS, TT, FF, func and shift, OCV and uncertainty | setup and hold met | setup +9.9 ps (SS), hold +8.1 ps (FF) | sign-off |
-| top timing, the same | setup and hold met | setup +25.4 ps (SS), hold +7.1 ps (FF) | sign-off |
+| coverage | 90% of lines and branches | top 100% and 99.0%, tile 100% and 100% | sign-off |
+| tile timing at SS, TT, FF, func and shift, OCV and uncertainty | setup and hold met | setup +6.4 ps (SS), hold +11.9 ps (FF) | sign-off |
+| top timing, the same | setup and hold met | setup +6.0 ps (SS), hold +6.3 ps (FF) | sign-off |
 | equivalence, RTL comparison, gatesim, crossings, LVS | pass | pass at both levels | sign-off |
 | routing and DRC | clean | 0 router markers, 0 deck markers at both levels | sign-off |
-| clock skew, port skew, clock slew | 100 ps; 44.4 ps; 60 ps | tile 41.8, 29.2, 21.1 ps; top 79.8, 20.7, 34.6 ps | sign-off |
-| static IR drop | 1.0% a level (2% a rail) | tile 0.32%, top 0.69% | sign-off |
-| power on the workload | | tile 4.25 mW, top 110.2 mW (each bank 6.2 mW, an estimate from its typical-only model plus the specification's 2.0 mW) | sign-off |
-| tile power on the workload (release 1.3 goal) | at most 3.6 mW | 3.48 mW (clock 1.08, sequential 1.27, logic 1.12, leakage 0.08) | trial tile-24 (commit 40f9689): SIGNOFF PASS with `--record`, setup +6.4 ps, hold +11.9 ps, clock skew 54.1 ps, IR 0.15% |
-| top power on the workload (release 1.3 goal) | at most 100 mW | 53.96 mW (own cells 3.94, banks 6.21, tiles 43.80; the banks from their typical-only model, an estimate) | sign-off of trial top-26 with tile-24 (flow of 40bc3a1): goals pass; the run fails on slew at 5 pins and on the record |
-| top's own cells on the workload (release 1.3 goal) | at most 9.5 mW | 3.94 mW (clock trees 2.23, free flops 0.55, gated flops 0.32, logic and gates 0.84) | the same run; `runs/reports/power_top26.txt` |
+| clock skew, port skew, clock slew | 100 ps; 44.4 ps; 60 ps | tile 54.1, 27.3, 17.9 ps; top 76.4, **46.0 (fails)**, 52.8 ps | sign-off |
+| slew and capacitance at every pin | 320 ps; 23.04 fF | 0 pins over at both levels (top worst 297.9 ps at SS) | sign-off |
+| static IR drop | 1.0% a level (2% a rail) | tile 0.15%, top 0.27% | sign-off |
+| tile power on the workload (release 1.3 goal) | at most 3.6 mW | 3.48 mW (clock 1.08, sequential 1.27, logic 1.12, leakage 0.08; release 1.2: 4.25) | sign-off, `runs/reports/power_release_1_3.txt` |
+| top power on the workload (release 1.3 goal) | at most 100 mW | 53.96 mW (own cells 3.95, banks 6.21, tiles 43.80; the banks from their typical-only model, an estimate; release 1.2: 110.2) | sign-off, `make report-power` |
+| top's own cells on the workload (release 1.3 goal) | at most 9.5 mW | 3.95 mW (clock trees 2.23, free flops 0.55, gated flops 0.32, logic and gates 0.85; release 1.2: 10.63) | sign-off, `make report-power` |
 | tile outline | at most 7,942 um2 (locked goal) | 7,919.4 um2 | sign-off |
-| tile utilization | 60% | 60.2% | `check-channels` |
+| tile utilization | 60% | 59.8% | `check-channels` |
 | plain channels between tiles | 10 um | 4.32 um | `check-channels` |
 | chain and return pin offsets | 0 um | 0 um over 721 links | `check-pin-offsets` |
-| insertion inside a tile | 350 ps | 327.1 ps alone, 303.1 ps in the top (SS) | `check-clock-tile`, `check-clock-top` |
-| skew across the array | 100 ps | 85.3 ps at SS, 61.1 ps at FF | `check-clock-top` |
-| root to any flop; root to tile pin | 595 ps; 245 ps | 528.6 ps; 199.3 to 216.6 ps at SS (133.3 to 138.9 at FF) | `check-clock-top` |
-| SLVT share | at most 32% | tile 20.7%, top 7.7% | `check-slvt` |
-| scan shift through every chain | every chain | 2 tile chains and 20 top chains shift | `check-scan-tile`, `check-scan-top` |
+| insertion inside a tile | 350 ps | 314.6 ps alone, 287.6 ps in the top (SS) | `check-clock-tile`, `check-clock-top` |
+| skew across the array | 100 ps | 98.9 ps at SS, 55.0 ps at FF | `check-clock-top` |
+| root to any flop; root to tile pin | 595 ps; 245 ps | 506.9 ps; at most 219.6 ps at SS | `check-clock-top` |
+| SLVT share | at most 32% | tile 19.2%, top 9.7% | `check-slvt` |
+| scan shift through every chain | every chain | 2 tile chains and 4 top chains shift (3,795 and 6,816 flops) | `check-scan-tile`, `check-scan-top` |
 | no control output unknown after reset | none | none | `check-four-state` |
-| flat timing against the tile models | within 10 ps | 0 of 64,652 endpoints over 10 ps (func and shift, SS setup and FF hold; largest differences: registers 3.0 ps, ports 4.0 ps, tile pins 2.6 ps) | `check-flat-timing` |
-| global-route overflow before detailed routing | none | 0 | top-22, `5_1_grt.log` |
-| size | tile about 24,000, top about 18,000 own cells | tile 30,032 synthesized and 31,632 placed; top 44,799 placed | sign-off |
+| flat timing against the tile models | within 10 ps | 0 of 64,652 endpoints over 10 ps (func and shift, SS setup and FF hold; largest differences: registers 3.9 ps, ports 3.3 ps, tile pins 2.2 ps), with the nets across the tiles' edges read whole | `check-flat-timing` |
+| global-route overflow before detailed routing | none | 0 | top-29, `5_1_grt.log` |
+| size | tile about 24,000, top about 18,000 own cells | tile 30,186 synthesized and 32,064 placed; top 45,248 placed | sign-off |
 
 ## Open items
 
-- Release 1.3 is not made. Trial top-26 (with tile-24) meets the power goals
-  but leaves the top open (`runs/closure.rst`, Top-26 routed and signed off
-  by hand): slew over 320 ps at five pins after routing (pending), flat
-  timing 15.6 ps apart at the tiles' `return_in_data[0]` (pending), setup
-  +5.0 ps and hold +4.7 ps (the work keeps +5 ps), port skew 43.5 ps against
-  44.4 ps, and array skew 94.4 ps against 100 ps. The hand-off views and
-  `check-views` have not run on these trials.
-- The tile meets its power goal in trial tile-24 (3.48 mW against 3.6 mW,
-  SIGNOFF PASS). Of its own checks, `check-clock-tile` (insertion 314.6 ps
-  and skew 47.5 ps at SS), `check-scan-tile` and `check-four-state` pass on
-  it (`runs/reports/own_checks_tile24.txt`), and with top-26 pin offsets,
-  channels, tile utilization (59.8%) and SLVT share (19.2%) pass
-  (`runs/reports/own_checks_top26.txt`). Its sign-off clock skew rose from
-  41.8 to 54.1 ps.
-- `signoff/pending` lists the items that the trials leave failing.
+- Release 1.3 is not made: in the run of 83cc71d the top fails sign-off on
+  port skew at SS, 46.0 ps against 44.4 ps, at `u_result.spare_valid` alone
+  (1 of 259 port registers; 43.5 ps in trial top-26). No step of the flow
+  balances the port registers' clocks after routing. The next step is such a
+  step in the routed ECO (a slower Vt on an early port register's leaf
+  buffer, as the trunk balance does) and one more whole `make signoff`.
+- The integration notes and the hand-off stay release 1.2's until release 1.3
+  is made; the run of 83cc71d wrote its hand-off views and passed
+  `check-views` in its build folder.
+- Margins that the run of 83cc71d leaves thin: array skew 98.9 ps at SS
+  against 100 ps (the tile's wider internal spread with its smaller tree
+  buffers), clock slew 52.8 ps at the top against 60 ps (release 1.2:
+  34.6 ps), setup +6.0 ps and hold +6.3 ps against the +5 ps that the power
+  work keeps. Setup there rests on the routed ECO's 21 swaps to a faster Vt:
+  before them the top read -12.4 ps at `u_score.read_norm[20]`.
+- The deep-gate rule in the top's tree step counts a setup change under
+  0.1 ps as worse, and so keeps the ingest's sum gate in place. Allowing
+  changes under 1 ps (trial top-27) left the norm update about 8 ps further
+  short after global routing, so the strict rule stays
+  (`runs/closure.rst`, Deep-gate rule).
+- `signoff/pending` is empty: the top's port skew is not listed, since the
+  release bar allows no open item.
 
 Weaknesses that pass their checks:
 
-- The array's earliest clock pins are the banks' read clocks, which the tree
-  puts about 30 ps ahead of their tile's flops on purpose, and the latest the
-  score unit's gated norm leaves. The array skew is 85.3 ps at SS in top-22
-  (83.8 ps in top-20), against 100 ps.
+- Flat timing before commit cf38995 read each net that crosses a tile's edge
+  with only one part's parasitics (the top's, or one tile's), in every
+  release so far; the agreement figures of releases 1.0 to 1.2 were taken so
+  (`runs/closure.rst`, Flat timing across the tiles' edges).
+- The array's earliest clock pin is the result unit's `u_result.fill_row[1]`
+  at 408.0 ps and its latest `u_tile4`'s flops at 506.9 ps (flat, SS): 98.9 ps
+  in top-29 (85.3 ps in top-22), against 100 ps.
 - The trunk is not symmetric: before the final stage's Vt balance the west
   half's tile pins are about 15 ps later than the east half's
   (`runs/closure.rst`, Trunk spacing rule). The balance absorbs it with 4
-  swaps, and the tile pins end at 199.3 to 216.6 ps against 245 ps.
+  swaps, and the tile pins end at most 219.6 ps (top-29) against 245 ps.
 - The global-route overflow over bank 1 (96 gcells in top-19 and top-20, three
   attempts recorded in `runs/closure.rst`) came out at zero in top-21,
-  top-21a and top-22, after the tile's views changed the top's placement. No
+  top-21a, top-22 and top-29, after the tile's views changed the top's placement. No
   change was aimed at it, so the margin is not known.
 - The tile's overall mutant score, 26 of 30, sits exactly on its bar. The
   eleven survivors at both levels change no port under the pass schedule or
@@ -153,7 +166,9 @@ Icarus Verilog, Python 3.11 with numpy and pytest, and ImageMagick for
 
 The test command is `bash .ci/run`, which installs pytest and runs `make ci`:
 
-- the model's tests and a check that the committed cases match the model;
+- the model's tests and a check that the committed cases match the model,
+  and the unit tests of `scripts/stitch_spef.py` (parasitics of the nets
+  across the tiles' edges for flat timing) and `scripts/power_compare.py`;
 - the tile and top unit tests;
 - `signoff run --only lock,design,bench,coverage,mutants` at both levels;
 - the tile flow through placement, with its floorplan check and the check's
@@ -179,5 +194,5 @@ flat timing and its report, hold buffers), and last `make handoff`, which
 writes the views of both levels and the flat timing report into
 `build/handoff` with a manifest and checks them (`check-views`, with its
 negative run). Each step's exit status lands in build/signoff/steps.txt. The
-release run of 5c564b7 (release 1.2) took 3 hours from an empty build folder
+release run of 5c564b7 (release 1.2) took 3 hours from an empty build folder; the run of 83cc71d took about 4 hours
 on this machine, every step exiting 0 (`runs/reports/make_signoff_steps.txt`). It is not part of CI.
