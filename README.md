@@ -194,5 +194,7 @@ flat timing and its report, hold buffers), and last `make handoff`, which
 writes the views of both levels and the flat timing report into
 `build/handoff` with a manifest and checks them (`check-views`, with its
 negative run). Each step's exit status lands in build/signoff/steps.txt. The
-release run of 5c564b7 (release 1.2) took 3 hours from an empty build folder; the run of 83cc71d took about 4 hours
-on this machine, every step exiting 0 (`runs/reports/make_signoff_steps.txt`). It is not part of CI.
+release run of 5c564b7 (release 1.2) took 3 hours from an empty build folder
+on this machine, every step exiting 0 (`runs/reports/make_signoff_steps.txt`);
+the run of 83cc71d took about 4 hours, its top's sign-off steps exiting 1
+(`runs/reports/own_checks_83cc71d.txt`). It is not part of CI.
