@@ -65,3 +65,4 @@ top-27c,rockling_qrd,14a77fb (flow) without the long-wire rule from top-27's tre
 top-28,rockling_qrd,83cc71d (flow) from top-26's tree with tile-24's views,6_final,5.9,,6.3,0,0,,72,,top-26's tree through the global-route stage with the long-wire rule (218 buffers in 195 nets; norm update 21.2 ps short after the second repair, as top-26's 21.0) and the routed ECO: setup -12.6 ps at SS before it, then 4 hold swaps (hold 8.9 ps) and 21 setup swaps (setup +5.9 ps, hold +6.3 ps); 0 router markers; no pin over the slew limit at SS in an sta session with the flow's final SPEF; not signed off
 tile-25,qrd_tile,83cc71d,6_final,6.4,,11.9,,0,4474.9,59.8,32064,run of make signoff of 83cc71d from an empty build folder on a clean checkout; views equal to tile-24's; SIGNOFF PASS with --record: 3.4755 mW on the workload (goal 3.6); clock skew 54.1 ps; IR 0.15%; every own check passes
 top-29,rockling_qrd,83cc71d,6_final,6.0,,6.3,0,0,6454.5,,45248,run of make signoff of 83cc71d (placement equal to top-26's; global route as top-28's): the routed ECO took setup from -12.4 to +6.0 ps (21 faster-Vt swaps) and hold to +6.3 ps; sign-off with --record FAILS on port skew only (46.0 ps against 44.4 at u_result.spare_valid at SS); 53.96 mW on the workload (goal 100) and 3.948 mW in the top's own cells (goal 9.5); slew 0 pins over (worst 297.9 ps); clock skew 76.4 ps; clock slew 52.8 ps; IR 0.27%; array skew 98.9 ps at SS and 55.0 at FF; tile pins at most 219.6 ps; every own check passes (flat timing with the stitched nets within 3.9 ps); make handoff passes
+top-29p,rockling_qrd,d88055a with a port-skew step in the routed ECO (not kept) on top-29's 6_1_fill.odb,6_final,6.0,,6.3,,,,,,first port-skew step: 254 port registers (sign-off 259) at mean 406.5 ps at SS in the flow's session with the earliest 24.4 ps ahead and the latest 38.5 ps behind, where sign-off reads mean 428.2 ps and u_result.spare_valid 46.0 ps ahead; no swap made; step not kept

@@ -83,9 +83,12 @@ release 1.3 would be but for the top's port skew. "sign-off" is the
 - Release 1.3 is not made: in the run of 83cc71d the top fails sign-off on
   port skew at SS, 46.0 ps against 44.4 ps, at `u_result.spare_valid` alone
   (1 of 259 port registers; 43.5 ps in trial top-26). No step of the flow
-  balances the port registers' clocks after routing. The next step is such a
-  step in the routed ECO (a slower Vt on an early port register's leaf
-  buffer, as the trunk balance does) and one more whole `make signoff`.
+  balances the port registers' clocks after routing. A first such step in
+  the routed ECO (trial top-29p, not kept) read the port registers' clocks
+  differently from sign-off (`u_result.spare_valid` 24.4 ps ahead of its
+  mean there, 46.0 ps at sign-off) and moved nothing. The next step is one
+  that takes sign-off's set of port registers and reference, then one more
+  whole `make signoff`.
 - The integration notes and the hand-off stay release 1.2's until release 1.3
   is made; the run of 83cc71d wrote its hand-off views and passed
   `check-views` in its build folder.
