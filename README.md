@@ -29,8 +29,9 @@ the top on the workload, with at most 9.5 mW in the top's own cells (release
 1.2: 4.25, 110.2 and 10.63 mW). One `make signoff` of commit 83cc71d from an
 empty build folder on a clean checkout (runs tile-25 and top-29) meets all
 three: tile 3.48 mW, top 53.96 mW, the top's own cells 3.95 mW. It gives
-SIGNOFF PASS for `qrd_tile`, and SIGNOFF FAIL for `rockling_qrd` on one item
-of 29 checks: port skew 46.0 ps at SS against 44.4 ps, at one register
+SIGNOFF PASS for `qrd_tile` with `--record` and with `--release`, and SIGNOFF
+FAIL for `rockling_qrd` with `--record` on one item of 29 checks (its
+`--release` run had not ended when this was written): port skew 46.0 ps at SS against 44.4 ps, at one register
 (`u_result.spare_valid`, 46.0 ps ahead of the port registers' mean). Every
 own check of that run, flat timing included, and `make handoff` pass. So
 release 1.3 is not made; its figures below come from that run
