@@ -1,4 +1,5 @@
-# ECO ON THE ROUTED TOP: SLOWER VT ON THE LAST HOLD MISSES, FASTER VT ON THE LAST SETUP MISSES
+# ECO ON THE ROUTED TOP: SLOWER VT ON THE LAST HOLD MISSES, FASTER VT ON THE LAST SETUP MISSES,
+# SLOWER VT ON THE CLOCK DRIVERS OF EARLY PORT REGISTERS (eco_ports.tcl)
 # Repair after global routing ended top-15 at +6.2 ps of hold at FF, and sign-off found -3.3 ps
 # on five endpoints. With sign-off's parasitics loaded into the flow's session the five slacks
 # came out as sign-off's to 0.01 ps, so the gap is the parasitics alone: the global-route
@@ -272,6 +273,8 @@ if { [info exists ::env(ECO_ANALYSIS)] } {
     }
   }
   utl::info FLW 971 "Setup ECO: $sped swaps; [summary]."
+
+  source [file join [file dirname [info script]] eco_ports.tcl]
   set channel [open $::env(RESULTS_DIR)/6_eco_hold_swaps.txt w]
   foreach {name master} $::eco_swaps {
     puts $channel [list $name $master]
