@@ -5,8 +5,8 @@ The SoC carries two instances of ``rockling_qrd``, one per carrier. Each is a
 hard block with its own core_clk and fab_clk pins, its own resets, one AHB-Lite
 slave port, one ingest stream from the channel estimator and one result stream
 to the precoder-weight unit. The figures below come from the routed top of
-the release run of release 1.2 (``make signoff`` of commit 5c564b7 from an
-empty build folder, runs tile-22 and top-22) and the hand-off views that its
+the release run of release 1.3 (``make signoff`` of commit 4dbae46 from an
+empty build folder, runs tile-26 and top-31) and the hand-off views that its
 ``make handoff`` wrote. Figures that pass through a
 bank rest on the typical-only Liberty of ``fakeregfile_128x64``, derated by
 10%, and are estimates.
@@ -46,9 +46,9 @@ driving cells or port loads. ``write_timing_model`` sets the constraints' OCV
 derates aside, so the generator adds each input's loss of slack under the
 derates to its check arcs. At both levels the check arcs are tables over the
 input's transition (2 to 320 ps). ``write_timing_model`` lumps the wire
-inside the block on each output's net into the pin's capacitance, 24.8 fF on
-the top's ``scan_out[6]`` and 8.2 fF on the tile's ``chain_out_cmd_pivot[0]``,
-and times the port buffer without the wire's resistance. The next level adds
+inside the block on each output's net into the pin's capacitance (18.6 fF on
+the top's ``scan_out[6]`` in the slow model of release 1.3), and times the
+port buffer without the wire's resistance. The next level adds
 that capacitance to its own load. The generator replaces every
 clock-to-output table by the arrival and slew measured at the port, with each
 load of the table on the port and the SPEF read again, and sets the measured
@@ -122,35 +122,36 @@ nominal, without the clock port's driver).
      - sign-off's reference
    * - core_clk
      - SS
-     - 382.2
-     - 479.5
-     - 428.3
-     - 452.2
+     - 351.1
+     - 443.5
+     - 404.2
+     - 428.2
    * - core_clk
      - FF
-     - 243.3
-     - 293.5
-     - 267.1
-     - 277.3
+     - 224.0
+     - 275.4
+     - 253.5
+     - 263.8
    * - fab_clk
      - SS
-     - 72.2
-     - 83.7
-     - 77.8
-     - 100.7
+     - 76.5
+     - 91.4
+     - 83.5
+     - 108.4
    * - fab_clk
      - FF
-     - 43.3
-     - 49.6
-     - 46.3
-     - 56.0
+     - 45.3
+     - 55.4
+     - 50.0
+     - 60.4
 
 Sign-off's reference is the mean arrival as sign-off computes it for the port
 budgets, with the ``BUFx8_ASAP7_75t_R`` clock driver and the 5% OCV derate;
 the other columns are the Liberty view's nominal figures. The tiles' flops
-are clocked 397.0 to 471.5 ps after the core_clk pin at SS (tile pin plus the
-tile's own insertion), and the banks 389.9 to 428.8 ps. The whole array lies
-within 85.3 ps at SS and 61.1 ps at FF (``check-clock-top``, flat).
+are clocked 375.2 to 460.1 ps after the core_clk pin at SS (tile pin plus the
+tile's own insertion), and the banks 379.1 to 408.6 ps. The whole array lies
+within 98.6 ps at SS and 55.0 ps at FF (``check-clock-top``, flat, with the
+clock driver and derates).
 
 The SoC treats the core_clk pin like that of any hardened block with its own
 tree: the flops that exchange data with the block are clocked at about the
@@ -198,7 +199,10 @@ registers lie within 5% of the period of the mean clock arrival.
      - the chains' first and last flops
 
 Sign-off met every port budget in func and shift mode at SS, TT and FF, with
-a port skew of 20.7 ps against its limit of 44.4 ps (5% of the period). The
+a port skew of 33.9 ps at SS against its limit of 44.4 ps (5% of the period).
+The routed ECO moves the clocks of port registers that come out more than
+36.4 ps ahead of the mean arrival later by a slower Vt on their clock buffers,
+so the SoC sees them within that band. The
 arcs of the top's Liberty views give the block's side of each budget at SS and
 FF, and the SoC can time its side against them.
 
@@ -239,20 +243,23 @@ Power
      - IR drop
      - limit
    * - ``qrd_tile``
-     - 4.25 mW
-     - 0.32% (2.2 mV)
+     - 3.48 mW
+     - 0.15% (1.0 mV)
      - 1.0%
    * - ``rockling_qrd``, with its tiles and banks
-     - 110.2 mW, of which 99.5 mW in the tiles and banks
-     - 0.69% (4.8 mV)
+     - 53.96 mW, of which 27.80 mW in the tiles and 22.21 mW in the banks
+     - 0.27% (1.9 mV)
      - 1.0%
 
 The power figures are those of the bench's workload run (three packets of
 eight users back to back) at the typical corner, sign-off's default. Each bank
-draws 6.2 mW in this analysis, which includes the specification's 2.0 mW a
-bank (``macro_mw`` of the power settings) and rests on the typical-only
-Liberty of ``fakeregfile_128x64``, so the banks' share (49.6 mW) is an
-estimate.
+draws 0.59 to 0.80 mW on the typical-only Liberty of ``fakeregfile_128x64``, with its
+read and write clocks gated, and sign-off adds the specification's 2.0 mW a
+bank (``macro_mw`` of the limits), so the banks' share (22.21 mW) is an
+estimate. Each tile counts at the tile's own workload figure (3.48 mW), which
+is that of the start tile. Tiles 1 to 7 rotate on every row and were not
+measured at the top, so their share is probably low. The top's own cells draw
+3.95 mW.
 
 The static IR-drop limit of 2% a rail is shared between the levels, because
 their drops add: 1.0% inside the tile, fed at its M6 pins, and 1.0% at the top,

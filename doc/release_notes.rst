@@ -1,25 +1,37 @@
 Release notes
 =============
 
-Since release 1.2
------------------
+Release 1.3
+-----------
 
-Release 1.3 is not made. One ``make signoff`` of commit 83cc71d from an empty
-build folder on a clean checkout (runs tile-25 and top-29) meets the three
-power goals of release 1.3 and gives SIGNOFF PASS for ``qrd_tile``, but
-SIGNOFF FAIL for ``rockling_qrd`` on port skew at SS: 46.0 ps against
-44.4 ps at ``u_result.spare_valid``, 1 of 259 port registers
-(``runs/closure.rst``, Release run of 83cc71d). Every own check of that run
-and ``make handoff`` pass.
+Release 1.3 is commit 4dbae46, built by one ``make signoff`` from an empty
+build folder on a clean checkout (runs tile-26 and top-31): SIGNOFF PASS for
+``qrd_tile`` and ``rockling_qrd`` with ``--record`` and with ``--release``,
+every own check and its negative run passed, and ``make handoff`` and its
+check passed (``runs/reports/make_signoff_steps_1_3.txt``, 4 hours 23
+minutes on this machine). It carries the power
+goals of this release, and meets them: the tile draws 3.48 mW on the
+workload (goal 3.6 mW), the top 53.96 mW (goal 100 mW) and the top's own cells
+3.95 mW (goal 9.5 mW). The function at the ports is that of release 1.2.
 
-.. list-table:: Figures of the run of 83cc71d against release 1.2
+The first whole run for this release, of commit 83cc71d (runs tile-25 and
+top-29), met the same goals but failed the top's sign-off on port skew
+alone: ``u_result.spare_valid`` 46.0 ps ahead of the mean clock arrival at SS
+against 44.4 ps. The routed ECO's port-register step (commit 4dbae46) closed
+it. The release run's tile (tile-26) has tile-25's views and netlist. Its
+top (top-31) has top-29's tree and global route, and its detailed routing
+came out slightly different, so the routed ECO needed 24 setup swaps
+instead of 21 (``runs/closure.rst``, Port registers after routing, and
+Release run of 4dbae46).
+
+.. list-table:: Figures of release 1.3 against release 1.2
    :header-rows: 1
 
    * - figure
      - ``qrd_tile`` 1.2
-     - ``qrd_tile`` 83cc71d
+     - ``qrd_tile`` 1.3
      - ``rockling_qrd`` 1.2
-     - ``rockling_qrd`` 83cc71d
+     - ``rockling_qrd`` 1.3
    * - power on the workload (goals 3.6 and 100 mW)
      - 4.25 mW
      - 3.48 mW
@@ -28,18 +40,18 @@ and ``make handoff`` pass.
    * - the top's own cells (goal 9.5 mW); banks; tiles
      -
      -
-     - 10.63; 49.57; 49.97 mW
-     - 3.95; 6.21; 43.80 mW
+     - 10.63; 65.57; 33.98 mW
+     - 3.95; 22.21; 27.80 mW
    * - setup at SS, hold at FF
      - +9.9, +8.1 ps
      - +6.4, +11.9 ps
      - +25.4, +7.1 ps
-     - +6.0, +6.3 ps
+     - +5.6, +6.3 ps
    * - clock skew, port skew, clock slew
      - 41.8, 29.2, 21.1 ps
      - 54.1, 27.3, 17.9 ps
      - 79.8, 20.7, 34.6 ps
-     - 76.4, 46.0 (over 44.4), 52.8 ps
+     - 76.1, 33.9, 52.8 ps
    * - static IR drop
      - 0.32%
      - 0.15%
@@ -49,7 +61,7 @@ and ``make handoff`` pass.
      -
      -
      - 85.3, 61.1 ps; 199.3 to 216.6 ps
-     - 98.9, 55.0 ps; at most 219.6 ps
+     - 98.6, 55.0 ps; 200.9 to 219.6 ps
    * - SLVT share
      - 20.7%
      - 19.2%
@@ -66,22 +78,25 @@ Why the figures move:
 - Power: the tile's free-running tree fell from 1.15 to 0.59 mW with BUFx4,
   BUFx8 and BUFx12f in place of BUFx24, and its free flops from 0.54 to
   0.38 mW behind the write-back and direction gates. At the top the banks
-  fell from 49.6 to 6.2 mW with their read and write clocks gated, the top's
-  clock trees from 5.75 to 2.23 mW and its free flops from 4.00 to 0.55 mW
-  behind 13 gates, and the tiles as the top counts them from 49.97 to
-  43.80 mW (``runs/closure.rst``, Workload power, and the table by unit in
-  Release run of 83cc71d).
+  fell from 49.6 to 6.2 mW on their model with their read and write clocks
+  gated (each bank also carries the specification's 2.0 mW, 16.0 mW in all),
+  the top's clock trees from 5.75 to 2.23 mW and its free flops from 4.00 to
+  0.55 mW behind 13 gates, and the tiles, each counted at the tile's own
+  workload figure, from 33.98 to 27.80 mW (``runs/closure.rst``, Workload
+  power, and the table by unit and the split of the blocks' power in Release
+  run of 4dbae46). The records of release 1.2 named the banks' 16.0 mW as
+  part of the tiles' power (49.97 mW).
 - Tile timing and skew: the smaller tree buffers spread the tile's clock
   wider (sign-off clock skew 41.8 to 54.1 ps, the tile view's tree 211.2 to
   273.9 ps); the final ECO now leaves clock buffers alone.
 - Top setup: the gated groups sit at different depths of the tree, and the
   norm update needs its capture after its launch; the routed ECO closes
-  setup with 21 cells to a faster Vt (-12.4 to +6.0 ps).
+  setup with 24 cells to a faster Vt (-9.5 to +5.6 ps).
 - Port skew, array skew and the top's clock slew: the extremes are
-  ``u_result.spare_valid`` (46.0 ps ahead of the port registers' mean),
-  ``u_result.fill_row[1]`` against ``u_tile4``'s flops (98.9 ps) and
-  ``u_ingest.round_valid``'s clock pin (52.8 ps). The tree's leaves were not
-  traced further for this record.
+  ``u_sequencer.state[2]`` (33.9 ps ahead of the mean clock arrival, after the
+  port-register step), ``u_result.fill_row[1]`` against ``u_tile4``'s flops
+  (98.6 ps) and ``u_ingest.round_valid``'s clock pin (52.8 ps). The tree's
+  leaves were not traced further for this record.
 - SLVT share at the top: the banks' ICGx5 gates and the ECO's swaps.
 
 Changes since release 1.2:
@@ -102,6 +117,12 @@ Changes since release 1.2:
 - The routed ECO at the top takes hold paths under 8 ps to a slower Vt, and
   then gives setup paths under 10 ps a faster Vt where hold keeps 8 ps
   (commit 14a77fb).
+- The routed ECO at the top ends with a port-register step: a port register
+  more than 36.4 ps ahead of the mean clock arrival of all the top's
+  registers (the port budgets' reference) has its clock drivers, leaf first,
+  take a slower Vt while setup, hold and the other port registers keep their
+  margins (commit 4dbae46, ``runs/closure.rst``, Port registers after
+  routing).
 - ``check-flat-timing`` and ``check-clock-top`` read each net that crosses a
   tile's edge whole (commit cf38995, ``scripts/stitch_spef.py``). Before,
   one part of each such net (the top's or one tile's) stood for the whole in
@@ -118,6 +139,18 @@ Changes since release 1.2:
   branch, ``scripts/power_compare.py`` sets two such reports side by side,
   and ``make estimate-power-tile`` estimates a tile database before routing
   with a sign-off run's activity.
+
+Open items of release 1.3 (weaknesses that pass their checks):
+
+- Thin margins at the top: array skew 98.6 ps at SS against 100 ps, clock
+  slew 52.8 ps against 60 ps, setup +5.6 ps and hold +6.3 ps against the
+  +5 ps kept. Setup rests on 24 ECO swaps to a faster Vt and port skew on six
+  ECO swaps to a slower Vt.
+- The routed ECO reads clock arrivals through procedures of the ``signoff``
+  command's SDC helper beyond the two that its help documents. A change to
+  them stops the ECO with an error.
+- The deep-gate rule of the top's tree step keeps the ingest's sum gate in
+  place (``runs/closure.rst``, Deep-gate rule).
 
 Release 1.2
 -----------

@@ -494,7 +494,10 @@ tile flops (the tile pin's arrival plus the view's max_clock_tree_path) gets
 one more buffer a round, for up to six rounds, and a leaf with a stream port
 register more than 20 ps ahead of the mean one more for up to three. The
 margin to the limit of 100 ps is for the routed tree, whose tile flops came
-about 24 ps later than the estimate at the tree step (top-14).
+about 24 ps later than the estimate at the tree step (top-14). After routing,
+the last step of the ECO gives the clock buffers of a port register more than
+36.4 ps ahead of the mean (the limit less 8 ps) the next slower Vt, leaf
+first, while setup, hold and the other port registers keep their margins.
 
 Most of the top's registers sit behind clock gates, each with a subtree of its
 own below its logic branch. A gate with a large group sits deeper in the

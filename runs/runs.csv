@@ -62,7 +62,10 @@ top-26,rockling_qrd,40bc3a1 (flow) from the placement of the make signoff of 40f
 top-26e,rockling_qrd,14a77fb (final stage) on top-26's 6_1_fill.odb with tile-24's views,6_final,5.0,,6.7,,,,,,trial of the routed ECO alone: hold paths under 8 ps to a slower Vt (6 swaps: hold 4.7 to 8.1 ps at FF) then setup paths under 10 ps to a faster Vt where hold keeps 8 ps (4 swaps: setup unchanged at 5.0 ps; the worst path is SLVT throughout; hold 6.7 ps); not signed off
 top-27,rockling_qrd,14a77fb (flow) from top-26's placement with tile-24's views,5_1_grt,-31.8,,9.6,0,,,,,deep-gate rule allowing changes under 1 ps: sum gate moved twice (8 moves); repair after global routing splits wires over 120 um (216 buffers in 191 nets); the norm update 33.7 ps short after the first repair and 31.8 ps after the second (top-26: 26.0 and 21.0); stopped in detailed routing
 top-27c,rockling_qrd,14a77fb (flow) without the long-wire rule from top-27's tree,5_1_grt,-33.8,,6.4,,,,,,isolates the long-wire rule: the first repair after global routing ends 33.8 ps short on the norm update (33.7 with the rule); stopped after that repair
-top-28,rockling_qrd,83cc71d (flow) from top-26's tree with tile-24's views,6_final,5.9,,6.3,0,0,,72,,top-26's tree through the global-route stage with the long-wire rule (218 buffers in 195 nets; norm update 21.2 ps short after the second repair, as top-26's 21.0) and the routed ECO: setup -12.6 ps at SS before it, then 4 hold swaps (hold 8.9 ps) and 21 setup swaps (setup +5.9 ps, hold +6.3 ps); 0 router markers; no pin over the slew limit at SS in an sta session with the flow's final SPEF; not signed off
+top-28,rockling_qrd,83cc71d (flow) from top-26's tree with tile-24's views,6_final,5.9,,6.3,0,0,,72,,"top-26's tree through the global-route stage with the long-wire rule (218 buffers in 195 nets; norm update 21.2 ps short after the second repair, as top-26's 21.0) and the routed ECO: setup -12.6 ps at SS before it, then 4 hold swaps (hold 8.9 ps) and 21 setup swaps (setup +5.9 ps, hold +6.3 ps); 0 router markers; no pin over the slew limit at SS in an sta session with the flow's final SPEF; not signed off"
 tile-25,qrd_tile,83cc71d,6_final,6.4,,11.9,,0,4474.9,59.8,32064,run of make signoff of 83cc71d from an empty build folder on a clean checkout; views equal to tile-24's; SIGNOFF PASS with --record: 3.4755 mW on the workload (goal 3.6); clock skew 54.1 ps; IR 0.15%; every own check passes
 top-29,rockling_qrd,83cc71d,6_final,6.0,,6.3,0,0,6454.5,,45248,run of make signoff of 83cc71d (placement equal to top-26's; global route as top-28's): the routed ECO took setup from -12.4 to +6.0 ps (21 faster-Vt swaps) and hold to +6.3 ps; sign-off with --record FAILS on port skew only (46.0 ps against 44.4 at u_result.spare_valid at SS); 53.96 mW on the workload (goal 100) and 3.948 mW in the top's own cells (goal 9.5); slew 0 pins over (worst 297.9 ps); clock skew 76.4 ps; clock slew 52.8 ps; IR 0.27%; array skew 98.9 ps at SS and 55.0 at FF; tile pins at most 219.6 ps; every own check passes (flat timing with the stitched nets within 3.9 ps); make handoff passes
-top-29p,rockling_qrd,d88055a with a port-skew step in the routed ECO (not kept) on top-29's 6_1_fill.odb,6_final,6.0,,6.3,,,,,,first port-skew step: 254 port registers (sign-off 259) at mean 406.5 ps at SS in the flow's session with the earliest 24.4 ps ahead and the latest 38.5 ps behind, where sign-off reads mean 428.2 ps and u_result.spare_valid 46.0 ps ahead; no swap made; step not kept
+top-29p,rockling_qrd,d88055a with a port-skew step in the routed ECO (not kept) on top-29's 6_1_fill.odb,6_final,6.0,,6.3,,,,,,"first port-skew step: 254 port registers (sign-off 259) at mean 406.5 ps at SS in the flow's session with the earliest 24.4 ps ahead and the latest 38.5 ps behind, where sign-off reads mean 428.2 ps and u_result.spare_valid 46.0 ps ahead; no swap made; step not kept"
+top-30,rockling_qrd,4dbae46 (final stage) on top-29's 6_1_fill.odb with tile-24's views,6_final,6.0,,6.3,,,,,,port-register step in the routed ECO with sign-off's reference (mean over all 6816 registers at 428.2 ps at SS after the other swaps; u_result.spare_valid 46.0 ps ahead): 6 clock drivers a Vt slower; signoff --only clocks and timing passes: port skew 33.9 ps at SS (u_sequencer.state[2]); 24.2 at TT; 18.2 at FF; clock slew 52.8 ps; setup +6.0 and hold +6.3 ps unchanged
+tile-26,qrd_tile,4dbae46,6_final,6.4,,11.9,,0,4474.9,59.8,32064,release run of release 1.3 (make signoff of 4dbae46 from an empty build folder on a clean checkout); views and netlist equal to tile-25; SIGNOFF PASS with --record and --release: 3.4755 mW on the workload (goal 3.6); clock skew 54.1 ps; port skew 27.3 ps; IR 0.15%; every own check passes
+top-31,rockling_qrd,4dbae46,6_final,5.6,,6.3,0,0,6454.5,72.3,45248,release run of release 1.3: tree and global route as top-29; detailed routing differed (setup -9.5 ps at SS before the routed ECO; top-29 -12.4); ECO: 24 faster-Vt swaps for setup and the port-register step (6 clock drivers to a slower Vt); SIGNOFF PASS with --record and --release: 53.96 mW on the workload (goal 100; tiles 27.80 and banks 22.21 of it); 3.947 mW in the own cells (goal 9.5); port skew 33.9 ps; clock skew 76.1 ps; clock slew 52.8 ps; slew worst 297.9 ps; IR 0.27%; array skew 98.6 ps at SS and 55.0 at FF; tile pins 200.9 to 219.6 ps; every own check passes; make handoff passes

@@ -19,13 +19,13 @@ rockling_qrd,core_area_um2,99952.1
 rockling_qrd,die_area_um2,103817
 rockling_qrd,excepted_endpoints,420
 rockling_qrd,exceptions,11
-rockling_qrd,hold_slack_ns,0.006312
+rockling_qrd,hold_slack_ns,0.00632
 rockling_qrd,max_delays_ns,0.8888
 rockling_qrd,multicycles,3
-rockling_qrd,own_power_mw,3.94786
+rockling_qrd,own_power_mw,3.94707
 rockling_qrd,period_ns,0.8888
-rockling_qrd,power_mw,53.9596
-rockling_qrd,setup_slack_ns,0.005955
+rockling_qrd,power_mw,53.9588
+rockling_qrd,setup_slack_ns,0.005565
 rockling_qrd,synth_cells,39874
 rockling_qrd,timed_endpoints,32428
 rockling_qrd,wire_length_um,440107
