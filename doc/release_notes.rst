@@ -98,6 +98,13 @@ Why the figures move:
   (98.6 ps) and ``u_ingest.round_valid``'s clock pin (52.8 ps). The tree's
   leaves were not traced further for this record.
 - SLVT share at the top: the banks' ICGx5 gates and the ECO's swaps.
+- Static IR drop fell with the power, in the tile from 0.32 to 0.15% and at
+  the top from 0.69 to 0.27%. It fell further than the power did, and that
+  was not traced.
+- Cells placed: the clock gates of the power work (4 in the tile, 13 group
+  gates and 16 bank gates at the top), the tile's new tree, and at the top
+  the buffers that split long wires after global routing (218 in top-28).
+  The rest of the change was not broken down.
 
 Changes since release 1.2:
 
