@@ -187,8 +187,9 @@ Result stream
 -------------
 
 The result is an AXI4-Stream master. ``m_axis_tvalid`` stays high and
-``m_axis_tdata`` stable until the beat is taken. A result of USERS = U users is
-``1 + U(U+1)/2`` beats. ``m_axis_tdata`` and ``m_axis_tlast`` are 0 while
+``m_axis_tdata`` stable until the beat is taken. A result of U users is
+``1 + U(U+1)/2`` beats. U is USERS, or fewer where NORM_FLOOR ends the selection
+early (release 1.4). ``m_axis_tdata`` and ``m_axis_tlast`` are 0 while
 ``m_axis_tvalid`` is low.
 
 .. list-table::
@@ -285,11 +286,34 @@ wait. ``ahb_hrdata`` is 0 outside the data phase of a read.
      - RO
      - 0
      - [15:0] packet-error event transfers received, wrapping
+   * - 0x28
+     - NORM_FLOOR
+     - RW
+     - 0
+     - [31:0] least residual norm of an added user, in the norm's units
+       (release 1.4)
+
+Address 0x24 stays unmapped. NORM_FLOOR exists from release 1.4 on. In
+release 1.3, 0x28 is unmapped, which behaves as NORM_FLOOR = 0 for every
+selection.
+
+NORM_FLOOR ends a selection early when the best remaining candidate has too
+little residual energy. User 0 is always added. For user ``k`` from 1 to
+USERS-1, the pick ``j`` of the score engine is added only if its residual norm
+``norm[j]`` is NORM_FLOOR or more, so equality adds. The norm is an unsigned
+integer in units of 2^-22, at most 2^29, and is compared with NORM_FLOOR
+without a shift. The first pick below the floor ends the selection with U =
+``k`` users. No tile pass is made for it, the result is that of U users (index
+bytes and SELECTED bytes valid for users below U, R rows 0 to U-1), and the
+done event follows the result as for any selection. With NORM_FLOOR = 0 every
+selection adds USERS users, and every output equals release 1.3's in every
+cycle.
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register.
 
-A write to CONTROL or USERS starts a configuration transfer to the core, even if
-the value is unchanged. A write to either while CONFIG_BUSY is set waits with
+A write to CONTROL, USERS or NORM_FLOOR starts a configuration transfer to the
+core, even if the value is unchanged. One transfer carries ENABLE, USERS and
+NORM_FLOOR together. A write to any of the three while CONFIG_BUSY is set waits with
 ``ahb_hreadyout`` low until the outstanding transfer has completed, then takes
 effect and starts the next transfer. The core applies a new configuration from
 the next packet, never to a packet already started.
@@ -304,7 +328,7 @@ two edges gets the two-cycle ERROR response and changes nothing. Transfers
 sampled from the third edge on are served. A master that starts in the first
 cycle after the reset therefore sees an ERROR and must repeat the access.
 
-A write to CONTROL or USERS reaches the core through a two-flop synchronizer
+A write to CONTROL, USERS or NORM_FLOOR reaches the core through a two-flop synchronizer
 and a request and acknowledge, so it can only affect a packet whose first beat
 is taken more than two core_clk edges after the write's data phase.
 
@@ -328,10 +352,14 @@ Where requests meet
        ``u_tile0`` has written its last row; the bank wrapper asserts it
    * - ingest writes and tile accesses to a bank
      - never together: ingest is stalled while a selection runs
-   * - an AHB write to CONTROL or USERS while a selection runs
-     - the running selection keeps the USERS it sampled; the new values apply
-       from the next packet
-   * - two AHB writes to CONTROL or USERS back to back
+   * - an AHB write to CONTROL, USERS or NORM_FLOOR while a selection runs
+     - the running selection keeps the USERS and NORM_FLOOR it sampled; the
+       new values apply from the next packet
+   * - a configuration transfer that completes between a packet's first and
+       last beats
+     - the packet keeps the USERS and NORM_FLOOR sampled at its first beat;
+       the new values apply from the next packet
+   * - two AHB writes to CONTROL, USERS or NORM_FLOOR back to back
      - the second waits with ``ahb_hreadyout`` low until the first has reached
        the core; each packet uses one complete configuration
    * - a packet offered while a result streams

@@ -30,6 +30,9 @@ For user ``k`` from 0 to USERS-1:
 
 #. The score engine picks ``j``, the unselected candidate with the largest
    ``weight[c] * norm[c]``. On equal scores the lower index wins.
+#. From release 1.4, for ``k`` of 1 or more, the pick is added only if
+   ``norm[j]`` is NORM_FLOOR or more. Otherwise the selection ends here with
+   U = ``k`` users and no further step is made for the pick (Norm floor below).
 #. For every row ``i`` from ``k`` to 63, the phase engine vectors ``x[i][j]``
    to the real value ``m[i] = |x[i][j]|`` and records its direction bits
    ``phi[i]``.
@@ -48,8 +51,9 @@ For user ``k`` from 0 to USERS-1:
    into row ``k`` of bank 0, and ``norm[c]`` is reduced by ``|R[k][c]|^2``,
    clamped at 0.
 
-Rows above ``k`` are never touched again, so after the selection R stands in
-rows 0 to USERS-1 of bank 0 for all 32 candidates. Row ``k`` always lies in
+Rows above ``k`` are never touched again, so after a selection of U users R
+stands in rows 0 to U-1 of bank 0 for all 32 candidates. U is USERS unless the
+norm floor ends the selection early. Row ``k`` always lies in
 tile 0, because ``k`` is at most 7.
 
 Number formats
@@ -177,6 +181,33 @@ although it is never picked again.
 The score is ``weight[c] * norm[c]``, compared at its full 52 bits. A candidate
 with a zero weight or a zero norm scores 0 and is picked only when every
 unselected candidate scores 0, in which case the lowest unselected index wins.
+
+Norm floor
+~~~~~~~~~~
+
+Release 1.4 adds the register NORM_FLOOR (32 bits, reset 0). A scheduler sets
+it to stop adding users once the best remaining candidate has too little
+residual energy, because such a user gets a poor SINR and the precoder would
+spend a stream on it. The floor is compared with the pick's residual norm, not
+with its score, so a strong user with a low weight is still added.
+
+- User 0 is always added.
+- For user ``k`` from 1 to USERS-1, the score engine picks ``j`` as before.
+  The pick is added if ``norm[j] >= NORM_FLOOR``, with ``norm[j]`` taken as an
+  unsigned integer in its own units of 2^-22 (at most 2^29) and NORM_FLOOR
+  unshifted.
+- The first pick below the floor ends the selection with U = ``k`` users. No
+  tile pass is made for it and no norm changes. The result, the done event and
+  the SELECTED registers are those of a selection of U users.
+- NORM_FLOOR = 0 never ends a selection, and the block then behaves exactly
+  as release 1.3 in every cycle. A floor above 2^29 ends every selection after
+  user 0.
+
+The floor travels to the core with ENABLE and USERS in the one configuration
+transfer, and the core samples it with USERS at a packet's first beat
+(``u_ingest.load_users``), so a packet that has started never sees a new
+floor. The reference model takes the floor as an argument (default 0) and
+stays bit-exact.
 
 Bank layout
 -----------
@@ -310,12 +341,18 @@ The testbench prints ``FIGURE selection_cycles N``, the largest count from the
 first accepted ingest beat to the result's last beat over all selections of the
 workload run, which sends packets back to back with ``m_axis_tready`` high.
 
+A selection that the norm floor ends at user ``k`` skips the tile passes of
+users ``k`` to USERS-1. It takes the load, ``k`` user steps, one more argmax
+of about 50 cycles for the pick that falls short, and a shorter result, so it
+is always shorter than the same packet with the floor at 0. The budget's worst
+case stays the selection of 8 users.
+
 Operation
 ---------
 
-A selection starts on each complete ingest packet while ENABLE is set. USERS
-and ENABLE are the core's copies of the AHB registers and are sampled at the
-first beat of a packet. Between packets, ``s_axis_tready`` is low while ENABLE
+A selection starts on each complete ingest packet while ENABLE is set. USERS,
+ENABLE and, from release 1.4, NORM_FLOOR are the core's copies of the AHB
+registers and are sampled at the first beat of a packet. Between packets, ``s_axis_tready`` is low while ENABLE
 is clear and while the core has not yet received the configuration after a
 reset of either domain. It is also low from the last beat of a packet until
 that packet's result has been sent, because the banks are in use. A packet
@@ -328,8 +365,9 @@ whose 516th beat lacks ``tlast``, is malformed. Beats are then taken and dropped
 up to and including the next ``tlast``, no selection runs, and a packet-error
 event is raised. Bank contents are undefined after a malformed packet.
 
-When all users are chosen, the result is streamed: an index beat, then the
-upper triangle of R over the chosen columns, row by row. Then the done event is
+When all users are chosen, or the norm floor ends the selection, the result is
+streamed: an index beat, then the upper triangle of R over the chosen columns,
+row by row. Then the done event is
 raised with the chosen indices.
 
 Clocks
@@ -358,8 +396,9 @@ The clocks are asynchronous. Every crossing is a two-flop synchronizer behind
 ``qrd_sync``, carrying a four-phase request and acknowledge with the data held
 stable until the acknowledge:
 
-- ENABLE and USERS, fab to core. An AHB write to CONTROL or USERS while a
-  transfer is outstanding waits with HREADYOUT low.
+- ENABLE, USERS and, from release 1.4, NORM_FLOOR, fab to core, in one
+  transfer. An AHB write to CONTROL, USERS or NORM_FLOOR while a transfer is
+  outstanding waits with HREADYOUT low.
 - Events (selection done with the chosen indices, packet error), core to fab.
   The core keeps a pending flag for each event kind, so events that occur while
   a transfer is outstanding merge into the next transfer.
@@ -391,11 +430,13 @@ Core reset alone
    progress is abandoned without a result or event. Bank contents are kept but
    undefined. ``s_axis_tready`` and ``m_axis_tvalid`` are low during reset.
    The fab side sees the core in reset, drops any outstanding configuration
-   transfer, and sends ENABLE and USERS again once the core is out of reset.
+   transfer, and sends ENABLE, USERS and NORM_FLOOR again once the core is out
+   of reset.
    ``s_axis_tready`` stays low until that transfer has completed, so the first
    packet after a core reset uses the configuration that the registers show.
    While the core is in reset, STATUS reads CORE_IN_RESET with CONFIG_BUSY
-   clear, and a write to CONTROL or USERS completes without a wait state. A
+   clear, and a write to CONTROL, USERS or NORM_FLOOR completes without a wait
+   state. A
    write that was waiting behind the dropped transfer completes either during
    the reset or once the configuration is sent again; the order is free. An
    event transfer that the reset cuts is counted once or not at all, and
@@ -407,7 +448,7 @@ Fab reset alone
    raised during the fab reset are lost), and marks its configuration invalid,
    so no new packet starts. A packet already started completes and its result
    is streamed. Once the fab side is out of reset it sends its configuration
-   (after reset, ENABLE = 0), so the core's copy always agrees with the
+   (after reset, ENABLE = 0 and NORM_FLOOR = 0), so the core's copy always agrees with the
    registers. The done event of a result whose last beat is taken in the
    first core cycles after ``fab_rst_n`` rises, before the core has seen the
    fab side leave reset, is counted or lost depending on the phase of the
@@ -830,3 +871,29 @@ Changes since the freeze:
   gates (same cell area and flop count). Sign-off's RTL comparison of
   tile-15's final netlist with the current RTL passed, and tile-16, rebuilt
   from the current RTL by ``make signoff``, is signed off.
+
+Norm floor ECO
+--------------
+
+The norm floor arrives after release 1.3's database is frozen, so release 1.4
+is release 1.3 with the floor added as a functional ECO on the routed top.
+Release 1.3's RTL, flow scripts and testbench stay as they are, and ``make``
+still rebuilds release 1.3 and signs it off. The tile is not touched: its GDS,
+LEF and Liberty views are release 1.3's.
+
+- The RTL, model and testbench changes are patches in ``eco/``, which
+  ``make`` applies to copies under ``build/eco/``. The locked testbench and its
+  cases stay as they are. The floor's own test inputs are new files in
+  ``tests/cases/``.
+- The ECO stage starts from the base top's routed database of the same run.
+  The changed logic's cells are removed and the new cells placed near the
+  logic they join, with every other cell locked. Only the nets whose pins
+  changed lose their wires and are routed again. The new flops join an
+  existing scan chain of their clock and hang on the top's clock tree.
+- The stage then runs the flow's own setup, hold and port-register steps on
+  the routed database, fill, the GDS and the hand-off views.
+- The ECO's sign-off configuration includes the top's locked limits and adds a
+  ``[frozen]`` table against the base's routed database (ports, pins, pin
+  order, outline, placement and clock tree, with the ECO's own cells as
+  exceptions) and goals on the ECO's size.
+
