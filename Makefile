@@ -104,4 +104,6 @@ include tests/tests.mk
 include scripts/pictures.mk
 include scripts/checks.mk
 include scripts/signoff.mk
+include scripts/power_positions.mk
 include scripts/handoff.mk
+include eco/eco.mk

@@ -1,5 +1,10 @@
 include = "signoff/qrd_tile.limits.toml"
-design = "designs/qrd_tile.json"
+design = "$design_file"
+
+# The power runs by tile position replace the design file with a copy whose
+# bench instance is another tile, so the tile's own run stays on u_tile0.
+[vars]
+design_file = "designs/qrd_tile.json"
 
 [files]
 synth = "build/qrd_tile/results/asap7/qrd_tile/base/1_2_yosys.v"

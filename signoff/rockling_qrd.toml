@@ -8,6 +8,7 @@ gds = "build/rockling_qrd/results/asap7/rockling_qrd/base/6_final.gds"
 
 [power]
 workload = "+test=workload"
+macro_mw.qrd_tile = 4.4066         # tile-26 at u_tile1, the busiest position
 
 # PORT BUDGETS
 # The locked limits give the stream and AHB-Lite budgets in func mode. The

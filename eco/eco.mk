@@ -1,0 +1,106 @@
+# NORM FLOOR ECO SOURCES
+# Release 1.3's RTL, model and testbench stay as they are. The floor's changes
+# are patches that apply to copies under build/eco; a patch that does not apply
+# cleanly stops the build.
+ECO_SOURCES := $(CURDIR)/build/eco
+ECO_PATCHES := $(wildcard eco/*.patch)
+
+.PHONY: eco-sources
+
+eco-sources:
+	rm -rf $(ECO_SOURCES).new
+	mkdir -p $(ECO_SOURCES).new
+	cp -r rtl tb model $(ECO_SOURCES).new/
+	for patch_file in $(ECO_PATCHES); do \
+	  patch -p1 -s -N -d $(ECO_SOURCES).new < $$patch_file || exit 1; \
+	done
+	! find $(ECO_SOURCES).new -name '*.rej' -o -name '*.orig' | grep .
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/model
+	mkdir -p $(ECO_SOURCES)
+	mv $(ECO_SOURCES).new/* $(ECO_SOURCES)/
+	rmdir $(ECO_SOURCES).new
+
+# FLOOR 0 AGAINST RELEASE 1.3
+# The patched testbench runs every run of design.json twice, on release 1.3's
+# RTL and on the patched RTL with NORM_FLOOR at its reset value, and with
+# +trace prints every output port on each rising edge of its clock. The traces
+# must be equal line for line. Each run must also end in BENCH PASS, because a run that
+# stops early leaves a short trace on both sides.
+ECO_TRACE ?= $(ECO_SOURCES)/trace
+ECO_TRACE_JOBS ?= 4
+ECO_TRACE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(ECO_TRACE_JOBS) -Wno-fatal -Wno-lint \
+  -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --top-module rockling_qrd_tb \
+  -CFLAGS -O1
+ECO_TRACE_MODELS := rtl/macro/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_R.sv
+ECO_BASE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_PATCHED_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rockling_qrd_eco.json"))["files"]))')
+ECO_TRACE_PERIOD := +period_ns=0.8888
+
+# Fails unless both traces exist, hold something and are equal.
+define eco_compare_traces
+test -s $(1) || { echo "FAIL trace $(1) is missing or empty"; exit 1; }; \
+test -s $(2) || { echo "FAIL trace $(2) is missing or empty"; exit 1; }; \
+cmp -s $(1) $(2) || { echo "FAIL traces $(1) and $(2) differ:"; diff $(1) $(2) | head -n 6; exit 1; }
+endef
+
+.PHONY: eco-trace eco-trace-negative
+
+eco-trace: eco-sources
+	rm -rf $(ECO_TRACE)
+	mkdir -p $(ECO_TRACE)/base $(ECO_TRACE)/patched
+	$(ECO_TRACE_VERILATOR) -Mdir $(ECO_TRACE)/base/obj -o bench $(ECO_TRACE_MODELS) $(ECO_BASE_RTL) \
+	  $(ECO_SOURCES)/tb/rockling_qrd_tb.sv > $(ECO_TRACE)/base/build.log 2>&1 \
+	  || { tail -n 20 $(ECO_TRACE)/base/build.log; exit 1; }
+	$(ECO_TRACE_VERILATOR) -Mdir $(ECO_TRACE)/patched/obj -o bench $(ECO_TRACE_MODELS) $(ECO_PATCHED_RTL) \
+	  $(ECO_SOURCES)/tb/rockling_qrd_tb.sv > $(ECO_TRACE)/patched/build.log 2>&1 \
+	  || { tail -n 20 $(ECO_TRACE)/patched/build.log; exit 1; }
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(ECO_TRACE)/runs.txt
+	test -s $(ECO_TRACE)/runs.txt
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	  for side in base patched; do \
+	    echo "$(ECO_TRACE)/$$side/obj/bench +verilator+seed+1 $$plusargs $(ECO_TRACE_PERIOD) +trace > $(ECO_TRACE)/$$side/$$name.log 2>&1"; \
+	  done; \
+	done < $(ECO_TRACE)/runs.txt > $(ECO_TRACE)/commands.txt
+	xargs -P $(ECO_TRACE_JOBS) -d '\n' -n 1 sh -c < $(ECO_TRACE)/commands.txt || true
+	status=0; \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	  for side in base patched; do \
+	    grep '^TRACE ' $(ECO_TRACE)/$$side/$$name.log > $(ECO_TRACE)/$$side/$$name.trace; \
+	    grep -qx 'BENCH PASS' $(ECO_TRACE)/$$side/$$name.log 2>/dev/null \
+	      && ! grep -q 'BENCH FAIL' $(ECO_TRACE)/$$side/$$name.log \
+	      || { echo "FAIL $$side run $$name did not pass"; status=1; }; \
+	  done; \
+	  ( $(call eco_compare_traces,$(ECO_TRACE)/base/$$name.trace,$(ECO_TRACE)/patched/$$name.trace) ) \
+	    && echo "PASS $$name: $$(wc -l < $(ECO_TRACE)/base/$$name.trace) trace lines equal" || status=1; \
+	done < $(ECO_TRACE)/runs.txt; \
+	exit $$status
+
+# The comparison must fail on a trace whose first rise of m_axis_tvalid comes
+# one cycle late, and on an empty or a missing trace.
+ECO_TRACE_SAMPLE := $(ECO_TRACE)/base/test=workload.trace
+
+eco-trace-negative: eco-trace
+	rm -rf $(ECO_TRACE)/negative
+	mkdir -p $(ECO_TRACE)/negative
+	awk '$$2 == "core" && !done { if (seen && $$5 == "1" && last_valid == "0") { cycle = $$3; $$0 = last; $$3 = cycle; done = 1 } \
+	  last = $$0; last_valid = $$5; seen = 1 } { print }' $(ECO_TRACE_SAMPLE) > $(ECO_TRACE)/negative/late.trace
+	test "$$(diff $(ECO_TRACE_SAMPLE) $(ECO_TRACE)/negative/late.trace | grep -c '^>')" = 1
+	: > $(ECO_TRACE)/negative/empty.trace
+	for case in late empty missing; do \
+	  if ( $(call eco_compare_traces,$(ECO_TRACE_SAMPLE),$(ECO_TRACE)/negative/$$case.trace) ) \
+	    > $(ECO_TRACE)/negative/$$case.log 2>&1; then \
+	    echo "FAIL the comparison passed on the $$case trace"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL' $(ECO_TRACE)/negative/$$case.log || { cat $(ECO_TRACE)/negative/$$case.log; exit 1; }; \
+	  echo "PASS the comparison fails on the $$case trace: $$(head -n 1 $(ECO_TRACE)/negative/$$case.log)"; \
+	done
+
+# NORM FLOOR CASE
+# The floor's case files in tests/cases come from the patched generator.
+.PHONY: eco-cases
+
+eco-cases: eco-sources
+	$(PYTHON) $(ECO_SOURCES)/model/gen_cases.py --case floor
