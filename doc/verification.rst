@@ -292,6 +292,138 @@ the update of ``selected``, whose gate opens only on a reset, a clear or
 ``argmax_done``, so with the gate open and the first two false the third is
 always true. In release 1.2 the top read 100% and 99.4%.
 
+Norm floor (release 1.4)
+------------------------
+
+Release 1.4 adds NORM_FLOOR as a functional ECO on release 1.3, so release
+1.3's model, bench and cases stay as they are. The floor's model and bench are
+the patches ``eco/model.patch`` and ``eco/tb.patch``, which ``make
+eco-sources`` applies to copies under ``build/eco`` together with the RTL
+patch. The patched model takes the floor as an argument of ``select``
+(default 0).
+
+A result under a floor is the start of the same packet's result at floor 0:
+the first U index bytes and R rows 0 to U-1 over those columns. U is the first
+user from 1 on whose pick has a residual norm below the floor, or USERS. The
+patched generator (``make eco-cases``) therefore writes the ``floor`` case in
+the locked format, with the results at floor 0, and adds ``floor.norm.hex``
+with the residual norm of every pick when it was made. The bench works out U
+from those norms for each configuration that a packet may have sampled and
+compares the beats with the floor-0 lines. The case holds three packets:
+
+- every weight 0x00FF, so each pick has the largest norm, the picks' norms fall
+  strictly, and a floor at a pick's norm lies far above its score in Q0.16;
+- user 1 a weak column of full weight and user 2 a strong column of weight
+  0x00FF, the review's case E3, so that a floor between their norms must end
+  the selection at user 1;
+- weights on two candidates only, so user 2 is the lowest free index, column
+  0, which is zero.
+
+``tests/test_model_floor.py`` loads the patched model and release 1.3's side
+by side. Floor 0 must give release 1.3's selection exactly, and for every floor
+at or one above a pick's norm the patched model must give the result that the
+bench expects from the norms. It also covers user 0 under a floor above every
+norm, USERS below the stop, the zero-norm pick, the norms and tile passes of a
+stopped selection, and floors outside 32 bits. Release 1.3's generator checks
+its five cases by name, because the folder now also holds ``floor``. The
+patched generator's ``--check`` covers every committed case.
+
+The four runs of the floor use ``build/eco/tb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=floor_stops``
+     - for k from 1 to 7, a floor equal to pick k's norm adds it and one above
+       ends the selection with k users, in fewer cycles than floor 0; floors of
+       2^29+1 and all ones give user 0 alone; USERS 3 and 5 against a stop at
+       user 5; the E3 packet at and above user 1's norm; floor 1 and floor 0
+       with the zero-norm pick; after every selection the beats, the index
+       bytes, DONE, DONE_COUNT, SELECTED and irq
+   * - ``test=floor_config +seed=8``
+     - NORM_FLOOR written during a selection and during a held result;
+       written after beats 1, 2, 40 to 239, 300 to 399, 440 and 460 of a
+       packet with gaps, with the transfer complete before the last beat, so
+       that the packet must keep the floor of its first beat (E4); written in
+       the two core cycles before a first beat; NORM_FLOOR and USERS back to
+       back in both orders, and two NORM_FLOOR writes, with the second write's
+       wait; such pairs racing a first beat, where the packet must use one
+       whole configuration
+   * - ``test=floor_reset +seed=9``
+     - core reset alone mid-packet, mid-selection and mid-result with a floor
+       set, an ingest beat in the first core cycle after and a NORM_FLOOR read
+       on the first fab edge, which must return the floor; a NORM_FLOOR write
+       late in a core reset; fab reset alone at the same points, where the
+       started packet keeps its floor, the read on the first fab edge gets
+       the ERROR response, NORM_FLOOR then reads 0, and the next packet waits
+       for ENABLE and runs with floor 0; a NORM_FLOOR write refused in the
+       first fab cycle after a fab reset, and its repeat
+   * - ``test=floor_ahb``
+     - reset value, a walking one and two patterns; CONFIG_BUSY after every
+       write, an unchanged value too; back-to-back writes wait; 0x24 and 0x2C
+       read 0 and a write there starts no transfer (E2); ERROR responses to
+       byte, halfword and unaligned accesses change nothing; early, missing
+       and short ``tlast`` with a floor set raise PACKET_ERROR without a
+       result, and the next packet runs with the floor; irq with each enable
+
+Sign-off's bench check takes at most twelve runs, which release 1.3's runs
+fill. ``designs/rockling_qrd_eco.json`` therefore lists those twelve, and the
+four floor runs are an extra bench of ``signoff/rockling_qrd_eco.toml``.
+Coverage and mutants run them, and with no mutant every run must pass, but the
+bench check does not run them, and a ``--release`` run does not count them.
+
+Results on the patched RTL, from sign-off's lock, design, bench, coverage and
+mutants checks on ``signoff/rockling_qrd_eco.toml`` (``make function-eco``):
+
+- All sixteen runs pass, and ``selection_cycles`` stays at 10,831.
+- Coverage with the floor runs is 100% of lines and 99.1% of branches. The
+  three points left are those of release 1.3 (Coverage above). By the twelve
+  runs alone, which is what binds at a release, it is 99.1% and 97.8%.
+- The bench catches 28 of 30 mutants and 16 of 20 in control logic (bars 26
+  and 14), and 27 and 16 by the twelve runs alone. One mutant fell in the
+  floor's logic (bit 13 of the NORM_FLOOR register stuck at 0), and
+  ``test=floor_ahb`` catches it.
+- Five survivors are among the eleven of release 1.3 (Mutants above): the
+  result index, rotator A's enable twice, the ENABLE copy in the crossing and
+  the r landing register. The sixth is new in the draw, because the RTL patch
+  changed the sequencer's text: bit 5 of ``return_count + 1`` inverted. The
+  count then runs 0, 33, 2, 35 and so on to 63 and then 32, so its low five
+  bits, which index the write-back, are unchanged, and it equals 32 only after
+  the 32nd return, as before. Only the sequencer's assertion on the count would
+  see it, and a mutant's RTL has no assertions.
+
+The floor runs were also tried once on twelve faults planted in a copy of the
+patched RTL. Each was caught by at least one run: equality stops, user 0
+stopped, the floor taken on every beat, the register not reset, no transfer on
+a write, no wait on back-to-back writes, the core's copy loaded outside the
+transfer, one user too many, a tile pass for the stopped pick, a 29-bit
+compare, bit 31 lost on read, and the score compared instead of the norm. The
+core's copy loaded outside the transfer first passed all four runs, and the
+late-write case of ``test=floor_config`` was added for it. These faults are not
+part of CI.
+
+Floor 0 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With NORM_FLOOR at 0 the block must behave as release 1.3 in every cycle.
+``make eco-trace`` builds the patched bench with Verilator twice, on release
+1.3's RTL and on the patched RTL, and runs every run of ``design.json`` on both
+with ``+trace``. The bench then prints every output port on each rising edge
+of its clock, and the two traces of each run must be equal line for line. A
+missing or empty trace fails, and so does a run that does not pass.
+``make eco-trace-negative`` delays the first rise of ``m_axis_tvalid`` in the
+workload trace by one cycle and checks that the comparison fails on it, and on
+an empty and a missing trace.
+
+On the patched RTL all twelve runs give equal traces, from 4,331 lines
+(``test=ahb``) to 220,016 (``test=core_reset_sweep``), and the negative target
+sees all three comparisons fail. The two targets take about 100 s on 4
+threads, most of it in the two Verilator builds. The traces start at time 0,
+and the three random-start runs compare equal as well, although the patched
+RTL has more flops to start at random.
+
 Not yet run
 -----------
 
