@@ -5,7 +5,9 @@ The plan was reviewed before design work by reads that had only the
 requirements and the plan. Each finding below is a failing case worked through
 the plan, with the fix that the specification now carries and the test or run
 that covers it. A second read of the plan added cases S1 to S5, and a read of the clock
-gating for the power goals added G1 to G6. No requirement was eased.
+gating for the power goals added G1 to G6. A read of the norm-floor change
+(release 1.4), with only the change and the documents of release 1.3, added E1
+to E5. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +202,49 @@ gating for the power goals added G1 to G6. No requirement was eased.
        at 12.
      - The tile's assertion that the Givens bits of a row slot are ready
        before its first candidate enters B and C, in every bench run.
+   * - E1
+     - Norm floor: a routing ECO on top-15's routed database rerouted every
+       net from its guides, counted 1.68 million markers and crashed. The
+       floor needs about a hundred new flops and a 32-bit compare, which Vt
+       swaps cannot make, and setup stood at +5.6 ps only after 24 swaps.
+     - high
+     - The ECO stage destroys only the changed nets' wires with every other
+       cell locked, is tried first on a copy of release 1.3's routed top, and
+       ends with the flow's setup, hold and port-register steps.
+     - The ECO trial on a copy of top-31 (closure record, Norm floor ECO),
+       then the ECO's ``[frozen]`` figures and sign-off in the release run.
+   * - E2
+     - Norm floor: a register at 0x24 breaks the locked testbench, which
+       writes 0xFFFF_FFFF there as an unmapped address and then expects
+       STATUS to read 0 while the write's transfer keeps CONFIG_BUSY set.
+     - high
+     - NORM_FLOOR is at 0x28, which the locked testbench never touches.
+     - Every locked run on the patched RTL; ``test=floor_ahb`` (0x24 and 0x2C
+       unmapped, no transfer started).
+   * - E3
+     - Norm floor: a floor on ``weight * norm`` drops a strong user with a low
+       weight (weight 0x00FF, norm 2^24) and keeps a weaker full-weight one,
+       so it follows priority, not residual energy.
+     - high
+     - The floor is compared with the pick's residual norm, unshifted.
+     - ``test=floor_stops`` (a stop after each ``k``, the floor equal to and
+       one above the pick's norm, and that packet); the floor model tests.
+   * - E4
+     - Norm floor: a floor copied at the end of the load lets a transfer that
+       completes between a packet's first and last beats change a packet that
+       has started.
+     - medium
+     - The floor is sampled with USERS at the packet's first beat.
+     - ``test=floor_config`` (floor transfers completing inside a packet's
+       load at several beats, and racing its first beat).
+   * - E5
+     - Norm floor: the top's rebuild did not repeat (top-29 and top-31), so a
+       rebuilt base is not exactly release 1.3's top, and the array skew
+       (98.6 of 100 ps) can move under the ECO.
+     - medium
+     - The ECO starts from the base built in the same run and signed off in
+       that run. The cause of the difference is traced (closure record,
+       Repeatability of the top's rebuild).
+     - The release run's sign-off of the base top, the ECO's ``[frozen]``
+       check against it, and ``check-clock-top`` on the ECO'd top.
+

@@ -256,10 +256,16 @@ eight users back to back) at the typical corner, sign-off's default. Each bank
 draws 0.59 to 0.80 mW on the typical-only Liberty of ``fakeregfile_128x64``, with its
 read and write clocks gated, and sign-off adds the specification's 2.0 mW a
 bank (``macro_mw`` of the limits), so the banks' share (22.21 mW) is an
-estimate. Each tile counts at the tile's own workload figure (3.48 mW), which
-is that of the start tile. Tiles 1 to 7 rotate on every row and were not
-measured at the top, so their share is probably low. The top's own cells draw
-3.95 mW.
+estimate. The top's own cells draw 3.95 mW.
+
+The table's 53.96 mW counts every tile at the tile's own workload figure
+(3.48 mW), which is that of the start tile ``u_tile0``. The start tile rotates
+only the rows below each user's pivot row, while tiles 1 to 7 rotate all eight
+rows. The tile's netlist measured at each position on the same run draws
+4.37 to 4.41 mW at ``u_tile1`` to ``u_tile7`` (busiest ``u_tile1``, 4.4065 mW).
+Counted at 4.4066 mW a tile, which both tops' sign-off now does, release 1.3's
+top draws 61.41 mW, of which 35.25 mW in the tiles. Plan the two instances'
+supply for about 61.5 mW each on this workload.
 
 The static IR-drop limit of 2% a rail is shared between the levels, because
 their drops add: 1.0% inside the tile, fed at its M6 pins, and 1.0% at the top,
@@ -300,8 +306,11 @@ Registers
 
 The AHB-Lite register map, its access rules and the interrupt are in the
 interface description (AHB-Lite registers). A write to CONTROL or USERS
-reaches the core through a handshake and affects only a packet whose first
-beat is taken after it has arrived.
+(and NORM_FLOOR from release 1.4) reaches the core through a handshake and
+affects only a packet whose first beat is taken after it has arrived.
+NORM_FLOOR at 0x28 ends a selection early once the best remaining candidate's
+residual norm falls below it. At its reset value of 0 the block behaves
+exactly as release 1.3, so software that never writes it sees no change.
 
 Software sequence
 -----------------
