@@ -100,6 +100,7 @@ check-floorplan-negative:
 	  && grep -q "^FAIL placement" $(TILE_WORK)/check_negative.log
 
 include flow/rockling_qrd/rules.mk
+include flow/rockling_qrd_eco/rules.mk
 include tests/tests.mk
 include scripts/pictures.mk
 include scripts/checks.mk

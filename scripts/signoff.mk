@@ -1,95 +1,117 @@
 # WHOLE SIGN-OFF
-# 'make signoff' rebuilds both levels from the RTL to GDS, runs the signoff
-# command on the tile and then on the top (each with --record, which writes
-# runs/signoff.csv), then again with --release against that record. Beside
-# those run the project's own checks and their negative runs, and last the
-# hand-off views.
-# Every step after the layouts runs even when an earlier one fails; each step's
-# exit status is written to build/signoff/steps.txt, and the target fails at
-# the end if any step failed. A layout step that fails stops it at
-# once, because nothing after it can run.
+# 'make signoff' rebuilds release 1.3 from the RTL to GDS (the tile and the base
+# top), applies the norm-floor ECO to the base top's routed database, and runs
+# the signoff command on the tile, the base top and the ECO'd top, each with
+# --record (which writes runs/signoff.csv) and then with --release against that
+# record. The project's own checks and the hand-off views are made from the
+# ECO'd top. Each step's exit status is written to build/signoff/steps.txt, and
+# the target fails at the end if any step failed. A layout step that fails
+# stops its own sequence at once, because nothing after it can run.
+#
+# Runs that read different databases go side by side: the tile's sign-off
+# beside the base top's flow, and the base top's sign-off beside the ECO and
+# the ECO'd top's own checks. Records are written one at a time.
 SIGNOFF_BUILD := $(CURDIR)/build/signoff
 SIGNOFF_STEPS := $(SIGNOFF_BUILD)/steps.txt
-SIGNOFF_CORES ?= 8
-FINAL_CHECKS := SCAN_STAGE=6_final CLOCK_STAGE=6_final CHANNEL_STAGE=6_final
+SIGNOFF_CORES ?= 6
+SIGNOFF_RELEASE_BUILD := $(CURDIR)/build/signoff_release
+ECO_TOP := $(ROCKLING_QRD_WORK)/results/asap7/rockling_qrd/eco
+ECO_CHECKS := CHECKS_TOP=$(ECO_TOP) HANDOFF_TOP_RESULTS=$(ECO_TOP) \
+  SCAN_STAGE=6_final CLOCK_STAGE=6_final CHANNEL_STAGE=6_final
 
-SIGNOFF_OWN_CHECKS := check-four-state check-four-state-negative \
+SIGNOFF_OWN_CHECKS := check-four-state-eco check-four-state-negative \
   check-scan-tile check-scan-top check-scan-negative \
   check-pin-offsets check-pin-offsets-negative \
   check-clock-tile check-clock-top check-clock-negative \
   check-channels check-channels-negative \
   check-slvt check-slvt-negative \
   check-flat-timing check-flat-timing-negative flat-timing-report-negative \
-  report-hold-buffers report-hold-buffers-negative
+  report-hold-buffers report-hold-buffers-negative \
+  handoff check-views-negative \
+  check-tile-power-count check-tile-power-count-negative \
+  check-eco-frozen-table check-eco-frozen-table-negative
 
-# Hand-off views of both levels and the flat timing report, once the checks have run
-SIGNOFF_HANDOFF := handoff check-views-negative
+# One step: runs the command, appends its name and exit status, never fails.
+define signoff_step
+	status=0; $(2) || status=$$?; echo "$(1) $$status" >> $(SIGNOFF_STEPS)
+endef
+define signoff_run
+	$(call signoff_step,signoff$(3)-$(1),$(SIGNOFF) run -j $(SIGNOFF_CORES) $(2) signoff/$(1).toml --out $(if $(3),$(SIGNOFF_RELEASE_BUILD),$(SIGNOFF_BUILD))/$(1))
+endef
 
-# The release bar compares the figures with the record, and the command refuses
-# --record and --release in one run, so the bar runs second, into a folder of
-# its own.
-SIGNOFF_RUN_FLAGS ?= --record
-SIGNOFF_RELEASE_BUILD := $(CURDIR)/build/signoff_release
+.PHONY: signoff signoff-layouts signoff-after-layouts signoff-tile-runs signoff-base-record \
+  signoff-base-release signoff-eco-layout signoff-eco-record signoff-eco-release signoff-eco-own \
+  signoff-base-top signoff-eco-synth check-slvt check-slvt-negative check-four-state-eco
 
-.PHONY: signoff signoff-layouts signoff-command signoff-own signoff-runs signoff-release-runs signoff-checks signoff-handoff check-slvt check-slvt-negative
-
-# The signoff runs and the own checks read only the layouts, so the two
-# sequences run side by side, 8 cores for the command and up to 4 for the
-# checks. Within each sequence the steps keep their order.
-signoff: signoff-layouts
+signoff:
 	mkdir -p $(SIGNOFF_BUILD)
 	rm -f $(SIGNOFF_STEPS)
-	$(MAKE) --no-print-directory -j 2 signoff-command signoff-own
-	@echo "== steps (name, exit status)"; cat $(SIGNOFF_STEPS)
-	@! grep -qv " 0$$" $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory signoff-layouts
+	status=0; $(MAKE) --no-print-directory -j 3 -k signoff-after-layouts || status=$$?; \
+	  echo "== steps (name, exit status)"; cat $(SIGNOFF_STEPS); \
+	  test $$status -eq 0 && ! grep -qv " 0$$" $(SIGNOFF_STEPS)
 
-signoff-command:
-	$(MAKE) --no-print-directory -j 1 signoff-runs signoff-release-runs
-
-signoff-own:
-	$(MAKE) --no-print-directory -j 1 signoff-checks signoff-handoff
-
-# The tile's views (6_final) feed the top, so the tile comes first.
+# The tile's views feed the top, so the tile comes first. The tile's runs then
+# go beside the base top's flow and the ECO's synthesis.
 signoff-layouts:
 	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory -j 3 signoff-base-top signoff-eco-synth signoff-tile-runs
+
+signoff-base-top:
 	$(MAKE) --no-print-directory rockling_qrd-final
+
+signoff-eco-synth:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory rockling_qrd_eco-synth
+
+# The tile's record, its release bar and its power at the other positions
+signoff-tile-runs:
+	$(call signoff_run,qrd_tile,--record,)
+	$(call signoff_run,qrd_tile,--release,-release)
+	$(call signoff_step,power-positions,$(MAKE) --no-print-directory -j 2 power-positions)
+
+signoff-after-layouts: signoff-base-release signoff-eco-release signoff-eco-own
 
 # The top's 'levels' check reads the tile's whole run under build/signoff. The
 # power report splits both runs' instance tables by unit.
-signoff-runs:
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) signoff/qrd_tile.toml \
-	  --out $(SIGNOFF_BUILD)/qrd_tile || status=$$?; echo "signoff-qrd_tile $$status" >> $(SIGNOFF_STEPS)
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) signoff/rockling_qrd.toml \
-	  --out $(SIGNOFF_BUILD)/rockling_qrd || status=$$?; echo "signoff-rockling_qrd $$status" >> $(SIGNOFF_STEPS)
-	for step in report-power report-power-negative; do \
-	  status=0; $(MAKE) --no-print-directory $$step || status=$$?; \
-	  echo "$$step $$status" >> $(SIGNOFF_STEPS); \
+signoff-base-record:
+	$(call signoff_run,rockling_qrd,--record,)
+	$(call signoff_step,report-power,$(MAKE) --no-print-directory report-power)
+	$(call signoff_step,report-power-negative,$(MAKE) --no-print-directory report-power-negative)
+
+signoff-base-release: signoff-base-record
+	$(call signoff_run,rockling_qrd,--release,-release)
+
+# The ECO starts from the base top's routed database of this run. A stage that
+# fails ends the ECO's sequence.
+signoff-eco-layout:
+	for stage in rockling_qrd_eco-patch rockling_qrd_eco-route rockling_qrd_eco-final; do \
+	  status=0; $(MAKE) --no-print-directory $$stage || status=$$?; \
+	  echo "$$stage $$status" >> $(SIGNOFF_STEPS); test $$status -eq 0 || exit 1; \
 	done
 
-signoff-release-runs:
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) --release signoff/qrd_tile.toml \
-	  --out $(SIGNOFF_RELEASE_BUILD)/qrd_tile || status=$$?; echo "signoff-release-qrd_tile $$status" >> $(SIGNOFF_STEPS)
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) --release signoff/rockling_qrd.toml \
-	  --out $(SIGNOFF_RELEASE_BUILD)/rockling_qrd || status=$$?; echo "signoff-release-rockling_qrd $$status" >> $(SIGNOFF_STEPS)
+signoff-eco-record: signoff-eco-layout signoff-base-record
+	$(call signoff_run,rockling_qrd_eco,--record,)
 
-signoff-checks:
+signoff-eco-release: signoff-eco-record
+	$(call signoff_run,rockling_qrd_eco,--release,-release)
+
+signoff-eco-own: signoff-eco-layout
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  status=0; $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=$$?; \
+	  status=0; $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=$$?; \
 	  echo "$$check $$status" >> $(SIGNOFF_STEPS); \
 	done
 
-signoff-handoff:
-	for step in $(SIGNOFF_HANDOFF); do \
-	  status=0; $(MAKE) --no-print-directory $$step || status=$$?; \
-	  echo "$$step $$status" >> $(SIGNOFF_STEPS); \
-	done
+# FOUR-STATE RESET OF THE PATCHED RTL
+check-four-state-eco:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/run_four_state.py --out $(CHECKS_BUILD)/four_state_eco \
+	  $(foreach file,$(notdir $(wildcard rtl/*.sv)),--replace rtl/$(file)=build/eco/rtl/$(file))
 
 # SLVT SHARE OF THE FINAL LAYOUTS
 # Tile utilization is judged with the channel widths (check-channels).
 check-slvt:
-	status=0; for level in qrd_tile rockling_qrd; do \
-	  $(OPENROAD) -exit -no_splash -python flow/common/slvt_share.py \
-	    build/$$level/results/asap7/$$level/base/6_final.odb || status=1; \
+	status=0; for database in $(CHECKS_TILE)/6_final.odb $(CHECKS_TOP)/6_final.odb; do \
+	  $(OPENROAD) -exit -no_splash -python flow/common/slvt_share.py $$database || status=1; \
 	done; exit $$status
 
 # The tile with every cell swapped to its SLVT twin is far over the limit.

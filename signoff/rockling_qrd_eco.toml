@@ -1,4 +1,4 @@
-include = "signoff/rockling_qrd.limits.toml"
+include = ["signoff/rockling_qrd.limits.toml", "signoff/rockling_qrd_eco.frozen.toml"]
 design = "designs/rockling_qrd_eco.json"
 
 [files]
@@ -25,8 +25,30 @@ plusargs = [
 ]
 
 # FROZEN DESIGN AND ECO SIZE
-# The [frozen] table against release 1.3's routed top and the goals on the
-# ECO's size go here.
+# The [frozen] table against the base top's routed database of the same run
+# stands in signoff/rockling_qrd_eco.frozen.toml, which frozen_table.py writes
+# from the ECO stage's patch lists (check-eco-frozen-table compares it with a
+# fresh copy). The goals on the ECO's size are derived in the specification
+# (Norm floor ECO) from the norm-floor trial on release 1.3's routed top.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+max = 160
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
 
 # PORT BUDGETS
 # The locked limits give the stream and AHB-Lite budgets in func mode. The
