@@ -1,6 +1,25 @@
 Release notes
 =============
 
+Release 1.4 (in preparation)
+----------------------------
+
+Release 1.4 is to be release 1.3 with the norm floor, a late functional
+change made as an ECO on release 1.3's routed top. It is not released: the
+ECO's detailed route has not yet converged on a copy of release 1.3's top,
+so there is no ECO'd top and no release run yet.
+
+- NORM_FLOOR (AHB-Lite 0x28, RW, reset 0) ends a selection once the best
+  remaining candidate's residual norm falls below it, with a result of the
+  users added so far (interface, AHB-Lite registers and Result stream). At
+  its reset value every output equals release 1.3's in every cycle.
+- Every tile of both tops now counts at 4.4066 mW, the busiest position of
+  release 1.3's tile (``u_tile1``), instead of the start tile's 3.4755 mW.
+  On release 1.3's top that gives 61.41 mW against the goal of 100 mW.
+- ``make signoff`` rebuilds release 1.3, applies the ECO, and signs off the
+  tile, the base top and the ECO'd top, with the own checks and the hand-off
+  from the ECO'd top.
+
 Release 1.3
 -----------
 

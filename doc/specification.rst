@@ -897,3 +897,51 @@ LEF and Liberty views are release 1.3's.
   order, outline, placement and clock tree, with the ECO's own cells as
   exceptions) and goals on the ECO's size.
 
+No tool computes a functional patch, so the stage computes it from the two
+synthesized netlists. Synthesis maps the flat top afresh, and about 2,400
+sinks whose logic did not change come out with a different structure, so a
+sink counts as changed only if random simulation of its cone (2^18 patterns)
+differs. For a changed sink the patched netlist's cone is copied into the
+database, gates of the base that compute the same function are reused, and
+gates that then drive nothing are removed. Equivalence of the final netlist
+with the patched RTL's synthesis is left to sign-off's ``equiv``, which proves
+it register by register.
+
+ECO size goals
+~~~~~~~~~~~~~~
+
+The goals come from the norm-floor patch applied to release 1.3's routed top
+(closure record, Norm floor ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial
+     - goal
+     - derivation
+   * - ``cells_added``
+     - 575 (548 of the patch, 27 of repair)
+     - at most 700
+     - 101 flops, the 36-bit compare, the AHB read and decode logic and the
+       copied cones of 253 changed sinks, with 20% for repair after the final
+       steps
+   * - ``cells_removed``
+     - 127
+     - at most 160
+     - the base gates of the changed cones that nothing else reads, with 25%
+   * - ``cells_resized``
+     - not yet measured
+     - at most 100
+     - Vt swaps of the final setup, hold and port-register steps (release
+       1.3's base needed 30) on the new paths as well
+   * - ``cells_moved``
+     - 0 (every base cell locked)
+     - 0
+     - legalization moves only new cells
+   * - ``nets_rerouted``
+     - 906 planned
+     - at most 2,000
+     - the nets whose pins changed, and up to as many neighbours that the
+       detailed router moves off the new cells
+

@@ -27,6 +27,21 @@ release 1.3: tile 3.48 mW (goal 3.6), top 53.96 mW (goal 100), the top's own
 cells 3.95 mW (goal 9.5), against 4.25, 110.2 and 10.63 mW in release 1.2.
 Release 1.2 remains commit 5c564b7, unchanged.
 
+**Release 1.4 (in preparation, not released).** Release 1.4 is release 1.3
+with the norm floor (NORM_FLOOR at 0x28, which ends a selection once the best
+remaining candidate's residual norm falls below it) made as a functional ECO
+on release 1.3's routed top. Its specification, interface, RTL, model and
+testbench patches (`eco/`), ECO stage (`flow/rockling_qrd_eco`), sign-off
+configuration (`signoff/rockling_qrd_eco.toml`) and the release run's
+`make signoff` are in place. The patched design passes its function run in
+CI (bench, coverage 100% of lines and 99.1% of branches, mutants 28 of 30 and
+16 of 20), and every locked run gives release 1.3's outputs cycle for cycle
+with the floor at 0. The ECO's detailed route has not yet converged on a copy
+of top-31 (514 router markers after eight passes, `runs/closure.rst`, Norm
+floor ECO), so no ECO'd top exists and release 1.4's release run has not been
+made. The figures below are release 1.3's, except where a row names another
+run.
+
 Release notes: `doc/release_notes.rst`; integration notes:
 `doc/integration.rst`.
 
@@ -53,7 +68,7 @@ wrote are in `runs/signoff.csv`. Release 1.2's figures are in
 | slew and capacitance at every pin | 320 ps; 23.04 fF | 0 pins over at both levels (top worst 297.9 ps at SS) | sign-off |
 | static IR drop | 1.0% a level (2% a rail) | tile 0.15%, top 0.27% | sign-off |
 | tile power on the workload (release 1.3 goal) | at most 3.6 mW | 3.48 mW (clock 1.08, sequential 1.27, logic 1.12, leakage 0.08; release 1.2: 4.25) | sign-off, `runs/reports/power_release_1_3.txt` |
-| top power on the workload (release 1.3 goal) | at most 100 mW | 53.96 mW (own cells 3.95; tiles 27.80, each at the tile's own workload figure; banks 22.21, of which 6.21 from their typical-only model and 16.0 the specification's 2.0 mW a bank, an estimate; release 1.2: 110.2) | sign-off, `make report-power` |
+| top power on the workload (release 1.3 goal) | at most 100 mW | 53.96 mW (own cells 3.95; tiles 27.80, each at the tile's own workload figure; banks 22.21, of which 6.21 from their typical-only model and 16.0 the specification's 2.0 mW a bank, an estimate; release 1.2: 110.2). With every tile counted at the busiest position's 4.4066 mW (run tile-26 at u_tile1): 61.41 mW | sign-off, `make report-power`; the second figure sign-off `--only power` on top-31 |
 | top's own cells on the workload (release 1.3 goal) | at most 9.5 mW | 3.95 mW (clock trees 2.23, free flops 0.55, gated flops 0.32, logic and gates 0.85; release 1.2: 10.63) | sign-off, `make report-power` |
 | tile outline | at most 7,942 um2 (locked goal) | 7,919.4 um2 | sign-off |
 | tile utilization | 60% | 59.8% | `check-channels` |
@@ -71,8 +86,30 @@ wrote are in `runs/signoff.csv`. Release 1.2's figures are in
 
 ## Open items
 
-Release 1.3 leaves no target open, and `signoff/pending` is empty. Margins
-that the release run leaves thin:
+Release 1.3 leaves no target open, and `signoff/pending` is empty.
+
+Open for release 1.4:
+
+- The ECO's detailed route on a copy of top-31 stopped at 514 router
+  markers after eight passes: kept M2 wires short to new cells placed where
+  fill was, and clock leaves that gained new flops are routed again whole
+  next to the rails (`runs/closure.rst`, Norm floor ECO). No ECO'd top,
+  sign-off of it, `[frozen]` figure, own check on it or hand-off from it
+  exists yet.
+- The functional patch marks a sink unchanged on 2^18 random patterns, not a
+  proof; sign-off's `equiv` on the ECO'd top is to prove it.
+- The bench check runs at most twelve runs, which release 1.3's locked runs
+  fill, so the four floor runs are `[[extra_bench]]` runs of the ECO's
+  configuration. Coverage and mutants run them and need them to pass, but the
+  bench check and its record do not list them.
+- The `[frozen]` table's exceptions name the base cells that the patch
+  removes (`signoff/rockling_qrd_eco.frozen.toml`, written by
+  `flow/rockling_qrd_eco/frozen_table.py`). `check-eco-frozen-table` fails if
+  a rebuilt base gives other names, which depends on the top's rebuild
+  repeating (below).
+- Release 1.4's release run (`make signoff`) has not been made.
+
+Margins that release 1.3's release run leaves thin:
 
 - Array skew 98.6 ps at SS against 100 ps, between the result unit's
   earliest clock pin and `u_tile4`'s flops (the tile's wider internal spread
@@ -95,13 +132,15 @@ that the release run leaves thin:
 
 Weaknesses that pass their checks:
 
-- The top's power counts each tile at the tile's own workload figure, which
-  is that of the start tile (`u_tile0`, which skips the rows already
-  reduced). Tiles 1 to 7 rotate on every row and were not measured at the
-  top, so the tiles' 27.80 mW is probably low. The goal holds while the eight tiles
-  draw under 73.8 mW together (9.2 mW a tile); that bound was not measured.
-  Records before release 1.3 named the banks' 16.0 mW from the specification
-  as part of the tiles (`runs/closure.rst`, Release run of 4dbae46).
+- Release 1.3's record counts each tile at the start tile's figure
+  (3.4755 mW). Measured at every position on the same tile (`make
+  power-positions`), tiles 1 to 7 draw 4.37 to 4.41 mW, because the start
+  tile rotates only the rows below each user's pivot row. Both tops'
+  configurations now count every tile at 4.4066 mW (`check-tile-power-count`
+  fails if a position draws more), which gives release 1.3's top 61.41 mW,
+  still under the goal of 100 mW. The tile's own goal of 3.6 mW is defined on
+  `u_tile0`, and the other positions are 0.77 to 0.81 mW over it
+  (`runs/closure.rst`, Tile power by position).
 - The top's detailed routing did not repeat exactly. With the same
   database after global routing (equal logs) and 8 threads, top-29 and
   top-31 differed from track assignment on (18,425 against 18,417 vertical
@@ -154,8 +193,9 @@ Weaknesses that pass their checks:
 | `model/` | bit-exact Python reference model and the case generator |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | model tests, unit tests of the tile and the top, generated cases |
-| `flow/` | constraints by mode and the OpenROAD-flow-scripts configuration of each level |
+| `flow/` | constraints by mode and the OpenROAD-flow-scripts configuration of each level; `flow/rockling_qrd_eco/` the norm floor's ECO stage |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | the norm floor's RTL, model and testbench patches on release 1.3, applied to copies under `build/eco` |
 | `scripts/` | the project's own checks, the hand-off and pictures |
 | `runs/` | table and records of the runs |
 
@@ -175,7 +215,11 @@ The test command is `bash .ci/run`, which installs pytest and runs `make ci`:
   and the unit tests of `scripts/stitch_spef.py` (parasitics of the nets
   across the tiles' edges for flat timing) and `scripts/power_compare.py`;
 - the tile and top unit tests;
-- `signoff run --only lock,design,bench,coverage,mutants` at both levels;
+- `signoff run --only lock,design,bench,coverage,mutants` at both levels and
+  on the norm floor's patched design (`signoff/rockling_qrd_eco.toml`), and
+  the cycle-by-cycle comparison of every locked run on release 1.3's RTL and
+  the patched RTL with the floor at 0 (`make eco-trace`, with its negative
+  target);
 - the tile flow through placement, with its floorplan check and the check's
   negative test;
 - `signoff run --early` on the placed tile and on the top's synthesized
@@ -189,18 +233,21 @@ top's at 8, because results repeat only at a fixed thread count (the top's
 detailed routing not exactly, see the weaknesses above). The
 project's own checks are the `check-*` targets of `scripts/checks.mk`.
 
-`make signoff` (scripts/signoff.mk) builds both levels to GDS, then runs two
-sequences side by side. One is the `signoff` command on the tile and then on
-the top with `--record` (which writes runs/signoff.csv), then again with
-`--release` (the release bar, which compares against that record, into
-build/signoff_release). The other is the project's own checks with their
-negative runs (four-state, scan shift at both levels, pin offsets, clock
-insertion and skew at both levels, channels and tile utilization, SLVT share,
-flat timing and its report, hold buffers), and last `make handoff`, which
-writes the views of both levels and the flat timing report into
-`build/handoff` with a manifest and checks them (`check-views`, with its
-negative run). Each step's exit status lands in build/signoff/steps.txt. The
-release run of 4dbae46 (release 1.3) took 4 hours 23 minutes from an empty
-build folder on this machine, every step exiting 0
-(`runs/reports/make_signoff_steps_1_3.txt`; release 1.2's run of 5c564b7 took
-3 hours, `runs/reports/make_signoff_steps.txt`). It is not part of CI.
+`make signoff` (scripts/signoff.mk) rebuilds release 1.3 (tile and base
+top) to GDS and applies the norm-floor ECO to the base top's routed database.
+The `signoff` command runs on the tile, the base top and the ECO'd top, each
+with `--record` (which writes runs/signoff.csv) and then with `--release`
+(the release bar against that record, into build/signoff_release). Runs that
+read different databases go side by side: the tile's sign-off and its power
+at the other positions beside the base top's flow, and the base top's
+sign-off beside the ECO stage, the ECO'd top's sign-off and the project's own
+checks on the ECO'd top with their negative runs (four-state on the patched
+RTL, scan shift at both levels, pin offsets, clock insertion and skew at both
+levels, channels and tile utilization, SLVT share, flat timing and its report,
+hold buffers, the tiles' counted power, the frozen table) and `make handoff`
+from the ECO'd top. Each step's exit status lands in build/signoff/steps.txt.
+The release run of 4dbae46 (release 1.3, before the ECO was added) took
+4 hours 23 minutes from an empty build folder on this machine, every step
+exiting 0 (`runs/reports/make_signoff_steps_1_3.txt`; release 1.2's run of
+5c564b7 took 3 hours, `runs/reports/make_signoff_steps.txt`). It is not part
+of CI.
