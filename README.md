@@ -37,7 +37,7 @@ configuration (`signoff/rockling_qrd_eco.toml`) and the release run's
 CI (bench, coverage 100% of lines and 99.1% of branches, mutants 28 of 30 and
 16 of 20), and every locked run gives release 1.3's outputs cycle for cycle
 with the floor at 0. The ECO's detailed route has not yet converged on a copy
-of top-31 (514 router markers after eight passes, `runs/closure.rst`, Norm
+of top-31 (497 router markers after twelve passes, `runs/closure.rst`, Norm
 floor ECO), so no ECO'd top exists and release 1.4's release run has not been
 made. The figures below are release 1.3's, except where a row names another
 run.
@@ -90,10 +90,12 @@ Release 1.3 leaves no target open, and `signoff/pending` is empty.
 
 Open for release 1.4:
 
-- The ECO's detailed route on a copy of top-31 stopped at 514 router
-  markers after eight passes: kept M2 wires short to new cells placed where
-  fill was, and clock leaves that gained new flops are routed again whole
-  next to the rails (`runs/closure.rst`, Norm floor ECO). No ECO'd top,
+- The ECO's detailed route on a copy of top-31 does not converge: 497 router
+  markers after twelve passes at 8 threads (eco-3), falling by a few a pass,
+  and a stop with DRT-1231 on a net the patch did not touch. Kept M2 wires
+  short to new cells placed where fill was, and clock leaves that gained new
+  flops are routed again whole next to the rails (`runs/closure.rst`, Norm
+  floor ECO). No ECO'd top,
   sign-off of it, `[frozen]` figure, own check on it or hand-off from it
   exists yet.
 - The functional patch marks a sink unchanged on 2^18 random patterns, not a
