@@ -903,9 +903,8 @@ sinks whose logic did not change come out with a different structure, so a
 sink counts as changed only if random simulation of its cone (2^18 patterns)
 differs. For a changed sink the patched netlist's cone is copied into the
 database, gates of the base that compute the same function are reused, and
-gates that then drive nothing are removed. Equivalence of the final netlist
-with the patched RTL's synthesis is left to sign-off's ``equiv``, which proves
-it register by register.
+gates that then drive nothing are removed. Sign-off's ``equiv`` then proves the
+patched database register by register against the patched RTL's synthesis.
 
 ECO size goals
 ~~~~~~~~~~~~~~
@@ -931,7 +930,7 @@ The goals come from the norm-floor patch applied to release 1.3's routed top
      - at most 160
      - the base gates of the changed cones that nothing else reads, with 25%
    * - ``cells_resized``
-     - not yet measured
+     - 0 before the final steps
      - at most 100
      - Vt swaps of the final setup, hold and port-register steps (release
        1.3's base needed 30) on the new paths as well
@@ -940,7 +939,7 @@ The goals come from the norm-floor patch applied to release 1.3's routed top
      - 0
      - legalization moves only new cells
    * - ``nets_rerouted``
-     - 906 planned
+     - 459 before the detailed route, 906 planned
      - at most 2,000
      - the nets whose pins changed, and up to as many neighbours that the
        detailed router moves off the new cells

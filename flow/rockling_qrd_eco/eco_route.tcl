@@ -109,8 +109,8 @@ dict for {name entry} $old_insts {
   }
 }
 
-# Cells that repair added are new too. They take the ECO's prefix, so that the frozen check
-# tells them from the base's own repair cells.
+# Cells that repair added are new too. They take the ECO's prefix, so that the reports
+# tell them from the base's own repair cells.
 set added 0
 foreach inst [$block getInsts] {
   if { ![dict exists $old_insts [$inst getName]] && ![dict exists $new_cells [$inst getName]] } {

@@ -98,8 +98,10 @@ Open for release 1.4:
   floor ECO). No ECO'd top,
   sign-off of it, `[frozen]` figure, own check on it or hand-off from it
   exists yet.
-- The functional patch marks a sink unchanged on 2^18 random patterns, not a
-  proof; sign-off's `equiv` on the ECO'd top is to prove it.
+- Sign-off's `equiv`, `structure`, `frozen`, `placement` and `crossings` pass
+  on the ECO's placed and globally routed database (eco-2), which proves the
+  functional patch against the patched RTL. Nothing later than that has been
+  judged.
 - The bench check runs at most twelve runs, which release 1.3's locked runs
   fill, so the four floor runs are `[[extra_bench]]` runs of the ECO's
   configuration. Coverage and mutants run them and need them to pass, but the
