@@ -68,7 +68,7 @@ top-29,rockling_qrd,83cc71d,6_final,6.0,,6.3,0,0,6454.5,,45248,run of make signo
 top-29p,rockling_qrd,d88055a with a port-skew step in the routed ECO (not kept) on top-29's 6_1_fill.odb,6_final,6.0,,6.3,,,,,,"first port-skew step: 254 port registers (sign-off 259) at mean 406.5 ps at SS in the flow's session with the earliest 24.4 ps ahead and the latest 38.5 ps behind, where sign-off reads mean 428.2 ps and u_result.spare_valid 46.0 ps ahead; no swap made; step not kept"
 top-30,rockling_qrd,4dbae46 (final stage) on top-29's 6_1_fill.odb with tile-24's views,6_final,6.0,,6.3,,,,,,port-register step in the routed ECO with sign-off's reference (mean over all 6816 registers at 428.2 ps at SS after the other swaps; u_result.spare_valid 46.0 ps ahead): 6 clock drivers a Vt slower; signoff --only clocks and timing passes: port skew 33.9 ps at SS (u_sequencer.state[2]); 24.2 at TT; 18.2 at FF; clock slew 52.8 ps; setup +6.0 and hold +6.3 ps unchanged
 tile-26,qrd_tile,4dbae46,6_final,6.4,,11.9,,0,4474.9,59.8,32064,release run of release 1.3 (make signoff of 4dbae46 from an empty build folder on a clean checkout); views and netlist equal to tile-25; SIGNOFF PASS with --record and --release: 3.4755 mW on the workload (goal 3.6); clock skew 54.1 ps; port skew 27.3 ps; IR 0.15%; every own check passes
-top-31,rockling_qrd,4dbae46,6_final,5.6,,6.3,0,0,6454.5,72.3,45248,release run of release 1.3: tree and global route as top-29; detailed routing differed (setup -9.5 ps at SS before the routed ECO; top-29 -12.4); ECO: 24 faster-Vt swaps for setup and the port-register step (6 clock drivers to a slower Vt); SIGNOFF PASS with --record and --release: 53.96 mW on the workload (goal 100; tiles 27.80 and banks 22.21 of it); 3.947 mW in the own cells (goal 9.5); port skew 33.9 ps; clock skew 76.1 ps; clock slew 52.8 ps; slew worst 297.9 ps; IR 0.27%; array skew 98.6 ps at SS and 55.0 at FF; tile pins 200.9 to 219.6 ps; every own check passes; make handoff passes
+top-31,rockling_qrd,4dbae46,6_final,5.6,,6.3,0,0,6454.5,72.3,45248,release run of release 1.3: netlist and places after the tree as top-29, four late clock buffers numbered differently (tree hook sorted pins by address); detailed routing differed (setup -9.5 ps at SS before the routed ECO; top-29 -12.4); ECO: 24 faster-Vt swaps for setup and the port-register step (6 clock drivers to a slower Vt); SIGNOFF PASS with --record and --release: 53.96 mW on the workload (goal 100; tiles 27.80 and banks 22.21 of it); 3.947 mW in the own cells (goal 9.5); port skew 33.9 ps; clock skew 76.1 ps; clock slew 52.8 ps; slew worst 297.9 ps; IR 0.27%; array skew 98.6 ps at SS and 55.0 at FF; tile pins 200.9 to 219.6 ps; every own check passes; make handoff passes
 eco-trial,rockling_qrd,stand-in change on a copy of top-31,5_1_grt,,,,,,,,,"ECO stage with a stand-in change (32-bit register into the core, one compare): 96 flops, 496 patch cells and 85 repair cells added, 94 removed, 830 nets to route (249 with wires); detailed route stopped over the memory budget at 20% of the first pass (glibc allocator, 19.9 GB)"
 eco-1,rockling_qrd,norm floor patch (eco/rtl.patch) on a copy of top-31,5_2_route,,,,,,,,,"101 flops, 548 patch cells and 27 repair cells added, 127 removed, 906 nets to route (331 with wires); detailed route stopped after 47 min in its third pass with DRT-1231 on a net the patch did not touch"
 eco-2,rockling_qrd,norm floor patch on a copy of top-31 with the DRT-1231 retry and rebuilt nets,5_2_route,,,,,514,,,,"4 threads; router markers by pass 2979, 716, 666, 546, 530, 520, 514; stopped in the ninth pass; shorts of kept M2 wires with new cells and clock leaves routed again next to the rails"

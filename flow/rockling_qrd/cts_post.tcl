@@ -355,8 +355,15 @@ for { set round 0 } { $round < 3 } { incr round } {
       lappend candidates $clock_pin
     }
   }
+  # Pins are taken in name order. A pin handle's text is its memory address, which changes from
+  # run to run, and sorting by it numbered the late buffers differently in every rebuild.
+  set by_name {}
+  foreach clock_pin $candidates {
+    dict set by_name [get_full_name $clock_pin] $clock_pin
+  }
   set late_pins {}
-  foreach clock_pin [lsort -unique $candidates] {
+  foreach name [lsort [dict keys $by_name]] {
+    set clock_pin [dict get $by_name $name]
     dict lappend late_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
   if { [dict size $late_pins] == 0 } {

@@ -39,8 +39,12 @@ CI (bench, coverage 100% of lines and 99.1% of branches, mutants 28 of 30 and
 with the floor at 0. The ECO's detailed route has not yet converged on a copy
 of top-31 (497 router markers after twelve passes, `runs/closure.rst`, Norm
 floor ECO), so no ECO'd top exists and release 1.4's release run has not been
-made. The figures below are release 1.3's, except where a row names another
-run.
+made. Release 1.4's base is release 1.3's RTL and flow rebuilt by the same
+`make signoff`, with one flow change: the top's tree hook takes the stream
+port registers' clock pins in name order, so that the tree repeats (release
+1.3's run numbered four late clock buffers by memory address). The base is
+therefore signed off in release 1.4's own run rather than taken as top-31.
+The figures below are release 1.3's, except where a row names another run.
 
 Release notes: `doc/release_notes.rst`; integration notes:
 `doc/integration.rst`.
@@ -145,11 +149,17 @@ Weaknesses that pass their checks:
   still under the goal of 100 mW. The tile's own goal of 3.6 mW is defined on
   `u_tile0`, and the other positions are 0.77 to 0.81 mW over it
   (`runs/closure.rst`, Tile power by position).
-- The top's detailed routing did not repeat exactly. With the same
-  database after global routing (equal logs) and 8 threads, top-29 and
-  top-31 differed from track assignment on (18,425 against 18,417 vertical
-  wires), and setup before the routed ECO read -12.4 and -9.5 ps. The ECO
-  absorbed both, but a rebuild of release 1.3 can come out a few ps apart.
+- The top's rebuild did not repeat exactly. Top-29 and top-31 parted at the
+  tree, where the tree hook numbered four late clock buffers by the pins'
+  memory addresses, and their detailed routing then differed (setup before
+  the routed ECO -12.4 and -9.5 ps). The hook now sorts the pins by name, and
+  two trees from one placement came out byte-equal. Databases after global
+  routing still differ in their bytes inside the pins' access data, with
+  equal guides and figures, and detailed routing from one such database
+  repeats exactly; routes from two of them were not compared
+  (`runs/closure.rst`, Repeatability of the top's rebuild). Release 1.3's
+  commit does not have the sorted hook, so a rebuild of 4dbae46 can still
+  come out a few ps apart.
 - The routed ECO's trunk balance and port-register step read each register's
   clock arrival through the clock-arrival procedures of the `signoff`
   command's SDC helper (`/opt/signoff/sdc.tcl`), beyond the two that its
@@ -234,7 +244,7 @@ The test command is `bash .ci/run`, which installs pytest and runs `make ci`:
 The flow is run with `make tile-final`, `make tile-views` and
 `make rockling_qrd-final`. The tile's flow is pinned at 6 threads and the
 top's at 8, because results repeat only at a fixed thread count (the top's
-detailed routing not exactly, see the weaknesses above). The
+global routing only in content, see the weaknesses above). The
 project's own checks are the `check-*` targets of `scripts/checks.mk`.
 
 `make signoff` (scripts/signoff.mk) rebuilds release 1.3 (tile and base
