@@ -39,10 +39,11 @@ alone: ``u_result.spare_valid`` 46.0 ps ahead of the mean clock arrival at SS
 against 44.4 ps. The routed ECO's port-register step (commit 4dbae46) closed
 it. The release run's tile (tile-26) has tile-25's views and netlist. Its
 top (top-31) has top-29's netlist and places after the tree, with four late
-clock buffers numbered differently, so its detailed routing came out slightly
-different (``runs/closure.rst``, Repeatability of the top's rebuild), so the routed ECO needed 24 setup swaps
-instead of 21 (``runs/closure.rst``, Port registers after routing, and
-Release run of 4dbae46).
+clock buffers numbered differently, and its detailed routing came out
+slightly different (``runs/closure.rst``, Repeatability of the top's
+rebuild). The routed ECO therefore needed 24 setup swaps instead of 21
+(``runs/closure.rst``, Port registers after routing, and Release run of
+4dbae46).
 
 .. list-table:: Figures of release 1.3 against release 1.2
    :header-rows: 1
