@@ -36,10 +36,10 @@ configuration (`signoff/rockling_qrd_eco.toml`) and the release run's
 `make signoff` are in place. The patched design passes its function run in
 CI (bench, coverage 100% of lines and 99.1% of branches, mutants 28 of 30 and
 16 of 20), and every locked run gives release 1.3's outputs cycle for cycle
-with the floor at 0. The ECO's detailed route has not yet converged on a copy
-of top-31 (497 router markers after twelve passes, `runs/closure.rst`, Norm
-floor ECO), so no ECO'd top exists and release 1.4's release run has not been
-made. Release 1.4's base is release 1.3's RTL and flow rebuilt by the same
+with the floor at 0. On a copy of top-31 the ECO's detailed route converged
+only with a list of kept nets taken from an earlier run's report (eco-5,
+`runs/closure.rst`, Norm floor ECO), which the stage cannot yet make by
+itself, so release 1.4's release run has not been made. Release 1.4's base is release 1.3's RTL and flow rebuilt by the same
 `make signoff`, with one flow change: the top's tree hook takes the stream
 port registers' clock pins in name order, so that the tree repeats (release
 1.3's run numbered four late clock buffers by memory address). The base is
@@ -94,14 +94,17 @@ Release 1.3 leaves no target open, and `signoff/pending` is empty.
 
 Open for release 1.4:
 
-- The ECO's detailed route on a copy of top-31 does not converge: 497 router
-  markers after twelve passes at 8 threads (eco-3), falling by a few a pass,
-  and a stop with DRT-1231 on a net the patch did not touch. Kept M2 wires
-  short to new cells placed where fill was, and clock leaves that gained new
-  flops are routed again whole next to the rails (`runs/closure.rst`, Norm
-  floor ECO). No ECO'd top,
-  sign-off of it, `[frozen]` figure, own check on it or hand-off from it
-  exists yet.
+- The ECO's detailed route on a copy of top-31 converged only with a list
+  of kept nets taken from an earlier run's DRC report. As first written, the
+  route stalled near 500 router markers (eco-3: 497 after twelve passes, then
+  a stop with DRT-1231 on a net the patch did not touch): kept M2 wires
+  short to new cells placed where fill was, and kept clock nets carry the
+  tree's double-spacing rule next to the rails. With the rule taken off kept
+  nets (now in the stage) it stalled at 242 (eco-4). With the 132 kept nets
+  of eco-2's report routed again as well, eco-5 routed clean in seven passes
+  (`runs/closure.rst`, Norm floor ECO). The stage does not yet find those
+  nets by itself, so a run from an empty build folder would stall like
+  eco-4.
 - Sign-off's `equiv`, `structure`, `frozen`, `placement` and `crossings` pass
   on the ECO's placed and globally routed database (eco-2), which proves the
   functional patch against the patched RTL. Nothing later than that has been
