@@ -105,6 +105,13 @@ Open for release 1.4:
   (`runs/closure.rst`, Norm floor ECO). The stage does not yet find those
   nets by itself, so a run from an empty build folder would stall like
   eco-4.
+- Eco-5's ECO'd top misses setup by 294.1 ps at SS in the flow's own report,
+  on a path from `ahb_hwdata[19]` to `ahb_hrdata[0]` that release 1.3 does not
+  have: the patch reused a base gate that matched a read-multiplexer node on
+  every random pattern but takes an AHB input. Without the tree's rule the
+  router also moved trunk clock nets, and 13 new pins read up to 338.6 ps of
+  slew against 320 ps. Each needs a change to the stage
+  (`runs/closure.rst`, Norm floor ECO).
 - Sign-off's `equiv`, `structure`, `frozen`, `placement` and `crossings` pass
   on the ECO's placed and globally routed database (eco-2), which proves the
   functional patch against the patched RTL. Nothing later than that has been
