@@ -110,7 +110,13 @@ Open for release 1.4:
   have: the patch reused a base gate that matched a read-multiplexer node on
   every random pattern but takes an AHB input. Without the tree's rule the
   router also moved trunk clock nets, and 13 new pins read up to 338.6 ps of
-  slew against 320 ps. Each needs a change to the stage
+  slew against 320 ps. Sign-off on that top (`--only
+  frozen,equiv,clocks,slack,electrical`) passes frozen (575 cells added, 127
+  removed, 15 resized, 0 moved, 1,268 nets rerouted) and equiv, and fails on
+  that output path, on clock slew (82.0 ps at TT at the new `load_floor`
+  flops, limit 60), on slew at 13 new pins and on four `ahb_hrdata` bits
+  without an output buffer. Hold reads +3.6 ps at FF (the power work keeps
+  +5), port skew 42.6 ps (limit 44.4). Each needs a change to the stage
   (`runs/closure.rst`, Norm floor ECO).
 - Sign-off's `equiv`, `structure`, `frozen`, `placement` and `crossings` pass
   on the ECO's placed and globally routed database (eco-2), which proves the
