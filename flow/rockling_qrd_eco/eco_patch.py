@@ -462,17 +462,12 @@ class Patch:
         self.built = {}            # eco net -> ("db", net name) or ("new", net name)
         self.counter = 0
         self.base_by_signature = {}
-        self.base_by_value = {}
         for net, (name, pin) in base.driver.items():
             master, _ = base.netlist.cells[name]
             if base.kind(master) == "gate":
                 entry = (name, pin, stem(master))
                 self.base_by_signature.setdefault(base.signature(net), []).append(entry)
-                value = base.value(net, functions)
-                if exercised(value):
-                    self.base_by_value.setdefault(value, []).append(entry)
         self.reused = 0
-        self.reused_by_value = 0
 
     def new_net(self):
         self.counter += 1
@@ -546,21 +541,17 @@ class Patch:
 
     def existing(self, net, signature):
         """A net of the routed database that carries the same logic: the output of a gate of the
-        base with the same structural signature, or else with the same word over the random
-        patterns, which still exists there with the same function."""
-        value = self.eco.value(net, self.functions)
-        candidates = [(self.base_by_signature.get(signature, []), False)]
-        if exercised(value):
-            candidates.append((self.base_by_value.get(value, []), True))
-        for entries, by_value in candidates:
-            for name, pin, function in entries:
-                inst = self.placed.inst(name)
-                if inst is not None and stem(inst.getMaster().getName()) == function:
-                    output = self.placed.output_net(inst, pin)
-                    if output is not None:
-                        self.reused += 1
-                        self.reused_by_value += by_value
-                        return ("db", output.getName())
+        base with the same structural signature, which still exists there with the same function.
+        A gate that only agrees over the random patterns is not taken: in eco-5 one such gate
+        (an OR of 28 AHB write-data bits, 1 in every pattern) put a path from ahb_hwdata into
+        ahb_hrdata that the patched netlist does not have."""
+        for name, pin, function in self.base_by_signature.get(signature, []):
+            inst = self.placed.inst(name)
+            if inst is not None and stem(inst.getMaster().getName()) == function:
+                output = self.placed.output_net(inst, pin)
+                if output is not None:
+                    self.reused += 1
+                    return ("db", output.getName())
         return None
 
     def leaf(self, signature):
@@ -1003,14 +994,12 @@ def main():
         "reconnections": patch.reconnections,
         "clocks": clocks,
         "gates_reused": patch.reused,
-        "gates_reused_by_value": patch.reused_by_value,
         "sinks_same_by_value": by_value,
     }
     with open(arguments.patch, "w") as out:
         json.dump(result, out, indent=1)
     print(f"ECO-PATCH: {len(patch.cells)} cells to add ({len(new_flops)} registers), "
-          f"{len(patch.reconnections)} pins to reconnect, {patch.reused} gates of the base reused "
-          f"({patch.reused_by_value} by their logic)")
+          f"{len(patch.reconnections)} pins to reconnect, {patch.reused} gates of the base reused")
 
     # The database is changed from the written list alone.
     with open(arguments.patch) as listing:
