@@ -75,3 +75,4 @@ eco-2,rockling_qrd,norm floor patch on a copy of top-31 with the DRT-1231 retry 
 eco-3,rockling_qrd,eco-2's global route at 8 threads,5_2_route,,,,,497,,,,"same markers as eco-2 pass for pass, then on: 2979, 716, 666, 546, 530, 520, 514, 513, 507, 502, 499, 497; about 2.5 min a pass from the third; stopped in the thirteenth pass by DRT-1231 on the SE pin of u_ingest.g_stage[1].u_stage.entries[1][2], another net the patch did not touch, and the run ended there"
 eco-4,rockling_qrd,eco-2's global route with the non-default rule taken off the 105 kept nets that had one,5_2_route,,,,,242,,,,"7 threads; markers by pass 2794, 452, 409, 304, 289, 279, 267, 267, 267, 253, 253, 250, 246, 242, 242; stopped"
 eco-5,rockling_qrd,eco-2's patch with the rule off kept nets and eco-2's 132 kept nets near new cells routed again,6_final,-294.1,,5.1,,0,,,,"6 threads for the route (20.5 min, markers 2618, 190, 104, 10, 6, 6, 0), 8 for the final steps; flow figures: setup -294.1 ps at SS on ahb_hwdata[19] to ahb_hrdata[0] (a base gate reused by its random-pattern value adds a path from an AHB input), hold +5.1 ps at FF; 575 cells added, 127 removed, 15 resized, 0 moved; 568 nets rerouted, 106 outside the changed set (trunk clock nets among them); slew up to 338.6 ps at new scan pins"
+eco-6,rockling_qrd,patch with reuse by structure only on a copy of top-31 and eco-2's 132 kept nets,5_2_route,,,,,42,,,,"7 threads; 585 cells added (59 base gates reused), 148 removed, 913 nets changed; markers by pass 2636, 230, 188, 84, 53, 53, 42, 42, 42, 42; stopped: eco-2's kept-net list no longer matches the new cells' places"

@@ -104,7 +104,8 @@ Open for release 1.4:
   of eco-2's report routed again as well, eco-5 routed clean in seven passes
   (`runs/closure.rst`, Norm floor ECO). The stage does not yet find those
   nets by itself, so a run from an empty build folder would stall like
-  eco-4.
+  eco-4. Eco-6, with the patch changed (below) and eco-2's list, stalled at
+  42 markers, because the list must come from the same run's placement.
 - Eco-5's ECO'd top misses setup by 294.1 ps at SS in the flow's own report,
   on a path from `ahb_hwdata[19]` to `ahb_hrdata[0]` that release 1.3 does not
   have: the patch reused a base gate that matched a read-multiplexer node on
@@ -117,7 +118,9 @@ Open for release 1.4:
   flops, limit 60), on slew at 13 new pins and on four `ahb_hrdata` bits
   without an output buffer. Hold reads +3.6 ps at FF (the power work keeps
   +5), port skew 42.6 ps (limit 44.4). Each needs a change to the stage
-  (`runs/closure.rst`, Norm floor ECO).
+  (`runs/closure.rst`, Norm floor ECO). The patch now reuses base gates by
+  structure only, which removes that kind of path; no routed top has been
+  made with it yet.
 - Sign-off's `equiv`, `structure`, `frozen`, `placement` and `crossings` pass
   on the ECO's placed and globally routed database (eco-2), which proves the
   functional patch against the patched RTL. Nothing later than that has been
