@@ -141,14 +141,16 @@ check-channels-negative:
 # HOLD BUFFERS
 # A record, not a limit: the top's hold buffers by the endpoint that they serve and by the clock
 # leaves of the registers at both ends. The floorplan database holds none, so the report must
-# fail there by its own verdict.
+# fail there by its own verdict. The ECO'd top has no floorplan database of its own, so its run
+# reads the base top's (HOLD_NEGATIVE_DATABASE in scripts/signoff.mk).
 HOLD_STAGE ?= 6_final
+HOLD_NEGATIVE_DATABASE ?= $(CHECKS_TOP)/2_floorplan.odb
 report-hold-buffers:
 	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/hold_buffers.py $(CHECKS_TOP)/$(HOLD_STAGE).odb
 
 report-hold-buffers-negative:
 	mkdir -p $(CHECKS_BUILD)/hold_buffers_negative
-	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/hold_buffers.py $(CHECKS_TOP)/2_floorplan.odb \
+	cd $(CHECKS_ROOT) && $(OPENROAD) -exit -no_splash -python scripts/hold_buffers.py $(HOLD_NEGATIVE_DATABASE) \
 	  > $(CHECKS_BUILD)/hold_buffers_negative/report.log 2>&1; \
 	status=$$?; cat $(CHECKS_BUILD)/hold_buffers_negative/report.log; \
 	test $$status -eq 1 && grep -q "^FAIL hold_buffers: no cell named hold" $(CHECKS_BUILD)/hold_buffers_negative/report.log

@@ -17,7 +17,8 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_RELEASE_BUILD := $(CURDIR)/build/signoff_release
 ECO_TOP := $(ROCKLING_QRD_WORK)/results/asap7/rockling_qrd/eco
 ECO_CHECKS := CHECKS_TOP=$(ECO_TOP) HANDOFF_TOP_RESULTS=$(ECO_TOP) \
-  SCAN_STAGE=6_final CLOCK_STAGE=6_final CHANNEL_STAGE=6_final
+  SCAN_STAGE=6_final CLOCK_STAGE=6_final CHANNEL_STAGE=6_final \
+  HOLD_NEGATIVE_DATABASE=$(ROCKLING_QRD_RESULTS)/2_floorplan.odb
 
 SIGNOFF_OWN_CHECKS := check-four-state-eco check-four-state-negative \
   check-scan-tile check-scan-top check-scan-negative \

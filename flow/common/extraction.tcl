@@ -24,3 +24,20 @@ proc set_cut_resistances {} {
   }
   utl::info FLW 958 "Cut resistances for extraction: [join [lmap {layer ohms} $values { format {%s %.1f} $layer $ohms }] {, }] ohm."
 }
+
+# EXTRACTED PARASITICS FOR BOTH CORNERS
+# The kit's extraction of the loaded database, written to spef and read back for the slow and
+# the fast corner (OpenSTA reads extracted parasitics only from a SPEF file). Release 1.3's
+# routed ECO scripts (eco_hold.tcl, eco_vt.tcl) carry the same lines and are kept as they are.
+proc extract_both_corners { spef } {
+  if { ![info exists ::env(RCX_RULES)] || $::env(RCX_RULES) eq "" } {
+    utl::error FLW 900 "The extraction needs the kit's extraction rules (RCX_RULES)."
+  }
+  set_cut_resistances
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set_propagated_clock [all_clocks]
+}

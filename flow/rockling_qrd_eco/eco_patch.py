@@ -687,9 +687,10 @@ class Applier:
                 self.changed.add(input_net.getName())
                 work.append(input_net)
 
-    def place(self):
+    def place(self, fixed=()):
         """A first place for every new cell: the mean of the cells and ports it connects to,
-        found again while new cells move, as a start for legalization."""
+        found again while new cells move, as a start for legalization. Cells named in fixed
+        keep the places that they have."""
         def point(iterm):
             inst = iterm.getInst()
             if inst.getName() in self.new_cells:
@@ -704,6 +705,8 @@ class Applier:
         core = self.block.getCoreArea()
         for _ in range(40):
             for name, inst in self.new_cells.items():
+                if name in fixed:
+                    continue
                 xs, ys = [], []
                 for net in nets[name]:
                     points = [point(t) for t in net.getITerms() if t.getInst().getName() != name]
@@ -746,9 +749,8 @@ class Applier:
                         work.append((output.getNet(), parity ^ (1 if "INV" in master else 0)))
         return leaves
 
-    def clocks_and_chains(self):
+    def clocks_and_chains(self, radius_um):
         leaves_by_root = {}
-        chained = {}
         added = {}
         self.clock_choice = {}
         for cell, signature in sorted(self.patch["clocks"].items()):
@@ -776,19 +778,53 @@ class Applier:
                         box = flop.getBBox()
                         distance = abs((box.xMin() + box.xMax()) / 2 - x) + abs((box.yMin() + box.yMax()) / 2 - y)
                         if best is None or distance < best[0]:
-                            best = (distance, leaf, flop)
+                            best = (distance, leaf)
                 if best is not None:
                     break
             if best is None:
                 fail(f"no clock leaf of {signature} for {cell}")
-            _, leaf, neighbour = best
+            _, leaf = best
             added[leaf] = added.get(leaf, 0) + 1
             self.connect(self.new_cells[cell].findITerm("CLK"), self.net(leaf))
             self.clock_choice[cell] = leaf
-            chained.setdefault(neighbour.getName(), []).append((best[0], cell))
+
+        # A new register stays within radius_um of its leaf's driver, on the line to the place
+        # that its data pins give it: the tree's leaves are not repaired after the ECO, and a
+        # register placed by its data alone came 75 um from its leaf buffer in run eco-5, where its
+        # clock pin read 82 ps of slew against 60. The new logic then takes its places again
+        # around the registers' places.
+        radius = radius_um * self.block.getDbUnitsPerMicron()
+        for cell, leaf in sorted(self.clock_choice.items()):
+            drivers = [t for t in self.net(leaf).getITerms() if t.isOutputSignal()]
+            if len(drivers) != 1:
+                fail(f"clock leaf {leaf} of {cell} has {len(drivers)} drivers")
+            box = drivers[0].getInst().getBBox()
+            dx, dy = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+            x, y = self.positions[cell]
+            distance = ((x - dx) ** 2 + (y - dy) ** 2) ** 0.5
+            if distance > radius:
+                x, y = dx + (x - dx) * radius / distance, dy + (y - dy) * radius / distance
+            self.positions[cell] = (x, y)
+        self.place(fixed=set(self.clock_choice))
 
         # Each new register goes into the chain just ahead of its nearest register on the same
         # clock leaf, the farthest first, so no chain changes its ends.
+        chained = {}
+        for cell, leaf in sorted(self.clock_choice.items()):
+            x, y = self.positions[cell]
+            best = None
+            for iterm in self.net(leaf).getITerms():
+                flop = iterm.getInst()
+                if flop.getName() in self.new_cells or not iterm.isInputSignal() \
+                        or not flop.getMaster().getName().startswith(SCAN_FLOP):
+                    continue
+                box = flop.getBBox()
+                distance = abs((box.xMin() + box.xMax()) / 2 - x) + abs((box.yMin() + box.yMax()) / 2 - y)
+                if best is None or distance < best[0]:
+                    best = (distance, flop)
+            if best is None:
+                fail(f"clock leaf {leaf} of {cell} clocks no register of the base")
+            chained.setdefault(best[1].getName(), []).append((best[0], cell))
         self.scan_inserted = {}
         for neighbour_name, group in sorted(chained.items()):
             neighbour = self.block.findInst(neighbour_name)
@@ -919,6 +955,8 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--applied", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--leaf-radius", type=float, default=10.0,
+                        help="largest distance in um from a new register to its clock leaf's driver")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     arguments = parser.parse_args()
 
@@ -1007,7 +1045,7 @@ def main():
     applier = Applier(block, written)
     applier.logic()
     applier.place()
-    applier.clocks_and_chains()
+    applier.clocks_and_chains(arguments.leaf_radius)
     applied = applier.record()
     with open(arguments.applied, "w") as out:
         json.dump(applied, out, indent=1)

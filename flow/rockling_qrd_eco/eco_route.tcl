@@ -2,17 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_eco_patch.odb 5_0_eco_patch.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-proc read_lines { path } {
-  set channel [open $path]
-  set lines [lsearch -all -inline -not -exact [split [read $channel] "\n"] ""]
-  close $channel
-  return $lines
-}
-
-proc elapsed { start } {
-  return [format %.1f [expr { ([clock milliseconds] - $start) / 60000.0 }]]
-}
+source [file join [file dirname [info script]] eco_nets.tcl]
 
 set new_cells {}
 foreach name [read_lines $::env(RESULTS_DIR)/5_0_eco_applied_cells.txt] {
@@ -24,11 +14,7 @@ foreach name [read_lines $::env(RESULTS_DIR)/5_0_eco_applied_cells.txt] {
 }
 set changed_nets [read_lines $::env(RESULTS_DIR)/5_0_eco_applied_nets.txt]
 
-# ROUTING LAYERS
-# As in the top's own global route.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+eco_routing_layers
 
 # PLACEMENT
 set start [clock milliseconds]
@@ -68,45 +54,110 @@ dict for {name entry} $old_insts {
   dict set masters $name [[lindex $entry 0] getMaster]
 }
 
-estimate_parasitics -placement
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length 120
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-set kept 0
-set restored 0
-dict for {name master} $masters {
-  set inst [lindex [dict get $old_insts $name] 0]
-  if { [$inst getMaster] ne $master } {
-    if { [[$inst getMaster] getWidth] == [$master getWidth] } {
-      incr kept
-    } else {
+# OUTPUT PORTS THAT THE PATCH DRIVES
+# Every output of the base leaves through a buffer of the flow's port step (or a tie cell, for
+# the constant ones). An output whose net the patch drives gets such a buffer at its pin, of the
+# base's own port-buffer cell; in run eco-5 four ahb_hrdata bits that release 1.3 ties low met
+# the new logic directly, and sign-off's port_buffers failed.
+set port_buffer_master ""
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match "output*" [[$iterm getInst] getName]] } {
+      set port_buffer_master [[[$iterm getInst] getMaster] getName]
+      break
+    }
+  }
+  if { $port_buffer_master ne "" } {
+    break
+  }
+}
+if { $port_buffer_master eq "" } {
+  utl::error FLW 918 "No output buffer of the base's port step found."
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || ![dict exists $touchable [$net getName]] } {
+    continue
+  }
+  set drivers [lsearch -all -inline -regexp [lmap iterm [$net getITerms] {
+    expr { [$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : "" }
+  }] {.}]
+  if { [llength $drivers] == 1 && [lindex $drivers 0] eq $port_buffer_master } {
+    continue
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) }]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $port_buffer_master -net [get_nets [$net getName]] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name output -net_name eco_output_net
+  dict set touchable [[$bterm getNet] getName] 1
+  incr port_buffers
+}
+utl::info FLW 919 "$port_buffers output ports that the patch drives take a $port_buffer_master."
+
+# Repair buffers the new nets on the first places, and again on the legalized places with the
+# placement's parasitics, since a net that repair judged on a first place came out up to 338.6 ps
+# of slew against 320 once routed (run eco-5). Setup and hold repair follow on the legalized
+# places: without them the new compare into u_score.partial_meets_floor missed setup by 103 ps at
+# SS before the routed ECO's Vt swaps, which then took the margin of a base path in the score
+# unit (run eco-9). Setup repair neither clones gates, swaps pins nor removes buffers, which
+# would change base nets. Each round is legalized with every base cell locked, and every base
+# cell that repair resized is put back, so that the base's cells stay as they were; the routed
+# ECO (eco_hold.tcl) swaps them after the route.
+proc restore_and_legalize { } {
+  upvar #0 masters masters old_insts old_insts
+  set restored 0
+  dict for {name master} $masters {
+    set inst [lindex [dict get $old_insts $name] 0]
+    if { [$inst getMaster] ne $master } {
       $inst swapMaster $master
       incr restored
     }
   }
-}
-utl::info FLW 996 "Repair resized $kept base cells within their footprint and $restored put back."
-
-# Every cell of the base is locked, so that legalization moves the new cells alone.
-dict for {name entry} $old_insts {
-  lassign $entry inst status
-  if { $status eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
+  utl::info FLW 996 "Repair resized $restored base cells; each is put back."
+  # Every cell of the base is locked, so that legalization moves the new cells alone.
+  dict for {name entry} $old_insts {
+    lassign $entry inst status
+    if { $status eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+  dict for {name entry} $old_insts {
+    lassign $entry inst status
+    if { $status eq "PLACED" } {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
+
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length 120
+restore_and_legalize
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length 120
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+set second [expr { [llength [$block getInsts]] - $cells_before }]
+utl::info FLW 920 "Repair on the legalized places added $second cells."
+restore_and_legalize
 
 foreach net $held_nets {
   $net setDoNotTouch 0
-}
-dict for {name entry} $old_insts {
-  lassign $entry inst status
-  if { $status eq "PLACED" } {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 # Cells that repair added are new too. They take the ECO's prefix, so that the reports
@@ -123,13 +174,10 @@ utl::info FLW 991 "Placement: [dict size $new_cells] new cells, $added of them f
 orfs_write_db $::env(RESULTS_DIR)/5_1_eco_place.odb
 
 # NETS TO ROUTE
-# Only nets whose pins changed lose their wires: those of the patch and every net of a new cell.
-# Kept nets named in 5_1_eco_extra_nets.txt, where it exists, are routed again too: nets whose
-# kept wires short to new cells, read from an earlier route's DRC report.
+# Only nets whose pins changed lose their wires: those of the patch and every net of a new cell,
+# and kept nets whose wires lie over a new cell (nets_over_cells).
 set reroute {}
-set extra_file $::env(RESULTS_DIR)/5_1_eco_extra_nets.txt
-set extra_nets [expr { [file exists $extra_file] ? [read_lines $extra_file] : {} }]
-foreach name [concat $changed_nets $extra_nets] {
+foreach name $changed_nets {
   set net [$block findNet $name]
   if { $net ne "NULL" && ![$net isSpecial] } {
     dict set reroute $name $net
@@ -143,10 +191,11 @@ dict for {name inst} $new_cells {
     }
   }
 }
-# The global router of an incremental route takes up only nets whose pins moved since it began,
-# and these nets changed in other sessions or before it began. Each is therefore made again
-# inside it: its pins move to a new net of the same name, type and rule, and the old net goes,
-# with its wires and guides.
+set over [nets_over_cells $block [dict values $new_cells] $reroute 0.02]
+foreach net $over {
+  dict set reroute [$net getName] $net
+}
+utl::info FLW 929 "[llength $over] kept nets lie over new cells and are routed again."
 set start [clock milliseconds]
 global_route -start_incremental
 set destroyed 0
@@ -154,23 +203,7 @@ dict for {name net} $reroute {
   if { [$net getWire] ne "NULL" } {
     incr destroyed
   }
-  set sig_type [$net getSigType]
-  set rule [$net getNonDefaultRule]
-  set fresh [odb::dbNet_create $block "${name}_eco_rebuilt"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-  $fresh setSigType $sig_type
-  if { $rule ne "NULL" } {
-    $fresh setNonDefaultRule $rule
-  }
+  rebuild_net $block $net
 }
 set channel [open $::env(RESULTS_DIR)/5_1_eco_rerouted_nets.txt w]
 puts $channel [join [dict keys $reroute] "\n"]
@@ -204,18 +237,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 998 "Guides cleared on $cleared nets that keep their wires."
 
-# A kept clock net's non-default rule (double spacing) is checked again wherever the router works
-# near it, and its wires, routed under the base's own route, then read as spacing violations to the
-# rails that the router cannot clear (about 200 of eco-2's 520 markers). Kept nets lose the rule;
-# their wires stay as they are.
-set relaxed 0
-foreach net [$block getNets] {
-  if { [$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
-    incr relaxed
-  }
-}
-utl::info FLW 917 "Non-default rule taken off $relaxed kept nets."
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 utl::info FLW 995 "ECO placement and global route complete."

@@ -50,20 +50,32 @@ rockling_qrd_eco-patch:
 # peaked at 16.9 GB over the pass (norm-floor run).
 ROCKLING_QRD_ECO_MALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
-# A detailed route that stops on a pin without an access point (DRT-1231) is run again, up to
-# three times, after those pins' nets lose their wires (eco_access.tcl).
+# The detailed route runs in two rounds (eco_detail_route.tcl). The held round holds every net
+# that keeps its wires; if it stops on a pin without an access point (DRT-1231), or ends with
+# markers that name held nets, it is run again, up to four times in all, after those nets lose
+# their wires (eco_access.tcl). The open round, with no net held, then mends what the held
+# round's checks left out; what it leaves is written, and sign-off's routing check judges it.
+ROCKLING_QRD_ECO_DR_END_ITER ?= 20
+ROCKLING_QRD_ECO_DR = $(if $(ROCKLING_QRD_ECO_MALLOC),LD_PRELOAD=$(ROCKLING_QRD_ECO_MALLOC)) \
+  $(ROCKLING_QRD_ECO_ORFS) run RUN_SCRIPT=$(ROCKLING_QRD_ECO_DIR)/eco_detail_route.tcl \
+  ROCKLING_QRD_ECO_DR_END_ITER=$(ROCKLING_QRD_ECO_DR_END_ITER)
 define rockling_qrd_eco_detail_route
-	for attempt in 1 2 3; do \
-	  $(if $(ROCKLING_QRD_ECO_MALLOC),LD_PRELOAD=$(ROCKLING_QRD_ECO_MALLOC)) \
-	    $(ROCKLING_QRD_ECO_ORFS) run RUN_SCRIPT=$(ROCKLING_QRD_ECO_DIR)/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_2_route; \
-	  test -s $(ROCKLING_QRD_ECO_RESULTS)/5_2_route.odb -a $(ROCKLING_QRD_ECO_RESULTS)/5_2_route.odb -nt $(ROCKLING_QRD_ECO_RESULTS)/5_1_grt.odb && exit 0; \
-	  cp $(ROCKLING_QRD_ECO_LOGS)/5_2_route.log $(ROCKLING_QRD_ECO_LOGS)/5_2_route_stopped_$$attempt.log; \
-	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ROCKLING_QRD_ECO_LOGS)/5_2_route.log \
-	    > $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_access_pins.txt; \
-	  test -s $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_access_pins.txt || exit 1; \
+	for attempt in 1 2 3 4; do \
+	  rm -f $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt; \
+	  $(ROCKLING_QRD_ECO_DR) ROCKLING_QRD_ECO_DR_ROUND=held RUN_LOG_NAME_STEM=5_2_route_held; \
+	  test -s $(ROCKLING_QRD_ECO_RESULTS)/5_2_route_held.odb -a $(ROCKLING_QRD_ECO_RESULTS)/5_2_route_held.odb -nt $(ROCKLING_QRD_ECO_RESULTS)/5_1_grt.odb && break; \
+	  cp $(ROCKLING_QRD_ECO_LOGS)/5_2_route_held.log $(ROCKLING_QRD_ECO_LOGS)/5_2_route_held_again_$$attempt.log; \
+	  test $$attempt -lt 4 || exit 1; \
+	  if ! test -s $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt; then \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/pin:\1/p' $(ROCKLING_QRD_ECO_LOGS)/5_2_route_held.log \
+	      > $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt; \
+	  fi; \
+	  test -s $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt || exit 1; \
 	  $(ROCKLING_QRD_ECO_ORFS) run RUN_SCRIPT=$(ROCKLING_QRD_ECO_DIR)/eco_access.tcl RUN_LOG_NAME_STEM=5_1_eco_access_$$attempt; \
 	  grep -q "FLW-0985" $(ROCKLING_QRD_ECO_LOGS)/5_1_eco_access_$$attempt.log || exit 1; \
-	done; exit 1
+	done; \
+	$(ROCKLING_QRD_ECO_DR) ROCKLING_QRD_ECO_DR_ROUND=open RUN_LOG_NAME_STEM=5_2_route; \
+	test -s $(ROCKLING_QRD_ECO_RESULTS)/5_2_route.odb -a $(ROCKLING_QRD_ECO_RESULTS)/5_2_route.odb -nt $(ROCKLING_QRD_ECO_RESULTS)/5_2_route_held.odb
 endef
 
 rockling_qrd_eco-route:
@@ -76,11 +88,20 @@ rockling_qrd_eco-detail-route:
 	$(rockling_qrd_eco_detail_route)
 
 # FINAL STEPS
-# The flow's own end for the variant: the routed ECO of eco_hold.tcl (trunk balance, hold, setup
-# and port registers), the final report and the GDS, from 6_1_fill.odb.
+# The capturing registers of the last setup misses to a faster Vt (eco_setup.tcl; its analysis on
+# one thread, as the routed ECO's own, since on four threads it stopped with signal 11 after the
+# extraction in run eco-12), then the
+# flow's own end for the variant: the routed ECO of eco_hold.tcl (trunk balance, hold, setup and
+# port registers), the final report and the GDS, from 6_1_fill.odb.
 ROCKLING_QRD_ECO_FINAL_FILES := 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc
 
 rockling_qrd_eco-final:
+	$(ROCKLING_QRD_ECO_ORFS) run RUN_SCRIPT=$(ROCKLING_QRD_ECO_DIR)/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup_analysis \
+	  ROCKLING_QRD_ECO_SETUP=analysis NUM_CORES=1
+	grep -q "FLW-0803" $(ROCKLING_QRD_ECO_LOGS)/6_0_eco_setup_analysis.log
+	$(ROCKLING_QRD_ECO_ORFS) run RUN_SCRIPT=$(ROCKLING_QRD_ECO_DIR)/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup_apply \
+	  ROCKLING_QRD_ECO_SETUP=apply
+	grep -q "FLW-0805" $(ROCKLING_QRD_ECO_LOGS)/6_0_eco_setup_apply.log
 	$(ROCKLING_QRD_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	for file in $(ROCKLING_QRD_ECO_FINAL_FILES); do \
 	  test -s $(ROCKLING_QRD_ECO_RESULTS)/$$file || { echo "FAIL rockling_qrd_eco-final: no $$file"; exit 1; }; \
