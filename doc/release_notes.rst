@@ -5,10 +5,10 @@ Release 1.4 (in preparation)
 ----------------------------
 
 Release 1.4 is to be release 1.3 with the norm floor, a late functional
-change made as an ECO on release 1.3's routed top. It is not released. On a copy of
-release 1.3's top the ECO's detailed route converged only with a list of
-kept nets taken from an earlier route's report, which the stage does not yet
-make by itself, so there is no release run yet.
+change made as an ECO on release 1.3's routed top. It is not released, and
+there is no release run yet. On a copy of release 1.3's top the ECO stage as
+it stands routes clean by itself and moves no kept net (run eco-11,
+``runs/closure.rst``, Norm floor ECO).
 
 - NORM_FLOOR (AHB-Lite 0x28, RW, reset 0) ends a selection once the best
   remaining candidate's residual norm falls below it, with a result of the

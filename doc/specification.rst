@@ -887,11 +887,17 @@ LEF and Liberty views are release 1.3's.
   ``tests/cases/``.
 - The ECO stage starts from the base top's routed database of the same run.
   The changed logic's cells are removed and the new cells placed near the
-  logic they join, with every other cell locked. Only the nets whose pins
-  changed lose their wires and are routed again. The new flops join an
-  existing scan chain of their clock and hang on the top's clock tree.
-- The stage then runs the flow's own setup, hold and port-register steps on
-  the routed database, fill, the GDS and the hand-off views.
+  logic they join, with every other cell locked; a new flop stays within
+  10 um of the clock leaf that it hangs on. An output port that the new logic
+  drives gets a port buffer as the base's other outputs have. Only the nets
+  whose pins changed, and kept nets whose lower wires lie over a new cell,
+  lose their wires and are routed again; every other net is held in place
+  while the new nets are routed, and a second routing pass mends the spacing
+  between new and kept wires. The new flops join an existing scan chain of
+  their clock and hang on the top's clock tree.
+- The stage then swaps the capturing flops of setup checks under 10 ps to a
+  faster Vt, runs the flow's own setup, hold and port-register steps on the
+  routed database, fill, the GDS and the hand-off views.
 - The ECO's sign-off configuration includes the top's locked limits and adds a
   ``[frozen]`` table against the base's routed database (ports, pins, pin
   order, outline, placement and clock tree, with the ECO's own cells as
@@ -910,37 +916,45 @@ ECO size goals
 ~~~~~~~~~~~~~~
 
 The goals come from the norm-floor patch applied to release 1.3's routed top
-(closure record, Norm floor ECO):
+(closure record, Norm floor ECO). They were set from the first trials
+(eco-2 and eco-5); the stage as it stands gave the eco-11 column's figures
+in sign-off of run eco-11:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - trial
+     - eco-2 and eco-5
+     - eco-11
      - goal
      - derivation
    * - ``cells_added``
      - 575 (548 of the patch, 27 of repair)
+     - 612 (585 of the patch; 4 port buffers, 11 repair and 12 hold buffers)
      - at most 700
      - 101 flops, the 36-bit compare, the AHB read and decode logic and the
        copied cones of 253 changed sinks, with 20% for repair after the final
        steps
    * - ``cells_removed``
      - 127
+     - 148
      - at most 160
      - the base gates of the changed cones that nothing else reads, with 25%
    * - ``cells_resized``
-     - 0 before the final steps
+     - 0 before the final steps, 15 after (eco-5)
+     - 20
      - at most 100
      - Vt swaps of the final setup, hold and port-register steps (release
        1.3's base needed 30) on the new paths as well
    * - ``cells_moved``
      - 0 (every base cell locked)
      - 0
+     - 0
      - legalization moves only new cells
    * - ``nets_rerouted``
-     - 459 before the detailed route, 906 planned
+     - 459 before the detailed route; 1,268 after it (eco-5)
+     - 1,499
      - at most 2,000
-     - the nets whose pins changed, and up to as many neighbours that the
-       detailed router moves off the new cells
+     - the nets whose pins changed, and up to as many kept nets whose wires
+       lie over new cells (421 in eco-11)
 

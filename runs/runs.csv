@@ -68,7 +68,7 @@ top-29,rockling_qrd,83cc71d,6_final,6.0,,6.3,0,0,6454.5,,45248,run of make signo
 top-29p,rockling_qrd,d88055a with a port-skew step in the routed ECO (not kept) on top-29's 6_1_fill.odb,6_final,6.0,,6.3,,,,,,"first port-skew step: 254 port registers (sign-off 259) at mean 406.5 ps at SS in the flow's session with the earliest 24.4 ps ahead and the latest 38.5 ps behind, where sign-off reads mean 428.2 ps and u_result.spare_valid 46.0 ps ahead; no swap made; step not kept"
 top-30,rockling_qrd,4dbae46 (final stage) on top-29's 6_1_fill.odb with tile-24's views,6_final,6.0,,6.3,,,,,,port-register step in the routed ECO with sign-off's reference (mean over all 6816 registers at 428.2 ps at SS after the other swaps; u_result.spare_valid 46.0 ps ahead): 6 clock drivers a Vt slower; signoff --only clocks and timing passes: port skew 33.9 ps at SS (u_sequencer.state[2]); 24.2 at TT; 18.2 at FF; clock slew 52.8 ps; setup +6.0 and hold +6.3 ps unchanged
 tile-26,qrd_tile,4dbae46,6_final,6.4,,11.9,,0,4474.9,59.8,32064,release run of release 1.3 (make signoff of 4dbae46 from an empty build folder on a clean checkout); views and netlist equal to tile-25; SIGNOFF PASS with --record and --release: 3.4755 mW on the workload (goal 3.6); clock skew 54.1 ps; port skew 27.3 ps; IR 0.15%; every own check passes
-top-31,rockling_qrd,4dbae46,6_final,5.6,,6.3,0,0,6454.5,72.3,45248,release run of release 1.3: netlist and places after the tree as top-29, four late clock buffers numbered differently (tree hook sorted pins by address); detailed routing differed (setup -9.5 ps at SS before the routed ECO; top-29 -12.4); ECO: 24 faster-Vt swaps for setup and the port-register step (6 clock drivers to a slower Vt); SIGNOFF PASS with --record and --release: 53.96 mW on the workload (goal 100; tiles 27.80 and banks 22.21 of it); 3.947 mW in the own cells (goal 9.5); port skew 33.9 ps; clock skew 76.1 ps; clock slew 52.8 ps; slew worst 297.9 ps; IR 0.27%; array skew 98.6 ps at SS and 55.0 at FF; tile pins 200.9 to 219.6 ps; every own check passes; make handoff passes
+top-31,rockling_qrd,4dbae46,6_final,5.6,,6.3,0,0,6454.5,72.3,45248,"release run of release 1.3: netlist and places after the tree as top-29, four late clock buffers numbered differently (tree hook sorted pins by address); detailed routing differed (setup -9.5 ps at SS before the routed ECO; top-29 -12.4); ECO: 24 faster-Vt swaps for setup and the port-register step (6 clock drivers to a slower Vt); SIGNOFF PASS with --record and --release: 53.96 mW on the workload (goal 100; tiles 27.80 and banks 22.21 of it); 3.947 mW in the own cells (goal 9.5); port skew 33.9 ps; clock skew 76.1 ps; clock slew 52.8 ps; slew worst 297.9 ps; IR 0.27%; array skew 98.6 ps at SS and 55.0 at FF; tile pins 200.9 to 219.6 ps; every own check passes; make handoff passes"
 eco-trial,rockling_qrd,stand-in change on a copy of top-31,5_1_grt,,,,,,,,,"ECO stage with a stand-in change (32-bit register into the core, one compare): 96 flops, 496 patch cells and 85 repair cells added, 94 removed, 830 nets to route (249 with wires); detailed route stopped over the memory budget at 20% of the first pass (glibc allocator, 19.9 GB)"
 eco-1,rockling_qrd,norm floor patch (eco/rtl.patch) on a copy of top-31,5_2_route,,,,,,,,,"101 flops, 548 patch cells and 27 repair cells added, 127 removed, 906 nets to route (331 with wires); detailed route stopped after 47 min in its third pass with DRT-1231 on a net the patch did not touch"
 eco-2,rockling_qrd,norm floor patch on a copy of top-31 with the DRT-1231 retry and rebuilt nets,5_2_route,,,,,514,,,,"4 threads; router markers by pass 2979, 716, 666, 546, 530, 520, 514; stopped in the ninth pass; shorts of kept M2 wires with new cells and clock leaves routed again next to the rails"
@@ -76,3 +76,11 @@ eco-3,rockling_qrd,eco-2's global route at 8 threads,5_2_route,,,,,497,,,,"same 
 eco-4,rockling_qrd,eco-2's global route with the non-default rule taken off the 105 kept nets that had one,5_2_route,,,,,242,,,,"7 threads; markers by pass 2794, 452, 409, 304, 289, 279, 267, 267, 267, 253, 253, 250, 246, 242, 242; stopped"
 eco-5,rockling_qrd,eco-2's patch with the rule off kept nets and eco-2's 132 kept nets near new cells routed again,6_final,-294.1,,5.1,,0,,,,"6 threads for the route (20.5 min, markers 2618, 190, 104, 10, 6, 6, 0), 8 for the final steps; flow figures: setup -294.1 ps at SS on ahb_hwdata[19] to ahb_hrdata[0] (a base gate reused by its random-pattern value adds a path from an AHB input), hold +5.1 ps at FF; 575 cells added, 127 removed, 15 resized, 0 moved; 568 nets rerouted, 106 outside the changed set (trunk clock nets among them); slew up to 338.6 ps at new scan pins"
 eco-6,rockling_qrd,patch with reuse by structure only on a copy of top-31 and eco-2's 132 kept nets,5_2_route,,,,,42,,,,"7 threads; 585 cells added (59 base gates reused), 148 removed, 913 nets changed; markers by pass 2636, 230, 188, 84, 53, 53, 42, 42, 42, 42; stopped: eco-2's kept-net list no longer matches the new cells' places"
+eco-7,rockling_qrd,stage with kept nets over new cells found by the wires' shapes and every kept net held during the detailed route; copy of top-31,6_final,4.3,,6.3,,,,,,"8 threads; 442 kept nets over new cells, 1382 nets routed (770 with wires removed); first route stopped at its end with DRT-0300 (stored access points on held pins), then held route clean in 4.6 min (1329, 213, 109, 5, 1, 1, 0); 612 cells added, 148 removed, 22 resized, 0 moved, 0 nets rerouted outside the routed set; sign-off --only logic,layout,timing,goals,levels: routing fails on 50 corner-spacing and end-of-line misses between new and held wires, the rest passes (setup +4.26 ps, hold +6.32 ps)"
+eco-8,rockling_qrd,eco-7's held route and an open round with the tree's rule off every net,6_final,,,,,0,,,,"8 threads; open round 32, 32, 32, 32, 0 markers in 15.1 min; the 105 nets with the rule written back without it (TAPER wires in the same places): 102 nets counted as rerouted outside the set"
+eco-9,rockling_qrd,clock nets left out of the nets over new cells; obstructions for the rule's spacing around held nets from M4 up; open round with the rule off,6_final,3.2,,6.3,,0,,,,"8 threads; 423 kept nets over new cells, 914 obstructions; held round 1166, 141, 67, 9, 9, 0 in 6.2 min; open round 11, 11, 11, 11, 0 in 14.1 min; setup -103.1 ps at SS before the routed ECO (compare into u_score.partial_meets_floor), +3.17 ps after it (u_score.score[51])"
+eco-10,rockling_qrd,eco-9's held route and an open round holding the 105 nets with the rule and their obstructions,5_2_route,,,,,,,,,"8 threads; 601 markers at 80% of the first pass (kept plain nets beside the trunk against the obstructions); stopped"
+eco-11,rockling_qrd,the stage as committed: setup and hold repair on the legalized places; open round holding the 105 nets with the rule; setup step for capturing flops; copy of top-31,6_final,6.6,,6.3,,0,,,,"8 threads; 421 kept nets over new cells, 1361 nets routed (749 with wires removed); held round 1192, 174, 87, 9, 9, 0 in 5.9 min; open round 15, 15, 15, 0 in 14.7 min; setup step 3 flops to SLVT; routed ECO 2 hold and 23 setup swaps; 612 cells added, 148 removed, 20 resized, 0 moved; 740 nets rerouted, none outside the routed set"
+eco-12,rockling_qrd,eco-9's route with the setup step,6_final,5.9,,6.3,,,,,,"4 threads for the final steps; setup step 4 flops to SLVT (u_score.partial_meets_floor, u_sequencer.state[1], u_score.score[51] and [50]); routed ECO 29 setup swaps"
+top-32,rockling_qrd,30035fd (base top only; tile-26's views),6_final,2.9,,5.8,,,,,,"rebuild of the base top with the tree hook's pins sorted by name; 8 threads, 84 min; netlist equal to top-31's but for source paths, 3_place.odb byte-equal, 4_cts.odb differs (late buffers numbered by name); every component of the final DEF has top-31's name and place, 12 another Vt; wires differ; flow figures: setup -14.9 ps at SS and hold +2.1 ps at FF before the routed ECO, +2.9 and +5.8 ps after it (21 setup swaps), worst path u_score.quad[19] to u_score.score[51] with every data cell at SLVT"
+eco-13,rockling_qrd,the ECO stage of 887d07f on top-32,6_final,4.7,,5.8,,0,,,,"8 threads; 421 kept nets over new cells, 1361 nets routed; held round 1258, 179, 91, 6, 6, 0 in 5.9 min; open round clean; 612 cells added, 148 removed, 21 resized, 0 moved; 784 nets rerouted, 44 of them outside the routed set (neighbours that the open round moved); setup step 4 flops to SLVT (u_score.score[51] at +1.92 ps before it); check-eco-frozen-table passes on the rebuilt base"

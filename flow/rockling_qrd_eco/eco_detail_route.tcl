@@ -52,19 +52,22 @@ release_kept_nets $held
 utl::info FLW 999 "Detailed route, $round round: [elapsed $start] min."
 
 # MARKERS LEFT
-# After the held round, a marker between a routed net and a held one means that the held net's
-# wires are in the way: such nets are listed to lose their wires and be routed too
-# (eco_access.tcl), and the route is run again from the global route. After the open round the
-# markers are counted, and sign-off's routing check judges what is left.
+# A marker that names a kept net means that its wires are in the way: such nets are listed to
+# lose their wires and be routed too (eco_access.tcl), and the route is run again from the global
+# route. After the held round these are held nets, and the round is not written. After the open
+# round they are kept nets that the held round could not see (run eco-13: a leaf clock net's M2
+# wire across a new flop's own M2 shape, left as one short after 14 passes); the round is written,
+# and the stage runs both rounds again while it has attempts left, and otherwise leaves what is
+# left to sign-off's routing check.
 if { ![file exists $report] } {
   utl::error FLW 940 "The detailed route wrote no marker report ($report)."
 }
+set routed {}
+foreach name [read_lines $::env(RESULTS_DIR)/5_1_eco_rerouted_nets.txt] {
+  dict set routed $name 1
+}
 set markers 0
 set release {}
-set held_names {}
-foreach entry $held {
-  dict set held_names [[lindex $entry 0] getName] 1
-}
 foreach line [read_lines $report] {
   if { [string match "violation type:*" $line] } {
     incr markers
@@ -72,22 +75,25 @@ foreach line [read_lines $report] {
     foreach source [lrange [string trim $line] 1 end] {
       if { [string match "net:*" $source] } {
         set name [string range $source 4 end]
-        if { [dict exists $held_names $name] } {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $routed $name] } {
           dict set release $name 1
         }
       }
     }
   }
 }
-utl::info FLW 942 "$markers markers after the detailed route; [dict size $release] held nets among them."
-if { $round eq "held" && $markers > 0 && [dict size $release] > 0 } {
+utl::info FLW 942 "$markers markers after the $round round; [dict size $release] kept nets among them."
+if { $markers > 0 && [dict size $release] > 0 } {
   set channel [open $::env(RESULTS_DIR)/5_1_eco_again.txt w]
   foreach name [dict keys $release] {
     puts $channel "net:$name"
   }
   close $channel
-  utl::info FLW 972 "Held nets to route again: [dict size $release]; the route is not written."
-  exit 0
+  utl::info FLW 972 "Kept nets to route again: [dict size $release]."
+  if { $round eq "held" } {
+    exit 0
+  }
 }
 
 # CHECKS

@@ -1,4 +1,4 @@
-# CAPTURING REGISTERS OF THE LAST SETUP MISSES TO A FASTER VT
+# SETUP STEP: CAPTURING REGISTERS AND THEIR LEAVES BY VT
 # The routed ECO of the final steps (eco_hold.tcl, as in the base) swaps the cells on the data
 # path of a setup check under 10 ps at SS to a faster Vt, but not the register that captures.
 # Its worst path, u_score.quad[19] to u_score.score[51], has every data cell at SLVT already,
@@ -8,7 +8,9 @@
 # slower, and the project keeps +5 ps. A capturing register of such a check takes its faster-Vt
 # twin, which keeps its footprint and pins and has a shorter setup time, while the hold slack
 # at its outputs at FF keeps 8 ps, the routed ECO's hold margin. The final steps then time the
-# whole top again and mend any hold miss.
+# whole top again and mend any hold miss. The clock tree is frozen against the base, so its
+# buffers take no swap here: a slower leaf buffer gained 8 ps on that path in run eco-14, and
+# sign-off's frozen check failed on it.
 #
 # As in the routed ECO, the analysis runs in a session of its own (ROCKLING_QRD_ECO_SETUP =
 # analysis), since an extraction reorders the wires of the database that it runs in, and a

@@ -51,10 +51,11 @@ rockling_qrd_eco-patch:
 ROCKLING_QRD_ECO_MALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
 # The detailed route runs in two rounds (eco_detail_route.tcl). The held round holds every net
-# that keeps its wires; if it stops on a pin without an access point (DRT-1231), or ends with
-# markers that name held nets, it is run again, up to four times in all, after those nets lose
-# their wires (eco_access.tcl). The open round, with no net held, then mends what the held
-# round's checks left out; what it leaves is written, and sign-off's routing check judges it.
+# that keeps its wires, and the open round, with only the tree's root nets held, mends what the
+# held round's checks left out. A held round that stops on a pin without an access point
+# (DRT-1231), or either round that ends with markers naming kept nets, makes those nets lose
+# their wires (eco_access.tcl), and both rounds run again from the global route, four attempts
+# in all. What the last open round leaves is written, and sign-off's routing check judges it.
 ROCKLING_QRD_ECO_DR_END_ITER ?= 20
 ROCKLING_QRD_ECO_DR = $(if $(ROCKLING_QRD_ECO_MALLOC),LD_PRELOAD=$(ROCKLING_QRD_ECO_MALLOC)) \
   $(ROCKLING_QRD_ECO_ORFS) run RUN_SCRIPT=$(ROCKLING_QRD_ECO_DIR)/eco_detail_route.tcl \
@@ -63,19 +64,22 @@ define rockling_qrd_eco_detail_route
 	for attempt in 1 2 3 4; do \
 	  rm -f $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt; \
 	  $(ROCKLING_QRD_ECO_DR) ROCKLING_QRD_ECO_DR_ROUND=held RUN_LOG_NAME_STEM=5_2_route_held; \
-	  test -s $(ROCKLING_QRD_ECO_RESULTS)/5_2_route_held.odb -a $(ROCKLING_QRD_ECO_RESULTS)/5_2_route_held.odb -nt $(ROCKLING_QRD_ECO_RESULTS)/5_1_grt.odb && break; \
-	  cp $(ROCKLING_QRD_ECO_LOGS)/5_2_route_held.log $(ROCKLING_QRD_ECO_LOGS)/5_2_route_held_again_$$attempt.log; \
-	  test $$attempt -lt 4 || exit 1; \
-	  if ! test -s $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt; then \
-	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/pin:\1/p' $(ROCKLING_QRD_ECO_LOGS)/5_2_route_held.log \
-	      > $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt; \
+	  if test -s $(ROCKLING_QRD_ECO_RESULTS)/5_2_route_held.odb -a $(ROCKLING_QRD_ECO_RESULTS)/5_2_route_held.odb -nt $(ROCKLING_QRD_ECO_RESULTS)/5_1_grt.odb; then \
+	    $(ROCKLING_QRD_ECO_DR) ROCKLING_QRD_ECO_DR_ROUND=open RUN_LOG_NAME_STEM=5_2_route; \
+	    test -s $(ROCKLING_QRD_ECO_RESULTS)/5_2_route.odb -a $(ROCKLING_QRD_ECO_RESULTS)/5_2_route.odb -nt $(ROCKLING_QRD_ECO_RESULTS)/5_2_route_held.odb || exit 1; \
+	    test -s $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt -a $$attempt -lt 4 || exit 0; \
+	    cp $(ROCKLING_QRD_ECO_LOGS)/5_2_route.log $(ROCKLING_QRD_ECO_LOGS)/5_2_route_again_$$attempt.log; \
+	  else \
+	    cp $(ROCKLING_QRD_ECO_LOGS)/5_2_route_held.log $(ROCKLING_QRD_ECO_LOGS)/5_2_route_held_again_$$attempt.log; \
+	    if ! test -s $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt; then \
+	      sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/pin:\1/p' $(ROCKLING_QRD_ECO_LOGS)/5_2_route_held.log \
+	        > $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt; \
+	    fi; \
+	    test -s $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt -a $$attempt -lt 4 || exit 1; \
 	  fi; \
-	  test -s $(ROCKLING_QRD_ECO_RESULTS)/5_1_eco_again.txt || exit 1; \
 	  $(ROCKLING_QRD_ECO_ORFS) run RUN_SCRIPT=$(ROCKLING_QRD_ECO_DIR)/eco_access.tcl RUN_LOG_NAME_STEM=5_1_eco_access_$$attempt; \
 	  grep -q "FLW-0985" $(ROCKLING_QRD_ECO_LOGS)/5_1_eco_access_$$attempt.log || exit 1; \
-	done; \
-	$(ROCKLING_QRD_ECO_DR) ROCKLING_QRD_ECO_DR_ROUND=open RUN_LOG_NAME_STEM=5_2_route; \
-	test -s $(ROCKLING_QRD_ECO_RESULTS)/5_2_route.odb -a $(ROCKLING_QRD_ECO_RESULTS)/5_2_route.odb -nt $(ROCKLING_QRD_ECO_RESULTS)/5_2_route_held.odb
+	done; exit 1
 endef
 
 rockling_qrd_eco-route:

@@ -36,10 +36,21 @@ configuration (`signoff/rockling_qrd_eco.toml`) and the release run's
 `make signoff` are in place. The patched design passes its function run in
 CI (bench, coverage 100% of lines and 99.1% of branches, mutants 28 of 30 and
 16 of 20), and every locked run gives release 1.3's outputs cycle for cycle
-with the floor at 0. On a copy of top-31 the ECO's detailed route converged
-only with a list of kept nets taken from an earlier run's report (eco-5,
-`runs/closure.rst`, Norm floor ECO), which the stage cannot yet make by
-itself, so release 1.4's release run has not been made. Release 1.4's base is release 1.3's RTL and flow rebuilt by the same
+with the floor at 0. The ECO stage as committed ran on a copy of top-31
+(run eco-11, `runs/closure.rst`, Norm floor ECO): it routed clean by itself
+in two detailed-route rounds (5.9 and 14.7 minutes at 8 threads), moved no
+kept net, and the flow's final figures read setup +6.6 ps at SS and hold
++6.3 ps at FF. Sign-off of that ECO'd top with every check passed 30 checks
+and failed only `record`, because no `--record` run of `rockling_qrd_eco`
+exists yet (`runs/reports/rockling_qrd_eco_signoff_eco11.txt`): setup +6.6 ps,
+hold +6.3 ps, power 61.56 mW (goal 100) and 4.10 mW in the own cells (goal
+9.5), 612 cells added, 148 removed, 20 resized, 0 moved and 1,499 nets
+rerouted against the ECO's goals of 700, 160, 100, 0 and 2,000. The own
+checks passed on it (`runs/reports/own_checks_eco11.txt`; array skew
+97.4 ps at SS, limit 100), except that the hold-buffer report's negative run
+found no floorplan database of the ECO'd top; it now reads the base's and
+passes. `check-tile-power-count` was not run there. Release 1.4's release run has not been made, so
+no figure of release 1.4 is final. Release 1.4's base is release 1.3's RTL and flow rebuilt by the same
 `make signoff`, with one flow change: the top's tree hook takes the stream
 port registers' clock pins in name order, so that the tree repeats (release
 1.3's run numbered four late clock buffers by memory address). The base is
@@ -94,37 +105,32 @@ Release 1.3 leaves no target open, and `signoff/pending` is empty.
 
 Open for release 1.4:
 
-- The ECO's detailed route on a copy of top-31 converged only with a list
-  of kept nets taken from an earlier run's DRC report. As first written, the
-  route stalled near 500 router markers (eco-3: 497 after twelve passes, then
-  a stop with DRT-1231 on a net the patch did not touch): kept M2 wires
-  short to new cells placed where fill was, and kept clock nets carry the
-  tree's double-spacing rule next to the rails. With the rule taken off kept
-  nets (now in the stage) it stalled at 242 (eco-4). With the 132 kept nets
-  of eco-2's report routed again as well, eco-5 routed clean in seven passes
-  (`runs/closure.rst`, Norm floor ECO). The stage does not yet find those
-  nets by itself, so a run from an empty build folder would stall like
-  eco-4. Eco-6, with the patch changed (below) and eco-2's list, stalled at
-  42 markers, because the list must come from the same run's placement.
-- Eco-5's ECO'd top misses setup by 294.1 ps at SS in the flow's own report,
-  on a path from `ahb_hwdata[19]` to `ahb_hrdata[0]` that release 1.3 does not
-  have: the patch reused a base gate that matched a read-multiplexer node on
-  every random pattern but takes an AHB input. Without the tree's rule the
-  router also moved trunk clock nets, and 13 new pins read up to 338.6 ps of
-  slew against 320 ps. Sign-off on that top (`--only
-  frozen,equiv,clocks,slack,electrical`) passes frozen (575 cells added, 127
-  removed, 15 resized, 0 moved, 1,268 nets rerouted) and equiv, and fails on
-  that output path, on clock slew (82.0 ps at TT at the new `load_floor`
-  flops, limit 60), on slew at 13 new pins and on four `ahb_hrdata` bits
-  without an output buffer. Hold reads +3.6 ps at FF (the power work keeps
-  +5), port skew 42.6 ps (limit 44.4). Each needs a change to the stage
-  (`runs/closure.rst`, Norm floor ECO). The patch now reuses base gates by
-  structure only, which removes that kind of path; no routed top has been
-  made with it yet.
-- Sign-off's `equiv`, `structure`, `frozen`, `placement` and `crossings` pass
-  on the ECO's placed and globally routed database (eco-2), which proves the
-  functional patch against the patched RTL. Nothing later than that has been
-  judged.
+- Release 1.4's release run (`make signoff` from an empty build folder:
+  tile, base top, ECO, three sign-offs with `--record` and `--release`, own
+  checks and hand-off on the ECO'd top) has not been made. Release 1.3's took
+  4 h 23 min; release 1.4's adds the ECO (about 35 minutes) and its two
+  sign-offs beside the base's.
+- The ECO stage has run only on copies of release 1.3's routed top (eco-1 to
+  eco-12) and on top-32, the base top rebuilt from this tree's flow (eco-13
+  to eco-15). Its results on the release run's own base are not yet known.
+- The base's setup margin depends on its detailed route, which a rebuild
+  does not repeat: top-32 has top-31's netlist and every cell's place, and
+  its flow figures read setup +2.9 ps at SS (top-31: +5.6) and hold +5.8 ps
+  at FF after the routed ECO. The worst path, `u_score.quad[19]` to
+  `u_score.score[51]`, has every data cell at SLVT, and release 1.3's flow
+  has no other lever there. The +5 ps that release 1.3 kept is at risk in
+  release 1.4's base and, by inheritance, in its ECO'd top.
+- The ECO'd top's setup at SS rests on the stage's setup step (capturing
+  flops to a faster Vt): without it the same path read +3.17 ps after the
+  ECO on top-31 (eco-9), with it +6.6 ps (eco-11); on top-32 it read +4.7 ps
+  (eco-13). Three attempts are recorded (`runs/closure.rst`, Norm floor
+  ECO): spacing kept from the tree's nets during the route, the capturing
+  flops, and slower leaf buffers, which gained 8 ps but break the frozen
+  clock tree and were taken out.
+- The stage's setup repair before routing runs on the placement's estimate
+  and puts back every base cell it resizes; in eco-11 the new compare into
+  `u_score.partial_meets_floor` still read -102.5 ps at SS before the routed
+  ECO's Vt swaps mended it.
 - The bench check runs at most twelve runs, which release 1.3's locked runs
   fill, so the four floor runs are `[[extra_bench]]` runs of the ECO's
   configuration. Coverage and mutants run them and need them to pass, but the
@@ -132,9 +138,9 @@ Open for release 1.4:
 - The `[frozen]` table's exceptions name the base cells that the patch
   removes (`signoff/rockling_qrd_eco.frozen.toml`, written by
   `flow/rockling_qrd_eco/frozen_table.py`). `check-eco-frozen-table` fails if
-  a rebuilt base gives other names, which depends on the top's rebuild
-  repeating (below).
-- Release 1.4's release run (`make signoff`) has not been made.
+  a rebuilt base gives other names.
+- `eco_setup.tcl` applies its swap list with the same lines as release 1.3's
+  `eco_hold.tcl`, which stays as it is (duplicates D1).
 
 Margins that release 1.3's release run leaves thin:
 
