@@ -2,6 +2,7 @@
 # reduced to 16 colours with ImageMagick.
 PICTURE_SOURCE_TILE ?= $(TILE_RESULTS)/6_final.odb
 PICTURE_SOURCE_TOP ?= $(ROCKLING_QRD_RESULTS)/6_final.odb
+PICTURE_SOURCE_ECO ?= $(ROCKLING_QRD_WORK)/results/asap7/rockling_qrd/eco/6_final.odb
 
 .PHONY: pictures
 
@@ -12,7 +13,8 @@ doc/images/%.png: | doc/images
 
 doc/images/qrd_tile.png: PICTURE_SOURCE = $(PICTURE_SOURCE_TILE)
 doc/images/rockling_qrd.png: PICTURE_SOURCE = $(PICTURE_SOURCE_TOP)
+doc/images/rockling_qrd_eco.png: PICTURE_SOURCE = $(PICTURE_SOURCE_ECO)
 
 pictures:
-	rm -f doc/images/qrd_tile.png doc/images/rockling_qrd.png
-	$(MAKE) doc/images/qrd_tile.png doc/images/rockling_qrd.png
+	rm -f doc/images/qrd_tile.png doc/images/rockling_qrd.png doc/images/rockling_qrd_eco.png
+	$(MAKE) doc/images/qrd_tile.png doc/images/rockling_qrd.png doc/images/rockling_qrd_eco.png

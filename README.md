@@ -14,8 +14,9 @@ eight 128x64 register-file banks, under the top `rockling_qrd`
 
 The routed top of run top-31 (the release run of release 1.3): eight tiles
 in a row over the strip of banks, the top's own cells in the strip's west
-and middle. `make pictures` draws it, and the tile
-(`doc/images/qrd_tile.png`), from the final databases.
+and middle. `make pictures` draws it, the tile (`doc/images/qrd_tile.png`)
+and the ECO'd top (`doc/images/rockling_qrd_eco.png`, so far from run eco-11,
+the ECO stage on a copy of top-31) from the final databases.
 
 **Status (release 1.3 is the current release, commit 4dbae46).** Release 1.3
 is built by one `make signoff` of 4dbae46 from an empty build folder on a
