@@ -211,8 +211,10 @@ to E5. No requirement was eased.
      - The ECO stage destroys only the changed nets' wires with every other
        cell locked, is tried first on a copy of release 1.3's routed top, and
        ends with the flow's setup, hold and port-register steps.
-     - The ECO trial on a copy of top-31 (closure record, Norm floor ECO),
-       then the ECO's ``[frozen]`` figures and sign-off in the release run.
+     - The ECO trials on copies of top-31 and on top-32, a rebuilt base
+       (closure record, Norm floor ECO: eco-11's sign-off passed every check
+       but ``record``), then the ECO's ``[frozen]`` figures and sign-off in
+       the release run.
    * - E2
      - Norm floor: a register at 0x24 breaks the locked testbench, which
        writes 0xFFFF_FFFF there as an unmapped address and then expects
@@ -245,6 +247,8 @@ to E5. No requirement was eased.
      - The ECO starts from the base built in the same run and signed off in
        that run. The cause of the difference is traced (closure record,
        Repeatability of the top's rebuild).
-     - The release run's sign-off of the base top, the ECO's ``[frozen]``
-       check against it, and ``check-clock-top`` on the ECO'd top.
+     - Top-32, a rebuild with the traced cause mended, against top-31 (same
+       cells and places, another route, setup +2.9 ps); the release run's
+       sign-off of the base top, the ECO's ``[frozen]`` check against it, and
+       ``check-clock-top`` on the ECO'd top.
 

@@ -84,3 +84,5 @@ eco-11,rockling_qrd,the stage as committed: setup and hold repair on the legaliz
 eco-12,rockling_qrd,eco-9's route with the setup step,6_final,5.9,,6.3,,,,,,"4 threads for the final steps; setup step 4 flops to SLVT (u_score.partial_meets_floor, u_sequencer.state[1], u_score.score[51] and [50]); routed ECO 29 setup swaps"
 top-32,rockling_qrd,30035fd (base top only; tile-26's views),6_final,2.9,,5.8,,,,,,"rebuild of the base top with the tree hook's pins sorted by name; 8 threads, 84 min; netlist equal to top-31's but for source paths, 3_place.odb byte-equal, 4_cts.odb differs (late buffers numbered by name); every component of the final DEF has top-31's name and place, 12 another Vt; wires differ; flow figures: setup -14.9 ps at SS and hold +2.1 ps at FF before the routed ECO, +2.9 and +5.8 ps after it (21 setup swaps), worst path u_score.quad[19] to u_score.score[51] with every data cell at SLVT"
 eco-13,rockling_qrd,the ECO stage of 887d07f on top-32,6_final,4.7,,5.8,,0,,,,"8 threads; 421 kept nets over new cells, 1361 nets routed; held round 1258, 179, 91, 6, 6, 0 in 5.9 min; open round clean; 612 cells added, 148 removed, 21 resized, 0 moved; 784 nets rerouted, 44 of them outside the routed set (neighbours that the open round moved); setup step 4 flops to SLVT (u_score.score[51] at +1.92 ps before it); check-eco-frozen-table passes on the rebuilt base"
+eco-14,rockling_qrd,eco-13's routed database with a setup step that also gave leaf buffers a slower Vt,6_final,10.3,,5.8,,0,,,,"8 threads for the final steps; 2 leaf buffers of u_score.scan_clk to RVT (u_score.score[51] +4.72 to +13.12 ps before the routed ECO); sign-off --only clocks,slack,electrical,frozen: frozen fails on clock_tree (the two buffers are base tree cells), slack and electrical pass; the leaf swaps were taken out of the stage"
+eco-15,rockling_qrd,the ECO stage as committed on top-32,6_final,4.7,,5.8,,0,,,,"8 threads; attempt 1: held round clean, open round 12, 12, 12, 4 (x7), 7, 1, 1, 1 in 13.9 min with clknet_leaf_41_u_score.u_weight_gate.gated_clk short against new flop u_ahb_regs.config_floor[19]; that net routed again; attempt 2: held round 1252, 164, 96, 11, 9, 9, 0 in 5.5 min, open round 8, 8, 8, 0 in 12.9 min; setup step 4 flops to SLVT; routed ECO 2 hold and 23 setup swaps; 612 cells added, 148 removed, 0 moved; 743 nets rerouted, 1 outside the routed set; check-eco-frozen-table passes"

@@ -37,24 +37,35 @@ configuration (`signoff/rockling_qrd_eco.toml`) and the release run's
 `make signoff` are in place. The patched design passes its function run in
 CI (bench, coverage 100% of lines and 99.1% of branches, mutants 28 of 30 and
 16 of 20), and every locked run gives release 1.3's outputs cycle for cycle
-with the floor at 0. The ECO stage as committed ran on a copy of top-31
-(run eco-11, `runs/closure.rst`, Norm floor ECO): it routed clean by itself
-in two detailed-route rounds (5.9 and 14.7 minutes at 8 threads), moved no
-kept net, and the flow's final figures read setup +6.6 ps at SS and hold
-+6.3 ps at FF. Sign-off of that ECO'd top with every check passed 30 checks
-and failed only `record`, because no `--record` run of `rockling_qrd_eco`
-exists yet (`runs/reports/rockling_qrd_eco_signoff_eco11.txt`): setup +6.6 ps,
-hold +6.3 ps, power 61.56 mW (goal 100) and 4.10 mW in the own cells (goal
-9.5), 612 cells added, 148 removed, 20 resized, 0 moved and 1,499 nets
-rerouted against the ECO's goals of 700, 160, 100, 0 and 2,000. The own
-checks passed on it (`runs/reports/own_checks_eco11.txt`; array skew
-97.4 ps at SS, limit 100), except that the hold-buffer report's negative run
-found no floorplan database of the ECO'd top; it now reads the base's and
-passes. `check-tile-power-count` was not run there. Release 1.4's release run has not been made, so
-no figure of release 1.4 is final. Release 1.4's base is release 1.3's RTL and flow rebuilt by the same
-`make signoff`, with one flow change: the top's tree hook takes the stream
-port registers' clock pins in name order, so that the tree repeats (release
-1.3's run numbered four late clock buffers by memory address). The base is
+with the floor at 0. The ECO stage ran on a copy of top-31 (run eco-11,
+the stage of commit 887d07f, `runs/closure.rst`, Norm floor ECO): it routed
+clean by itself in two detailed-route rounds (5.9 and 14.7 minutes at 8
+threads), moved no kept net, and the flow's final figures read setup +6.6 ps
+at SS and hold +6.3 ps at FF. Sign-off of that ECO'd top with every check
+passed 30 checks and failed only `record`, because no `--record` run of
+`rockling_qrd_eco` exists yet
+(`runs/reports/rockling_qrd_eco_signoff_eco11.txt`): setup +6.6 ps, hold
++6.3 ps, power 61.56 mW (goal 100) and 4.10 mW in the own cells (goal 9.5),
+612 cells added, 148 removed, 20 resized, 0 moved and 1,499 nets rerouted
+against the ECO's goals of 700, 160, 100, 0 and 2,000. The own checks passed
+on it (`runs/reports/own_checks_eco11.txt`; array skew 97.4 ps at SS, limit
+100), except that the hold-buffer report's negative run found no floorplan
+database of the ECO'd top; it now reads the base's and passes.
+`check-tile-power-count` was not run there.
+
+On top-32, the base top rebuilt from this tree's flow, whose own setup read
++2.9 ps, the stage routed clean in a second attempt (one kept leaf clock net
+routed again) and ended at setup +4.7 ps and hold +5.8 ps (eco-15, the stage
+of commit 1a53672, which this commit keeps). Sign-off of that top (`--only`,
+all groups but lock, coverage, mutants and record) passed all 27 checks it
+ran, with setup +4.68 ps and hold +5.81 ps, under the +5 ps that release 1.3
+kept (`runs/reports/rockling_qrd_eco_signoff_eco15.txt`). Release 1.4's
+release run has not been made, so no figure of release 1.4 is final.
+
+Release 1.4's base is release 1.3's RTL and flow rebuilt by the same `make
+signoff`, with one flow change: the top's tree hook takes the stream port
+registers' clock pins in name order, so that the tree repeats (release 1.3's
+run numbered four late clock buffers by memory address). The base is
 therefore signed off in release 1.4's own run rather than taken as top-31.
 The figures below are release 1.3's, except where a row names another run.
 
