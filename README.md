@@ -120,7 +120,8 @@ Open for release 1.4:
 - Release 1.4's release run (`make signoff` from an empty build folder:
   tile, base top, ECO, three sign-offs with `--record` and `--release`, own
   checks and hand-off on the ECO'd top) has not been made. Release 1.3's took
-  4 h 23 min; release 1.4's adds the ECO (about 35 minutes) and its two
+  4 h 23 min; release 1.4's adds the ECO (35 minutes, or about 60 when the
+  detailed route needs a second attempt, as in eco-15) and its two
   sign-offs beside the base's.
 - The ECO stage has run only on copies of release 1.3's routed top (eco-1 to
   eco-12) and on top-32, the base top rebuilt from this tree's flow (eco-13
@@ -135,7 +136,7 @@ Open for release 1.4:
 - The ECO'd top's setup at SS rests on the stage's setup step (capturing
   flops to a faster Vt): without it the same path read +3.17 ps after the
   ECO on top-31 (eco-9), with it +6.6 ps (eco-11); on top-32 it read +4.7 ps
-  (eco-13). Three attempts are recorded (`runs/closure.rst`, Norm floor
+  (eco-13, eco-15; +4.68 ps at sign-off). Three attempts are recorded (`runs/closure.rst`, Norm floor
   ECO): spacing kept from the tree's nets during the route, the capturing
   flops, and slower leaf buffers, which gained 8 ps but break the frozen
   clock tree and were taken out.
@@ -151,6 +152,9 @@ Open for release 1.4:
   removes (`signoff/rockling_qrd_eco.frozen.toml`, written by
   `flow/rockling_qrd_eco/frozen_table.py`). `check-eco-frozen-table` fails if
   a rebuilt base gives other names.
+- The routed ECO of the final steps is release 1.3's, whose trunk balance
+  and port-register step may swap clock buffers. In the ECO'd top such a
+  swap would fail the frozen clock tree; none was made in eco-11 or eco-15.
 - `eco_setup.tcl` applies its swap list with the same lines as release 1.3's
   `eco_hold.tcl`, which stays as it is (duplicates D1).
 
