@@ -54,16 +54,22 @@ signoff:
 
 # The tile's views feed the top, so the tile comes first. The tile's runs then
 # go beside the base top's flow and the ECO's synthesis.
+#
+# Every step that runs a flow or a check is a make of its own at -j 1: ORFS's
+# rules are written for one job, and under a parallel parent its floorplan
+# step found no rule for 2_1_floorplan.sdc. The top's floorplan.mk, which the
+# base and the ECO's synthesis both include, is written before they start.
 signoff-layouts:
 	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory -j 1 $(ROCKLING_QRD_WORK)/floorplan.mk
 	$(MAKE) --no-print-directory -j 3 signoff-base-top signoff-eco-synth signoff-tile-runs
 
 signoff-base-top:
-	$(MAKE) --no-print-directory rockling_qrd-final
+	$(MAKE) --no-print-directory -j 1 rockling_qrd-final
 
 signoff-eco-synth:
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory rockling_qrd_eco-synth
+	$(MAKE) --no-print-directory -j 1 eco-sources
+	$(MAKE) --no-print-directory -j 1 rockling_qrd_eco-synth
 
 # The tile's record, its release bar and its power at the other positions
 signoff-tile-runs:
@@ -77,8 +83,8 @@ signoff-after-layouts: signoff-base-release signoff-eco-release signoff-eco-own
 # power report splits both runs' instance tables by unit.
 signoff-base-record:
 	$(call signoff_run,rockling_qrd,--record,)
-	$(call signoff_step,report-power,$(MAKE) --no-print-directory report-power)
-	$(call signoff_step,report-power-negative,$(MAKE) --no-print-directory report-power-negative)
+	$(call signoff_step,report-power,$(MAKE) --no-print-directory -j 1 report-power)
+	$(call signoff_step,report-power-negative,$(MAKE) --no-print-directory -j 1 report-power-negative)
 
 signoff-base-release: signoff-base-record
 	$(call signoff_run,rockling_qrd,--release,-release)
@@ -87,7 +93,7 @@ signoff-base-release: signoff-base-record
 # fails ends the ECO's sequence.
 signoff-eco-layout:
 	for stage in rockling_qrd_eco-patch rockling_qrd_eco-route rockling_qrd_eco-final; do \
-	  status=0; $(MAKE) --no-print-directory $$stage || status=$$?; \
+	  status=0; $(MAKE) --no-print-directory -j 1 $$stage || status=$$?; \
 	  echo "$$stage $$status" >> $(SIGNOFF_STEPS); test $$status -eq 0 || exit 1; \
 	done
 
@@ -99,7 +105,7 @@ signoff-eco-release: signoff-eco-record
 
 signoff-eco-own: signoff-eco-layout
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  status=0; $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=$$?; \
+	  status=0; $(MAKE) --no-print-directory -j 1 $$check $(ECO_CHECKS) || status=$$?; \
 	  echo "$$check $$status" >> $(SIGNOFF_STEPS); \
 	done
 

@@ -21,7 +21,8 @@ ROCKLING_QRD_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: rockling_qrd_eco-synth rockling_qrd_eco-patch rockling_qrd_eco-route rockling_qrd_eco-detail-route \
 	rockling_qrd_eco-final
 
-rockling_qrd_eco-synth:
+# The top's configuration includes floorplan.mk.
+rockling_qrd_eco-synth: $(ROCKLING_QRD_WORK)/floorplan.mk
 	test -f $(ROCKLING_QRD_ECO_RTL)/rockling_qrd.sv
 	$(ROCKLING_QRD_ECO_ORFS) synth
 
