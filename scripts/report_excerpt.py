@@ -1,40 +1,57 @@
-"""Short excerpt of a sign-off run's report.json for runs/reports.
+"""Short excerpt of a sign-off run for the run records (runs/reports).
 
-usage: python3 scripts/report_excerpt.py build/signoff/LEVEL/report.json > runs/reports/LEVEL_signoff.txt
+Writes, from the report.json that 'signoff run' leaves in its --out folder, one
+line for each check (status, items passed, seconds, notes) in the order of
+the run, the items that name a figure asked for with --item, and the verdict.
+Runs of 'make signoff' go side by side, so their console lines interleave in
+make_signoff.log; report.json is each run's own. Exits 1 if the file is
+missing or holds no checks.
 
-A check whose only failing item is its own pending row ('nothing fails under
-the pending row') passed its measurements; the excerpt says so instead of
-repeating the run's 'fail'.
+    python3 scripts/report_excerpt.py REPORT_JSON --title TEXT [--item PREFIX ...]
 """
+import argparse
 import json
 import sys
 
-FIGURES = ("setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns",
-           "clock_slew_ps", "ir_drop_pct", "power_mw", "utilisation_pct", "placed_cells",
-           "drc_violations", "router_violations")
-
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit(__doc__)
-    report = json.load(open(sys.argv[1]))
-    print(f"Excerpt of {sys.argv[1]}, written by scripts/report_excerpt.py")
-    print(f"run: {report['name']}, signoff {report['version']}, verdict {report['verdict']}")
-    for name, check in report["checks"].items():
-        items = check.get("items", [])
-        failing = [i for i in items if i.get("status") not in ("pass", "n/a")]
-        status = check["status"]
-        if status == "fail" and failing and all(i["name"].startswith("pending") for i in failing):
-            status = "pass (failed only on its own pending row)"
-        print(f"{status:44} {name}")
-        for item in failing:
-            if not item["name"].startswith("pending"):
-                print(f"    {item['name']}: {item.get('text', '')[:220]}")
-    figures = report["figures"]
-    for key in FIGURES:
-        if key in figures:
-            print(f"{key} = {figures[key]}")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--title", required=True)
+    parser.add_argument("--item", action="append", default=[],
+                        help="also print every item whose name starts with this")
+    args = parser.parse_args()
+    try:
+        with open(args.report) as handle:
+            report = json.load(handle)
+        checks = report["checks"]
+    except (OSError, ValueError, KeyError) as error:
+        print(f"ERROR report_excerpt: {args.report}: {error}")
+        return 1
+    if not checks:
+        print(f"ERROR report_excerpt: {args.report}: no checks")
+        return 1
+    print(f"# {args.title}")
+    print(f"# written by scripts/report_excerpt.py from {report.get('name')}'s report.json")
+    for name, check in checks.items():
+        items = check.get("items") or []
+        passed = sum(1 for item in items if item.get("status") == "pass")
+        status = check["status"].upper()
+        if status == "N/A":
+            print(f"N/A   {name:12s} {'; '.join(check.get('notes') or [])}")
+            continue
+        seconds = check.get("seconds")
+        timing = f", {seconds:.0f} s" if seconds is not None else ""
+        print(f"{status:5s} {name:12s} {passed} of {len(items)} items passed{timing}")
+        for note in check.get("notes") or []:
+            print(f"        note: {note}")
+        for item in items:
+            if item.get("status") != "pass" or any(item["name"].startswith(p) for p in args.item):
+                print(f"   {item['status']} {item['name']}: {item.get('text', '')}")
+    not_run = report.get("not_run") or []
+    print(f"verdict {report.get('verdict')}; release {report.get('release')}; not run: {', '.join(not_run) or 'none'}")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
