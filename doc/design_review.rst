@@ -212,9 +212,12 @@ to E5. No requirement was eased.
        cell locked, is tried first on a copy of release 1.3's routed top, and
        ends with the flow's setup, hold and port-register steps.
      - The ECO trials on copies of top-31 and on top-32, a rebuilt base
-       (closure record, Norm floor ECO: eco-11's sign-off passed every check
-       but ``record``), then the ECO's ``[frozen]`` figures and sign-off in
-       the release run.
+       (closure record, Norm floor ECO), and release 1.4's release run
+       (eco-16 on its base top-33): sign-off of the ECO'd top with
+       ``--record`` and ``--release`` passed, ``frozen`` included, with 612
+       cells added, 148 removed, 21 resized, 0 moved and 1,503 nets rerouted;
+       setup +4.68 ps, under the +5 ps kept (closure record, Release run of
+       17e8473).
    * - E2
      - Norm floor: a register at 0x24 breaks the locked testbench, which
        writes 0xFFFF_FFFF there as an unmapped address and then expects
@@ -248,7 +251,10 @@ to E5. No requirement was eased.
        that run. The cause of the difference is traced (closure record,
        Repeatability of the top's rebuild).
      - Top-32, a rebuild with the traced cause mended, against top-31 (same
-       cells and places, another route, setup +2.9 ps); the release run's
-       sign-off of the base top, the ECO's ``[frozen]`` check against it, and
-       ``check-clock-top`` on the ECO'd top.
+       cells and places, another route, setup +2.9 ps); in release 1.4's
+       release run top-33 came out byte-equal to top-32 and eco-16 to eco-15,
+       the base's sign-off passed with ``--record`` and ``--release``, the
+       ECO's ``[frozen]`` check against it passed, and ``check-clock-top`` on
+       the ECO'd top read 97.2 ps at SS (closure record, Release run of
+       17e8473).
 

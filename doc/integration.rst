@@ -4,10 +4,10 @@ Integration notes
 The SoC carries two instances of ``rockling_qrd``, one per carrier. Each is a
 hard block with its own core_clk and fab_clk pins, its own resets, one AHB-Lite
 slave port, one ingest stream from the channel estimator and one result stream
-to the precoder-weight unit. The figures below come from the routed top of
-the release run of release 1.3 (``make signoff`` of commit 4dbae46 from an
-empty build folder, runs tile-26 and top-31) and the hand-off views that its
-``make handoff`` wrote. Figures that pass through a
+to the precoder-weight unit. The figures below come from the routed ECO'd
+top of the release run of release 1.4 (``make signoff`` of commit 17e8473
+from an empty build folder, runs tile-27, top-33 and eco-16) and the hand-off
+views that its ``make handoff`` wrote from that top. Figures that pass through a
 bank rest on the typical-only Liberty of ``fakeregfile_128x64``, derated by
 10%, and are estimates.
 
@@ -122,36 +122,37 @@ nominal, without the clock port's driver).
      - sign-off's reference
    * - core_clk
      - SS
-     - 351.1
-     - 443.5
-     - 404.2
-     - 428.2
+     - 352.5
+     - 443.6
+     - 404.9
+     - 429.0
    * - core_clk
      - FF
-     - 224.0
+     - 223.8
      - 275.4
-     - 253.5
-     - 263.8
+     - 253.9
+     - 264.1
    * - fab_clk
      - SS
-     - 76.5
-     - 91.4
-     - 83.5
-     - 108.4
+     - 77.0
+     - 92.2
+     - 85.1
+     - 110.0
    * - fab_clk
      - FF
-     - 45.3
-     - 55.4
-     - 50.0
-     - 60.4
+     - 46.0
+     - 54.9
+     - 50.9
+     - 61.3
 
 Sign-off's reference is the mean arrival as sign-off computes it for the port
 budgets, with the ``BUFx8_ASAP7_75t_R`` clock driver and the 5% OCV derate;
 the other columns are the Liberty view's nominal figures. The tiles' flops
-are clocked 375.2 to 460.1 ps after the core_clk pin at SS (tile pin plus the
-tile's own insertion), and the banks 379.1 to 408.6 ps. The whole array lies
-within 98.6 ps at SS and 55.0 ps at FF (``check-clock-top``, flat, with the
-clock driver and derates).
+are clocked 375.1 to 459.9 ps after the core_clk pin at SS (tile pin plus the
+tile's own insertion), and the banks 379.1 to 408.5 ps. The whole array lies
+within 97.2 ps at SS and 55.1 ps at FF (``check-clock-top``, flat, with the
+clock driver and derates). The top's own registers include the norm floor's
+101 new flops (32 of them on fab_clk, which now has 145 sinks).
 
 The SoC treats the core_clk pin like that of any hardened block with its own
 tree: the flops that exchange data with the block are clocked at about the
@@ -199,7 +200,7 @@ registers lie within 5% of the period of the mean clock arrival.
      - the chains' first and last flops
 
 Sign-off met every port budget in func and shift mode at SS, TT and FF, with
-a port skew of 33.9 ps at SS against its limit of 44.4 ps (5% of the period).
+a port skew of 29.9 ps at SS against its limit of 44.4 ps (5% of the period).
 The routed ECO moves the clocks of port registers that come out more than
 36.4 ps ahead of the mean arrival later by a slower Vt on their clock buffers,
 so the SoC sees them within that band. The
@@ -247,8 +248,8 @@ Power
      - 0.15% (1.0 mV)
      - 1.0%
    * - ``rockling_qrd``, with its tiles and banks
-     - 53.96 mW, of which 27.80 mW in the tiles and 22.21 mW in the banks
-     - 0.27% (1.9 mV)
+     - 61.56 mW, of which 35.25 mW in the tiles and 22.21 mW in the banks
+     - 0.28% (2.0 mV)
      - 1.0%
 
 The power figures are those of the bench's workload run (three packets of
@@ -256,16 +257,16 @@ eight users back to back) at the typical corner, sign-off's default. Each bank
 draws 0.59 to 0.80 mW on the typical-only Liberty of ``fakeregfile_128x64``, with its
 read and write clocks gated, and sign-off adds the specification's 2.0 mW a
 bank (``macro_mw`` of the limits), so the banks' share (22.21 mW) is an
-estimate. The top's own cells draw 3.95 mW.
+estimate. The top's own cells draw 4.10 mW.
 
-The table's 53.96 mW counts every tile at the tile's own workload figure
-(3.48 mW), which is that of the start tile ``u_tile0``. The start tile rotates
-only the rows below each user's pivot row, while tiles 1 to 7 rotate all eight
-rows. The tile's netlist measured at each position on the same run draws
-4.37 to 4.41 mW at ``u_tile1`` to ``u_tile7`` (busiest ``u_tile1``, 4.4065 mW).
-Counted at 4.4066 mW a tile, which both tops' sign-off now does, release 1.3's
-top draws 61.41 mW, of which 35.25 mW in the tiles. Plan the two instances'
-supply for about 61.5 mW each on this workload.
+The tile's own figure (3.48 mW) is that of the start tile ``u_tile0``, which
+rotates only the rows below each user's pivot row, while tiles 1 to 7 rotate
+all eight rows. The tile's netlist measured at each position on the same GDS
+draws 4.37 to 4.41 mW at ``u_tile1`` to ``u_tile7`` (busiest ``u_tile1``,
+4.4065 mW, ``make power-positions`` in the release run), and the top counts
+every tile at 4.4066 mW, 35.25 mW in all. Plan the two instances' supply for
+about 61.6 mW each on this workload; release 1.3's top, counted the same way,
+drew 61.41 mW.
 
 The static IR-drop limit of 2% a rail is shared between the levels, because
 their drops add: 1.0% inside the tile, fed at its M6 pins, and 1.0% at the top,
@@ -294,11 +295,12 @@ final netlists and confirms its length and polarity.
      - core_clk
    * - 16 to 18
      - the top's own core_clk flops
-     - 2,234, 2,234 and 2,235
+     - 2,298, 2,239 and 2,235 (the norm floor's 69 new core_clk flops
+       joined chains 16 and 17)
      - core_clk
    * - 19
      - the top's fab_clk flops
-     - 113
+     - 145 (113 before the norm floor)
      - fab_clk
 
 Registers

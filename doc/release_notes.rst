@@ -1,25 +1,135 @@
 Release notes
 =============
 
-Release 1.4 (in preparation)
-----------------------------
+Release 1.4
+-----------
 
-Release 1.4 is to be release 1.3 with the norm floor, a late functional
-change made as an ECO on release 1.3's routed top. It is not released, and
-there is no release run yet. On a copy of release 1.3's top the ECO stage as
-it stands routes clean by itself and moves no kept net (run eco-11,
-``runs/closure.rst``, Norm floor ECO).
+Release 1.4 is release 1.3 with the norm floor, a late functional change
+made as an ECO on release 1.3's routed top. It is commit 17e8473, built by one
+``make signoff`` from an empty build folder on a clean checkout (runs
+tile-27, top-33 and eco-16, 3 hours 49 minutes on this machine): the run rebuilds
+release 1.3's tile and top (the base), applies the ECO to the base's routed
+database, and signs off all three with ``--record`` and with ``--release``,
+SIGNOFF PASS each time. Every own check on the ECO'd top and its negative
+run passed, and ``make handoff`` and its check passed
+(``runs/reports/make_signoff_steps_1_4.txt``). The hand-off views are the
+ECO'd top's; the tile's are release 1.3's.
+
+The release misses one bound that release 1.3 kept: setup at SS is +4.68 ps
+in the ECO'd top and +2.88 ps in the base, against the +5 ps kept by the
+power work (release 1.3: +5.6 ps). Sign-off's bar is 0 ps.
 
 - NORM_FLOOR (AHB-Lite 0x28, RW, reset 0) ends a selection once the best
   remaining candidate's residual norm falls below it, with a result of the
   users added so far (interface, AHB-Lite registers and Result stream). At
-  its reset value every output equals release 1.3's in every cycle.
-- Every tile of both tops now counts at 4.4066 mW, the busiest position of
-  release 1.3's tile (``u_tile1``), instead of the start tile's 3.4755 mW.
-  On release 1.3's top that gives 61.41 mW against the goal of 100 mW.
-- ``make signoff`` rebuilds release 1.3, applies the ECO, and signs off the
-  tile, the base top and the ECO'd top, with the own checks and the hand-off
-  from the ECO'd top.
+  its reset value every output equals release 1.3's in every cycle: every
+  locked run gives release 1.3's outputs cycle by cycle (``make
+  eco-trace``).
+- The ECO (specification, Norm floor ECO) added 612 cells, removed 148,
+  resized 21, moved none and routed 1,503 nets again (goals 700, 160, 100, 0
+  and 2,000), and sign-off's ``frozen`` check holds the ECO'd top to the
+  base's ports, pins, pin order, outline, placement and clock tree, with the
+  ECO's own cells excepted.
+- Both tops now count every tile at 4.4066 mW, the busiest position of the
+  tile (``u_tile1``, measured by ``make power-positions`` on the same GDS),
+  instead of the start tile's 3.4755 mW.
+- Release 1.4's base is release 1.3's design rebuilt with the top's tree
+  hook taking the stream port registers' clock pins in name order, so that
+  the rebuild repeats (top-32 and top-33 are byte-equal).
+- ``make signoff`` runs each flow and check step as a make of its own at
+  ``-j 1``; its first run for this release, of 6fbe85a, stopped in the
+  layouts step where the ECO's synthesis and the base's flow ran side by side
+  (``runs/closure.rst``, Release run of 17e8473).
+
+.. list-table:: Figures of release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - ``rockling_qrd`` 1.3 (top-31)
+     - base 1.4 (top-33)
+     - ECO'd top 1.4 (eco-16)
+   * - power on the workload (goal 100 mW)
+     - 53.96 mW
+     - 61.40 mW
+     - 61.56 mW
+   * - the top's own cells (goal 9.5 mW); banks; tiles
+     - 3.95; 22.21; 27.80 mW
+     - 3.94; 22.21; 35.25 mW
+     - 4.10; 22.21; 35.25 mW
+   * - setup at SS, hold at FF
+     - +5.6, +6.3 ps
+     - +2.88, +5.81 ps
+     - +4.68, +5.81 ps
+   * - clock skew, port skew, clock slew
+     - 76.1, 33.9, 52.8 ps
+     - 77.0, 33.7, 52.4 ps
+     - 75.0, 29.9, 52.4 ps
+   * - static IR drop
+     - 0.27%
+     - 0.27%
+     - 0.28%
+   * - array skew at SS and FF; root to tile pin at SS
+     - 98.6, 55.0 ps; 200.9 to 219.6 ps
+     - not run
+     - 97.2, 55.1 ps; 200.9 to 219.4 ps
+   * - SLVT share
+     - 9.7%
+     - not run
+     - 9.7%
+   * - cells placed; scan flops at the top
+     - 45,248; 6,816
+     - 45,248; 6,816
+     - 45,712; 6,917
+   * - flat timing, largest difference (registers, ports, tile pins)
+     - 3.9, 3.3, 2.2 ps
+     - not run
+     - 4.5, 5.4, 4.1 ps
+
+The tile's figures are release 1.3's (tile-27 has tile-26's views, netlist
+and LEF): 3.48 mW, setup +6.4 ps, hold +11.9 ps, clock skew 54.1 ps.
+
+Why the figures move:
+
+- Power: the tiles' share rose from 27.80 to 35.25 mW because each tile now
+  counts at 4.4066 mW (busiest position) instead of 3.4755 mW (the start
+  tile). Counted so, release 1.3's top drew 61.41 mW; the base draws 61.40 mW
+  and the ECO'd top 61.56 mW. The own cells rose from 3.94 to 4.10 mW with
+  the floor's 101 flops and its logic (free-running clock tree +0.040 mW, the floor's copy in ``u_core_crossing`` +0.045, ``u_ingest`` +0.046 and ``u_ahb_regs`` +0.020 mW, by ``scripts/power_breakdown.py`` on both tops). The banks are unchanged.
+- Setup: the base's worst path (``u_score.quad[19]`` to
+  ``u_score.score[51]``, every data cell at SLVT) read -9.5 ps before the
+  routed ECO in top-31 and -14.9 ps in top-33, whose tree numbers four late
+  clock buffers by name; detailed routing takes the nets in that order and
+  laid other wires. The routed ECO's 21 swaps then ended at +2.9 ps instead
+  of +5.6. In the ECO'd top the stage's setup step gave the path's
+  capturing flop and three more a faster Vt (+1.92 to +4.68 ps).
+- Hold at FF (+6.3 to +5.81 ps), clock skew, port skew and clock slew, and
+  the array skew follow the base's route: the base reads hold +5.81 ps,
+  clock skew 77.0 ps and port skew 33.7 ps. In the ECO'd top the port
+  registers' mean clock arrival includes the floor's new flops, and the
+  earliest port register (``u_result.spare_valid``) lies 29.9 ps ahead of it.
+  The array skew fell from 98.6 to 97.2 ps at SS: the earliest register,
+  ``u_result.fill_row[1]``, is clocked at 409.5 ps instead of 408.3 ps,
+  against ``u_tile4``'s flops at 506.8 ps. On top-31 the ECO alone gave
+  97.4 ps (eco-11); the base's own array skew was not measured in this run.
+- IR drop: the ECO's cells add current in the strip (0.270 to 0.281%).
+- Cells and scan flops: 612 cells added and 148 removed; the 101 new flops
+  join the top's chains.
+- Flat timing's largest differences moved within the 10 ps; the cause was not
+  traced.
+
+Changes since release 1.3:
+
+- The norm floor: the RTL, model and testbench patches in ``eco/``, the new
+  test inputs in ``tests/cases/``, the ECO stage ``flow/rockling_qrd_eco``,
+  the sign-off configuration ``signoff/rockling_qrd_eco.toml`` with its
+  ``[frozen]`` table and size goals, and the own checks run on the ECO'd top
+  (``check-four-state-eco``, ``check-eco-frozen-table``).
+- The top's tree hook sorts the stream port registers' clock pins by name
+  (``runs/closure.rst``, Repeatability of the top's rebuild).
+- ``make power-positions`` and ``check-tile-power-count``: the tile's
+  workload power at every position, and both tops' count of it.
+- ``make signoff`` signs off the tile, the base top and the ECO'd top, and
+  runs side by side the steps that read different databases.
 
 Release 1.3
 -----------

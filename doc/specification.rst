@@ -918,7 +918,9 @@ ECO size goals
 The goals come from the norm-floor patch applied to release 1.3's routed top
 (closure record, Norm floor ECO). They were set from the first trials
 (eco-2 and eco-5); the stage as it stands gave the eco-11 column's figures
-in sign-off of run eco-11:
+in sign-off of run eco-11 (on a copy of release 1.3's top) and the eco-16
+column's in release 1.4's release run (commit 17e8473, on that run's base
+top-33):
 
 .. list-table::
    :header-rows: 1
@@ -926,11 +928,13 @@ in sign-off of run eco-11:
    * - figure
      - eco-2 and eco-5
      - eco-11
+     - eco-16
      - goal
      - derivation
    * - ``cells_added``
      - 575 (548 of the patch, 27 of repair)
      - 612 (585 of the patch; 4 port buffers, 11 repair and 12 hold buffers)
+     - 612
      - at most 700
      - 101 flops, the 36-bit compare, the AHB read and decode logic and the
        copied cones of 253 changed sinks, with 20% for repair after the final
@@ -938,11 +942,13 @@ in sign-off of run eco-11:
    * - ``cells_removed``
      - 127
      - 148
+     - 148
      - at most 160
      - the base gates of the changed cones that nothing else reads, with 25%
    * - ``cells_resized``
      - 0 before the final steps, 15 after (eco-5)
      - 20
+     - 21
      - at most 100
      - Vt swaps of the final setup, hold and port-register steps (release
        1.3's base needed 30) on the new paths as well
@@ -950,10 +956,12 @@ in sign-off of run eco-11:
      - 0 (every base cell locked)
      - 0
      - 0
+     - 0
      - legalization moves only new cells
    * - ``nets_rerouted``
      - 459 before the detailed route; 1,268 after it (eco-5)
      - 1,499
+     - 1,503
      - at most 2,000
      - the nets whose pins changed, and up to as many kept nets whose wires
        lie over new cells (421 in eco-11)

@@ -394,6 +394,11 @@ mutants checks on ``signoff/rockling_qrd_eco.toml`` (``make function-eco``):
   the 32nd return, as before. Only the sequencer's assertion on the count would
   see it, and a mutant's RTL has no assertions.
 
+In release 1.4's release run (commit 17e8473) sign-off of the ECO'd top with
+``--record`` gave the same figures: lines 100% and branches 99.1% (99.1% and
+97.8% by the twelve runs), mutants 28 of 30 and 16 of 20 (27 and 16 by the
+twelve runs), with the six survivors named above.
+
 The floor runs were also tried once on twelve faults planted in a copy of the
 patched RTL. Each was caught by at least one run: equality stops, user 0
 stopped, the floor taken on every beat, the register not reset, no transfer on

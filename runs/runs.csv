@@ -86,3 +86,6 @@ top-32,rockling_qrd,30035fd (base top only; tile-26's views),6_final,2.9,,5.8,,,
 eco-13,rockling_qrd,the ECO stage of 887d07f on top-32,6_final,4.7,,5.8,,0,,,,"8 threads; 421 kept nets over new cells, 1361 nets routed; held round 1258, 179, 91, 6, 6, 0 in 5.9 min; open round clean; 612 cells added, 148 removed, 21 resized, 0 moved; 784 nets rerouted, 44 of them outside the routed set (neighbours that the open round moved); setup step 4 flops to SLVT (u_score.score[51] at +1.92 ps before it); check-eco-frozen-table passes on the rebuilt base"
 eco-14,rockling_qrd,eco-13's routed database with a setup step that also gave leaf buffers a slower Vt,6_final,10.3,,5.8,,0,,,,"8 threads for the final steps; 2 leaf buffers of u_score.scan_clk to RVT (u_score.score[51] +4.72 to +13.12 ps before the routed ECO); sign-off --only clocks,slack,electrical,frozen: frozen fails on clock_tree (the two buffers are base tree cells), slack and electrical pass; the leaf swaps were taken out of the stage"
 eco-15,rockling_qrd,the ECO stage as committed on top-32,6_final,4.7,,5.8,,0,,,,"8 threads; attempt 1: held round clean, open round 12, 12, 12, 4 (x7), 7, 1, 1, 1 in 13.9 min with clknet_leaf_41_u_score.u_weight_gate.gated_clk short against new flop u_ahb_regs.config_floor[19]; that net routed again; attempt 2: held round 1252, 164, 96, 11, 9, 9, 0 in 5.5 min, open round 8, 8, 8, 0 in 12.9 min; setup step 4 flops to SLVT; routed ECO 2 hold and 23 setup swaps; 612 cells added, 148 removed, 0 moved; 743 nets rerouted, 1 outside the routed set; check-eco-frozen-table passes"
+tile-27,qrd_tile,17e8473,6_final,6.4,,11.9,,0,4474.9,59.8,32064,"release run of release 1.4 (make signoff of 17e8473 from an empty build folder on a clean checkout); views, netlist and LEF equal to tile-26 (GDS and SPEF differ only in their dates); SIGNOFF PASS with --record and --release: 3.4755 mW on the workload (goal 3.6); clock skew 54.1 ps; port skew 27.3 ps; IR 0.15%"
+top-33,rockling_qrd,17e8473,6_final,2.9,,5.8,0,0,6454.5,72.3,45248,"release run of release 1.4 (base top: release 1.3 rebuilt with the sorted tree hook); 2_floorplan.odb to 4_cts.odb, route guides, 5_2_route.odb, 6_final.odb, DEF and netlist byte-equal to top-32 (5_1_grt.odb differs in bytes); flow: setup -14.9 ps before the routed ECO, 21 setup and 4 hold swaps, port step 6 swaps; SIGNOFF PASS with --record and --release: setup +2.88 ps at SS (under the +5 ps kept), hold +5.81 ps; 61.40 mW on the workload with every tile at 4.4066 mW (own cells 3.94); clock skew 77.0 ps; port skew 33.7 ps; clock slew 52.4 ps; IR 0.27%"
+eco-16,rockling_qrd,17e8473 (ECO stage on top-33),6_final,4.7,,5.8,,0,6530.2,72.3,45712,"release run of release 1.4 (the ECO'd top); every database from the patch to 6_final.odb byte-equal to eco-15; attempt 1: held round 1258, 179, 91, 6, 6, 0 in 5.1 min, open round 12, 12, 12, 4 (x7), 7, 1, 1, 1 in 13.3 min with 1 marker on kept net clknet_leaf_41_u_score.u_weight_gate.gated_clk, routed again; attempt 2: held round 1252, 164, 96, 11, 9, 9, 0 in 5.1 min, open round 8, 8, 8, 0 in 12.6 min; setup step 4 flops to SLVT; routed ECO 2 hold and 23 setup swaps, port step none; 612 cells added, 148 removed, 21 resized, 0 moved, 1503 nets rerouted; SIGNOFF PASS with --record and --release: setup +4.68 ps (under the +5 ps kept), hold +5.81 ps; 61.56 mW (own cells 4.10); clock skew 75.0 ps; port skew 29.9 ps; clock slew 52.4 ps; IR 0.28%; array skew 97.2 ps at SS and 55.1 at FF; every own check passes; make handoff passes"
