@@ -1,7 +1,7 @@
-# NORM FLOOR ECO SOURCES
-# Release 1.3's RTL, model and testbench stay as they are. The floor's changes
-# are patches that apply to copies under build/eco; a patch that does not apply
-# cleanly stops the build.
+# ECO SOURCES
+# Release 1.3's RTL, model and testbench stay as they are. The norm floor and
+# the reset-crossing fix are patches that apply in name order to copies under
+# build/eco; a patch that does not apply cleanly stops the build.
 ECO_SOURCES := $(CURDIR)/build/eco
 ECO_PATCHES := $(wildcard eco/*.patch)
 
@@ -22,10 +22,14 @@ eco-sources:
 
 # FLOOR 0 AGAINST RELEASE 1.3
 # The patched testbench runs every run of design.json twice, on release 1.3's
-# RTL and on the patched RTL with NORM_FLOOR at its reset value, and with
-# +trace prints every output port on each rising edge of its clock. The traces
-# must be equal line for line. Each run must also end in BENCH PASS, because a run that
-# stops early leaves a short trace on both sides.
+# RTL with the reset-crossing fix and on the whole patched RTL with NORM_FLOOR
+# at its reset value, and with +trace prints every output port on each rising
+# edge of its clock. The traces must be equal line for line. Each run must also
+# end in BENCH PASS, because a run that stops early leaves a short trace on both
+# sides. The fix is applied on both sides because it changes STATUS after any
+# start-up whose fab reset ends while the core is still in reset, as the
+# bench's start-up does.
+ECO_RESET_PATCH := eco/rtl_reset.patch
 ECO_TRACE ?= $(ECO_SOURCES)/trace
 ECO_TRACE_JOBS ?= 4
 ECO_TRACE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(ECO_TRACE_JOBS) -Wno-fatal -Wno-lint \
@@ -48,7 +52,10 @@ endef
 eco-trace: eco-sources
 	rm -rf $(ECO_TRACE)
 	mkdir -p $(ECO_TRACE)/base $(ECO_TRACE)/patched
-	$(ECO_TRACE_VERILATOR) -Mdir $(ECO_TRACE)/base/obj -o bench $(ECO_TRACE_MODELS) $(ECO_BASE_RTL) \
+	cp -r rtl $(ECO_TRACE)/base/
+	patch -p1 -s -N -d $(ECO_TRACE)/base < $(ECO_RESET_PATCH)
+	$(ECO_TRACE_VERILATOR) -Mdir $(ECO_TRACE)/base/obj -o bench $(ECO_TRACE_MODELS) \
+	  $(addprefix $(ECO_TRACE)/base/,$(ECO_BASE_RTL)) \
 	  $(ECO_SOURCES)/tb/rockling_qrd_tb.sv > $(ECO_TRACE)/base/build.log 2>&1 \
 	  || { tail -n 20 $(ECO_TRACE)/base/build.log; exit 1; }
 	$(ECO_TRACE_VERILATOR) -Mdir $(ECO_TRACE)/patched/obj -o bench $(ECO_TRACE_MODELS) $(ECO_PATCHED_RTL) \
