@@ -38,8 +38,8 @@ to E5. No requirement was eased.
        row) with wrap detection; testbench run ``test=corners``.
    * - R3
      - User 0 picks a column whose row 0 is zero. A CORDIC vectoring of (0, 0)
-       turns by 99.88 degrees and leaves part of row 0 behind in every other
-       candidate's norm.
+       turns by the full CORDIC range (99.85 degrees) and leaves part of row 0
+       behind in every other candidate's norm.
      - high
      - Row ``k`` is an exact swap, in the RTL and the model.
      - Model test of the zero pivot row against a true QR; testbench run

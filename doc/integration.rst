@@ -212,14 +212,19 @@ Resets and crossings
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and each enters
 only its own two-flop reset synchronizer. Each must be held low for at least
-20 ns (22 core_clk cycles, 10 fab_clk cycles). Either may be asserted alone,
-and the specification (Resets) gives what each does:
+20 ns, 22 core_clk cycles and 10 fab_clk cycles, whichever is longest. A reset
+takes effect through its synchronizer, so the logic behind the ports keeps
+working on the first two rising edges of its clock after the reset input falls
+and is reset on the third, on which a stream beat can still be exchanged.
+Either reset may be asserted alone, and the specification (Resets) gives what
+each does:
 
 - Core reset alone: the core abandons any packet or selection, and
   ``s_axis_tready`` and ``m_axis_tvalid`` are low. The registers keep their
-  values and send ENABLE and USERS to the core again when it leaves reset, and
-  ``s_axis_tready`` stays low until that transfer has completed, so the first
-  packet uses the configuration that the registers show.
+  values and send ENABLE, USERS and NORM_FLOOR to the core again when it
+  leaves reset, and ``s_axis_tready`` stays low until that transfer has
+  reached the core, so the first packet uses the configuration that the
+  registers show.
 - Fab reset alone: the registers return to their reset values (ENABLE = 0), so
   no new packet starts. A packet already started completes and its result is
   streamed. Events raised during the fab reset are lost.
@@ -229,9 +234,15 @@ and the specification (Resets) gives what each does:
   ``s_axis_tready`` is high.
 
 The AHB master is expected to share ``fab_rst_n`` and to issue only IDLE
-transfers during it. core_clk and fab_clk meet only inside the block, through
-two-flop synchronizers and four-phase handshakes, so the SoC needs no timing
-between them at the boundary.
+transfers during it. The estimator and the precoder are expected to be reset
+with ``core_rst_n``. If the estimator is not, the rest of a packet that the
+reset cuts arrives as a new, malformed packet and raises PACKET_ERROR. If the
+precoder is not, a result that the reset cuts ends without ``tlast`` and the
+next result follows with its index beat.
+
+core_clk and fab_clk meet only inside the block, through two-flop
+synchronizers and four-phase handshakes, so the SoC needs no timing between
+them at the boundary.
 
 Power
 -----
@@ -311,8 +322,10 @@ interface description (AHB-Lite registers). A write to CONTROL or USERS
 (and NORM_FLOOR from release 1.4) reaches the core through a handshake and
 affects only a packet whose first beat is taken after it has arrived.
 NORM_FLOOR at 0x28 ends a selection early once the best remaining candidate's
-residual norm falls below it. At its reset value of 0 the block behaves
-exactly as release 1.3, so software that never writes it sees no change.
+residual norm falls below it. At its reset value of 0 the block selects as
+release 1.3 in every cycle, so software that never writes it sees no change
+but around a reset, where STATUS and the write wait states keep the
+specification's rules (Resets) and release 1.3 did not.
 
 Software sequence
 -----------------

@@ -19,22 +19,24 @@ Top ports
      - in
      - 1
      -
-     - 1.125 GHz datapath clock
+     - datapath clock, 1.125 GHz or slower
    * - ``core_rst_n``
      - in
      - 1
      - async
-     - core domain reset, active low, at least 20 ns
+     - core domain reset, active low, held for at least 20 ns, 22 core_clk
+       cycles and 10 fab_clk cycles, whichever is longest
    * - ``fab_clk``
      - in
      - 1
      -
-     - 500 MHz register clock
+     - register clock, 500 MHz or slower, at any ratio to core_clk
    * - ``fab_rst_n``
      - in
      - 1
      - async
-     - register domain reset, active low, at least 20 ns
+     - register domain reset, active low, held for at least 20 ns, 22
+       core_clk cycles and 10 fab_clk cycles, whichever is longest
    * - ``s_axis_tdata``
      - in
      - 128
@@ -171,17 +173,19 @@ on the last.
      - antennas ``4b`` to ``4b+3`` of candidate ``c``, antenna ``4b+e`` in bits
        ``32e+31:32e`` as {imaginary[15:0], real[15:0]}, Q1.15
 
-``s_axis_tready`` is low while ``core_rst_n`` acts, and from the accepted last
-beat of a packet until the last beat of its result has been accepted. Between
-packets it is also low while ENABLE is clear and until the configuration has
-reached the core after a reset of either domain. Inside a packet that has
-started it stays high, whatever happens to ENABLE or to the fab domain, so a
-packet never waits inside the block.
+``s_axis_tready`` is low from the third rising edge of core_clk after
+``core_rst_n`` falls (a beat can still be taken on that edge), and from the
+accepted last beat of a packet until the last beat of its result has been
+accepted. Between packets it is also low while ENABLE is clear and until the
+configuration has reached the core after a reset of either domain. Otherwise
+it is high, from the first core_clk edge after the last of these conditions
+ends. Inside a packet that has started it stays high, whatever happens to
+ENABLE or to the fab domain, so a packet never waits inside the block.
 
 A packet whose ``tlast`` comes before beat 515, or whose beat 515 lacks
 ``tlast``, is malformed. Beats are then taken and dropped up to and including
-the next ``tlast``. No selection runs, PACKET_ERROR is raised and no result is
-sent. The estimator may send the next packet right after.
+the next ``tlast``, which raises PACKET_ERROR. No selection runs and no result
+is sent. The estimator may send the next packet right after.
 
 Result stream
 -------------
@@ -230,7 +234,9 @@ The slave decodes ``ahb_haddr[7:0]``. A transfer is taken in a cycle with
 aligned addresses are served. Any other size or alignment gets a two-cycle ERROR
 response and changes nothing. Reads of unmapped addresses return 0 and writes to
 them or to read-only registers are ignored, with an OKAY response. Reads never
-wait. ``ahb_hrdata`` is 0 outside the data phase of a read.
+wait. ``ahb_hrdata`` is 0 outside the data phase of a read and during an ERROR
+response. An ERROR response has no wait states, also for a write to CONTROL,
+USERS or NORM_FLOOR while CONFIG_BUSY is set.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +255,9 @@ wait. ``ahb_hrdata`` is 0 outside the data phase of a read.
      - USERS
      - RW
      - 8
-     - [3:0] users to pick, 1 to 8; a write of 0 or more than 8 is ignored
+     - [3:0] users to pick, 1 to 8; a write whose 32-bit data is 0 or more
+       than 8 is ignored, starts no transfer and, like any write to the three
+       configuration registers, waits while CONFIG_BUSY is set
    * - 0x08
      - STATUS
      - RO
@@ -307,9 +315,12 @@ without a shift. The first pick below the floor ends the selection with U =
 bytes and SELECTED bytes valid for users below U, R rows 0 to U-1), and the
 done event follows the result as for any selection. With NORM_FLOOR = 0 every
 selection adds USERS users, and every output equals release 1.3's in every
-cycle.
+cycle, except around a reset, where STATUS, the write wait states and the
+configuration transfer keep the rules of the specification (Resets) and
+release 1.3 did not.
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register.
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register, so it
+follows them one fab_clk cycle later.
 
 A write to CONTROL, USERS or NORM_FLOOR starts a configuration transfer to the
 core, even if the value is unchanged. One transfer carries ENABLE, USERS and
@@ -318,11 +329,15 @@ NORM_FLOOR together. A write to any of the three while CONFIG_BUSY is set waits 
 effect and starts the next transfer. The core applies a new configuration from
 the next packet, never to a packet already started.
 
-During ``fab_rst_n`` the slave drives ``ahb_hreadyout`` high, as AHB-Lite
+From the third rising edge of fab_clk after ``fab_rst_n`` falls until the
+slave leaves reset, the slave drives ``ahb_hreadyout`` high, as AHB-Lite
 requires of a slave in reset, and the AHB master, which shares the reset,
-issues only IDLE transfers. A non-IDLE transfer offered during the reset
-breaks that rule. It gets the two-cycle ERROR response and changes nothing. The reset passes a two-flop synchronizer, so the
-slave is still in reset on the first two rising edges of fab_clk after
+issues only IDLE transfers. A non-IDLE transfer offered then breaks that rule.
+It gets the two-cycle ERROR response and changes nothing. A transfer sampled
+on the first two edges after ``fab_rst_n`` falls is handled as before the
+reset, with OKAY or held by a wait, and a write still waiting on the third
+edge then completes with OKAY. The reset passes a two-flop synchronizer,
+so the slave is still in reset on the first two rising edges of fab_clk after
 ``fab_rst_n`` rises. A transfer whose address phase is sampled on one of those
 two edges gets the two-cycle ERROR response and changes nothing. Transfers
 sampled from the third edge on are served. A master that starts in the first
@@ -330,12 +345,17 @@ cycle after the reset therefore sees an ERROR and must repeat the access.
 
 A write to CONTROL, USERS or NORM_FLOOR reaches the core through a two-flop synchronizer
 and a request and acknowledge, so it can only affect a packet whose first beat
-is taken more than two core_clk edges after the write's data phase.
+is taken more than two core_clk edges after the write's data phase. Unless a
+reset intervenes, the transfer completes, and CONFIG_BUSY clears, within 8
+fab_clk plus 8 core_clk cycles after the write's data phase.
 
-DONE_COUNT and ERROR_COUNT count event transfers from the core. Events of one
-kind that occur while a transfer is outstanding merge into the next transfer
-and count once. The SELECTED registers hold the indices of the last done
-transfer.
+DONE_COUNT and ERROR_COUNT count event transfers from the core. Unless a reset
+intervenes, an event is counted within 12 fab_clk plus 10 core_clk cycles after
+the result's last beat or the ``tlast`` that ends a malformed packet. Events
+of one kind that occur while a transfer is outstanding merge into the next
+transfer and count once. The SELECTED registers hold the indices of the last
+done transfer. A merged done transfer carries the indices of its last done
+event.
 
 Where requests meet
 -------------------

@@ -40,8 +40,8 @@ For user ``k`` from 0 to USERS-1:
    ``xp[i][c] = x[i][c] * exp(-j*angle(x[i][j]))``.
 #. Row ``k`` is an exact swap. The pivot magnitude is ``r = m[k]`` and the
    pivot-row entry of each candidate is ``y[c] = xp[k][c]``. No Givens pass is
-   made, because a CORDIC vectoring of (0, 0) turns by the full 99.88 degree
-   range and would leave part of row ``k`` behind.
+   made, because a CORDIC vectoring of (0, 0) turns by the full CORDIC range
+   and would leave part of row ``k`` behind.
 #. Each later row ``i`` vectors ``(r, m[i])`` to a new ``r`` (Givens
    vectoring), with direction bits ``g[i]``. Rotators B and C rotate the pairs
    ``(Re y[c], Re xp[i][c])`` and ``(Im y[c], Im xp[i][c])`` by ``g[i]``. The
@@ -199,9 +199,10 @@ with its score, so a strong user with a low weight is still added.
 - The first pick below the floor ends the selection with U = ``k`` users. No
   tile pass is made for it and no norm changes. The result, the done event and
   the SELECTED registers are those of a selection of U users.
-- NORM_FLOOR = 0 never ends a selection, and the block then behaves exactly
-  as release 1.3 in every cycle. A floor above 2^29 ends every selection after
-  user 0.
+- NORM_FLOOR = 0 never ends a selection, and the block then behaves as
+  release 1.3 in every cycle, except that STATUS, the write wait states and
+  the configuration transfer keep the rules of Resets, where release 1.3
+  did not. A floor above 2^29 ends every selection after user 0.
 
 The floor travels to the core with ENABLE and USERS in the one configuration
 transfer, and the core samples it with USERS at a packet's first beat
@@ -332,8 +333,9 @@ Cycle budget
      - about 1,300
    * - 8 users
      - about 10,400
-   * - result, index beat and 36 R entries, each in its own bank word
-     - 40
+   * - result, index beat and 36 R entries, each in its own bank word, two
+       beats every three cycles
+     - 58 (54 from the first beat to the last)
    * - total, against 18,000
      - about 11,000
 
@@ -392,7 +394,8 @@ Clocks
      - 10 / 60 ps
      - ``qrd_ahb_regs`` and its synchronizers
 
-The clocks are asynchronous. Every crossing is a two-flop synchronizer behind
+The clocks are asynchronous. Either clock may run below its rated frequency,
+at any ratio to the other. Every crossing is a two-flop synchronizer behind
 ``qrd_sync``, carrying a four-phase request and acknowledge with the data held
 stable until the acknowledge:
 
@@ -420,39 +423,43 @@ reset one cycle after the top's synchronizer output. Control state and valid
 flags have a synchronous reset. Datapath registers whose contents only matter
 under a valid flag have none.
 
-Minimum length: each reset input must be held low for at least 20 ns (22
-core_clk cycles, 10 fab_clk cycles). That covers both synchronizers, the tile
-reset pipeline, and the peer's synchronizer for the in-reset level with a
-margin of more than 3 cycles of the slower clock.
+A reset takes effect through its synchronizer, so the logic behind a port keeps
+working on the first two rising edges of its clock after the reset input falls
+and is reset on the third. Because ``s_axis_tready`` and ``m_axis_tvalid`` come
+from registers, a stream beat can still be exchanged on that third edge.
+
+Minimum length: each reset input must be held low for at least 20 ns, 22
+core_clk cycles and 10 fab_clk cycles, whichever is longest. That covers both
+synchronizers, the tile reset pipeline, and the peer's synchronizer for the
+in-reset level with a margin of more than 3 cycles of the slower clock.
 
 Core reset alone
    The core returns to idle and any packet being loaded or selection in
    progress is abandoned without a result or event. Bank contents are kept but
-   undefined. ``s_axis_tready`` and ``m_axis_tvalid`` are low during reset.
-   The fab side sees the core in reset, drops any outstanding configuration
-   transfer, and sends ENABLE, USERS and NORM_FLOOR again once the core is out
-   of reset.
-   ``s_axis_tready`` stays low until that transfer has completed, so the first
-   packet after a core reset uses the configuration that the registers show.
-   While the core is in reset, STATUS reads CORE_IN_RESET with CONFIG_BUSY
+   undefined. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third
+   core_clk edge after ``core_rst_n`` falls. The fab side sees the core in
+   reset, drops any outstanding configuration transfer, and sends ENABLE,
+   USERS and NORM_FLOOR again once the core is out of reset.
+   ``s_axis_tready`` stays low until that transfer has reached the core, so
+   the first packet after a core reset uses the configuration that the
+   registers show. Whenever STATUS reads CORE_IN_RESET, it reads CONFIG_BUSY
    clear, and a write to CONTROL, USERS or NORM_FLOOR completes without a wait
-   state. A
-   write that was waiting behind the dropped transfer completes either during
-   the reset or once the configuration is sent again; the order is free. An
-   event transfer that the reset cuts is counted once or not at all, and
-   SELECTED and IRQ_STATUS agree with the count.
+   state. A write that was waiting behind the dropped transfer completes
+   either during the reset or once the configuration is sent again; the order
+   is free. An event transfer that the reset cuts is counted once or not at
+   all, and SELECTED and IRQ_STATUS agree with the count.
 
 Fab reset alone
    The registers return to their reset values and HREADYOUT is high. The core
-   sees the fab side in reset, drops any outstanding event transfer (events
-   raised during the fab reset are lost), and marks its configuration invalid,
-   so no new packet starts. A packet already started completes and its result
-   is streamed. Once the fab side is out of reset it sends its configuration
-   (after reset, ENABLE = 0 and NORM_FLOOR = 0), so the core's copy always agrees with the
-   registers. The done event of a result whose last beat is taken in the
-   first core cycles after ``fab_rst_n`` rises, before the core has seen the
-   fab side leave reset, is counted or lost depending on the phase of the
-   clocks.
+   sees the fab side in reset, drops any outstanding event transfer and any
+   event still pending behind it (events raised during the fab reset are
+   lost), and marks its configuration invalid, so no new packet starts. A
+   packet already started completes and its result is streamed. Once the fab
+   side is out of reset it sends its configuration (after reset, ENABLE = 0
+   and NORM_FLOOR = 0), so the core's copy always agrees with the registers.
+   The done event of a result whose last beat is taken in the first core
+   cycles after ``fab_rst_n`` rises, before the core has seen the fab side
+   leave reset, is counted or lost depending on the phase of the clocks.
 
 Both together
    Both sides return to idle. The configuration transfer follows the later of

@@ -303,9 +303,11 @@ The crossings and the resets exist only at the top. Both levels hold
   the shift and capture cycles of the 100 MHz test clock. Timed at the
   functional period, its 6,580-load tree had set the worst placed slack
   (run top-06, -113 ps).
+- ``scan_in`` outside shift mode: two cycles for setup from the port to the
+  first SI of each chain, at both levels, with hold at the launch edge. The
+  reason is under Reset and scan ports of the tile. The tile's views keep the
+  single cycle.
 - Tiles 1 to 7: ``chain_in_cmd_start`` and ``chain_in_cmd_skip`` are held at
   0 by case analysis, because every tile forwards the command with start and
   skip cleared, so the neighbour's matching outputs are tied low and have no
   timing arc in the tile's view.
-
-No path inside one clock is false or multicycle.

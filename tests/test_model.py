@@ -268,7 +268,7 @@ def test_zero_pivot_row_is_an_exact_swap():
     assert np.max(np.abs(model_rows - rows)) < R_TOLERANCE
     assert abs(selection.norms_before[1][9] / 2**22 - norms[1][9]) <= NORM_TOLERANCE * norms[1][9]
 
-    # A Givens pass on row 0 would leave about cos(99.88 deg) x 0.5 = -0.086 of candidate 9 behind.
+    # A Givens pass on row 0 would leave about cos(99.85 deg) x 0.5 = -0.086 of candidate 9 behind.
     assert abs(model_rows[0][9] - rows[0][9]) < 0.086 / 4
 
 
