@@ -111,3 +111,38 @@ eco-trace-negative: eco-trace
 
 eco-cases: eco-sources
 	$(PYTHON) $(ECO_SOURCES)/model/gen_cases.py --case floor
+
+# RESET STATUS RUNS WITHOUT THE RESET FIX
+# The two reset status runs are built against release 1.4's RTL, which is the
+# patched RTL without eco/rtl_reset.patch, and each must end in BENCH FAIL
+# with both of its own failure lines. Sign-off's coverage and mutants checks
+# run them on the fixed RTL, where they must pass.
+ECO_UNFIXED := $(CURDIR)/build/eco_reset
+ECO_UNFIXED_PATCHES := $(filter-out $(ECO_RESET_PATCH),$(ECO_PATCHES))
+ECO_UNFIXED_RTL = $(patsubst build/eco/%,$(ECO_UNFIXED)/%,$(ECO_PATCHED_RTL))
+
+# Fails unless run $(1) with seed $(2) fails and prints the lines $(3) and $(4).
+define eco_reset_expect_miss
+log=$(ECO_UNFIXED)/$(1).log; \
+$(ECO_UNFIXED)/obj/bench +verilator+seed+1 +test=$(1) +seed=$(2) $(ECO_TRACE_PERIOD) > $$log 2>&1; \
+if grep -qx 'BENCH PASS' $$log; then echo "FAIL $(1) passed without the reset fix"; exit 1; fi; \
+grep -q '^BENCH FAIL' $$log || { echo "FAIL $(1) printed no BENCH line:"; tail -n 5 $$log; exit 1; }; \
+grep -q '^BENCH FAIL.*$(3)' $$log && grep -q '^BENCH FAIL.*$(4)' $$log \
+  || { echo "FAIL $(1) failed for another reason:"; grep '^BENCH FAIL' $$log; exit 1; }; \
+echo "PASS $(1) fails without the reset fix:"; grep '^BENCH FAIL' $$log
+endef
+
+.PHONY: eco-reset-negative
+
+eco-reset-negative:
+	rm -rf $(ECO_UNFIXED)
+	mkdir -p $(ECO_UNFIXED)
+	cp -r rtl tb model $(ECO_UNFIXED)/
+	for patch_file in $(ECO_UNFIXED_PATCHES); do \
+	  patch -p1 -s -N -d $(ECO_UNFIXED) < $$patch_file || exit 1; \
+	done
+	$(ECO_TRACE_VERILATOR) -Mdir $(ECO_UNFIXED)/obj -o bench $(ECO_TRACE_MODELS) $(ECO_UNFIXED_RTL) \
+	  $(ECO_UNFIXED)/tb/rockling_qrd_tb.sv > $(ECO_UNFIXED)/build.log 2>&1 \
+	  || { tail -n 20 $(ECO_UNFIXED)/build.log; exit 1; }
+	$(call eco_reset_expect_miss,status_core_reset,10,CORE_IN_RESET with CONFIG_BUSY set at,first fab cycle that shows CORE_IN_RESET waited)
+	$(call eco_reset_expect_miss,status_fab_in_core_reset,11,STATUS not 2 inside a core reset,a write inside a core reset waited)

@@ -10,10 +10,10 @@ gds = "build/rockling_qrd/results/asap7/rockling_qrd/eco/6_final.gds"
 workload = "+test=workload"
 macro_mw.qrd_tile = 4.4066         # tile-26 at u_tile1, the busiest position
 
-# NORM FLOOR RUNS
+# ECO RUNS
 # The bench of the design file holds at most twelve runs, which release 1.3's
-# runs fill, so the floor's runs stand here. Coverage and mutants run them, and
-# with no mutant every run must pass.
+# runs fill, so the ECO's own runs stand here. Coverage and mutants run them,
+# and with no mutant every run must pass.
 [[extra_bench]]
 top = "rockling_qrd_tb"
 files = ["build/eco/tb/rockling_qrd_tb.sv"]
@@ -22,6 +22,9 @@ plusargs = [
   "+test=floor_config +seed=8",
   "+test=floor_reset +seed=9",
   "+test=floor_ahb",
+  # STATUS and configuration writes in a core reset
+  "+test=status_core_reset +seed=10",
+  "+test=status_fab_in_core_reset +seed=11",
 ]
 
 # FROZEN DESIGN AND ECO SIZE

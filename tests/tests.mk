@@ -50,5 +50,6 @@ early-top: ci-tile-views
 ci-checks: tile-place
 	$(MAKE) check-four-state check-four-state-negative check-scan-tile check-scan-negative
 
-ci: test-model test-units function-top function-tile function-eco eco-trace eco-trace-negative tile-place tile-check \
+ci: test-model test-units function-top function-tile function-eco eco-trace eco-trace-negative eco-reset-negative \
+  tile-place tile-check \
   check-floorplan-negative early-tile early-top ci-checks

@@ -7,7 +7,7 @@ import sys
 
 START = "build/rockling_qrd/results/asap7/rockling_qrd/base/6_final.odb"
 KEEP = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-REASON = ("the ECO's own cells: the norm floor's new flops, and the base cells that the patch "
+REASON = ("the ECO's own cells: its new flops, and the base cells that the patch "
           "removed because nothing reads them any more")
 
 
