@@ -412,10 +412,13 @@ part of CI.
 Floor 0 against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With NORM_FLOOR at 0 the block must behave as release 1.3 in every cycle.
-``make eco-trace`` builds the patched bench with Verilator twice, on release
-1.3's RTL and on the patched RTL, and runs every run of ``design.json`` on both
-with ``+trace``. The bench then prints every output port on each rising edge
+With NORM_FLOOR at 0 the block must behave as release 1.3 in every cycle,
+but for the reset-crossing fix of release 1.5 (Reset crossings, below), which
+changes STATUS after every start-up whose fab reset ends while the core is
+still in reset. ``make eco-trace`` therefore builds the patched bench with
+Verilator twice, on release 1.3's RTL with ``eco/rtl_reset.patch`` and on the
+whole patched RTL, and runs every run of ``design.json`` on both with
+``+trace``. The bench then prints every output port on each rising edge
 of its clock, and the two traces of each run must be equal line for line. A
 missing or empty trace fails, and so does a run that does not pass.
 ``make eco-trace-negative`` delays the first rise of ``m_axis_tvalid`` in the
@@ -428,6 +431,63 @@ sees all three comparisons fail. The two targets take about 100 s on 4
 threads, most of it in the two Verilator builds. The traces start at time 0,
 and the three random-start runs compare equal as well, although the patched
 RTL has more flops to start at random.
+
+Reset crossings (release 1.5)
+-----------------------------
+
+Release 1.4 broke the rule of the specification (Resets, Core reset alone)
+that STATUS reads CORE_IN_RESET with CONFIG_BUSY clear while the core is in
+reset and that a configuration write then has no wait state, in two cases.
+After a core reset that cuts a configuration transfer, STATUS read 0x3 for one
+fab_clk cycle, because the request and the synchronized acknowledge were not
+qualified with the core's level. After a fab reset that ends inside a core
+reset, the fab side took the core as running for two cycles, because its copy
+of the core's level was reset to "running", and raised a request. The fix,
+``eco/rtl_reset.patch``, gives neither domain's copy of the other's level a
+reset of its own and qualifies CONFIG_BUSY with the core running.
+
+The two runs of the fix use ``build/eco/tb`` with ``eco/tb_reset.patch`` and
+check ports only, since sign-off's design check bars a bench that reaches into
+the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=status_core_reset +seed=10``
+     - a CONTROL or USERS write, then STATUS read in every fab_clk cycle for
+       64 cycles while a 20 ns core reset starts at 48 points, 0.44 to 21.3 ns
+       after the write's data phase in half core_clk steps; no read is 0x3,
+       CORE_IN_RESET is seen within 14 ns of the reset and clears within 14 ns
+       of its release, and the reads go busy, possibly idle, in reset, busy
+       while the configuration is sent again, idle; each point
+       is run again with a CONTROL, USERS or NORM_FLOOR write in the first
+       cycle that showed CORE_IN_RESET, which must not wait; the registers read
+       back and a packet runs with the last USERS written
+   * - ``test=status_fab_in_core_reset +seed=11``
+     - two core resets of 3.8 us, each with 25 fab resets of 20 ns inside it,
+       the first at 0.197 to 0.217 us; from the first served fab_clk edge (the
+       third to the eighth after the fab reset) a STATUS read, a write to
+       CONTROL, USERS or NORM_FLOOR and a STATUS read, with 0 or 1 idle cycles
+       between them; every read must be 0x2 and the write must not wait;
+       across the core's release STATUS reads 0x2, then 0x1 while the
+       configuration is sent, then 0; a packet then runs
+
+Both run as extra bench runs of ``signoff/rockling_qrd_eco.toml``, so coverage
+and mutants need them to pass. ``make eco-reset-negative`` (in CI) builds
+release 1.4's RTL, the patched RTL without ``eco/rtl_reset.patch``, and
+requires both runs to fail with their own lines. On that RTL they fail at 12
+of 48 reset points (seed 10, 10 to 16 over seeds 1 to 11) and after 18 of 50
+fab resets, of which the first is the case above: the first read 0x1, the
+write waits a cycle, the second read 0x2. All sixteen other runs pass there
+too, so no earlier run saw the fault. With the fix both pass at seeds 1 to 11.
+
+Not checked by these runs: the configuration request itself, which is inside
+the design, is seen only through STATUS, the release of the core and the
+ingest's ENABLE; the write without a wait state is placed in the first cycle
+that shows CORE_IN_RESET after a core reset, and in any cycle of a core reset
+only after a fab reset.
 
 Not yet run
 -----------
