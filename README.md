@@ -210,9 +210,9 @@ Earlier records:
 | `model/` | bit-exact Python reference model and the case generator |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | model tests, unit tests of the tile and the top, generated cases |
-| `flow/` | constraints by mode and the OpenROAD-flow-scripts configuration of each level; `flow/rockling_qrd_eco/` the norm floor's ECO stage |
+| `flow/` | constraints by mode and the OpenROAD-flow-scripts configuration of each level; `flow/rockling_qrd_eco/` the ECO stage |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `eco/` | the norm floor's RTL, model and testbench patches on release 1.3, applied to copies under `build/eco` |
+| `eco/` | the RTL, model and testbench patches of the norm floor and the reset-crossing fix on release 1.3, applied to copies under `build/eco` |
 | `scripts/` | the project's own checks, the hand-off and pictures |
 | `runs/` | table and records of the runs |
 
@@ -233,10 +233,12 @@ The test command is `bash .ci/run`, which installs pytest and runs `make ci`:
   across the tiles' edges for flat timing) and `scripts/power_compare.py`;
 - the tile and top unit tests;
 - `signoff run --only lock,design,bench,coverage,mutants` at both levels and
-  on the norm floor's patched design (`signoff/rockling_qrd_eco.toml`), and
-  the cycle-by-cycle comparison of every locked run on release 1.3's RTL and
-  the patched RTL with the floor at 0 (`make eco-trace`, with its negative
-  target);
+  on the ECO's patched design (`signoff/rockling_qrd_eco.toml`, with the
+  floor's and the reset-crossing fix's own runs), the cycle-by-cycle
+  comparison of every locked run on release 1.3's RTL with the reset-crossing
+  fix and on the whole patched RTL with the floor at 0 (`make eco-trace`,
+  with its negative target), and the reset-crossing runs on release 1.4's
+  RTL, where both must fail (`make eco-reset-negative`);
 - the tile flow through placement, with its floorplan check and the check's
   negative test;
 - `signoff run --early` on the placed tile and on the top's synthesized
