@@ -886,10 +886,10 @@ The norm floor arrives after release 1.3's database is frozen, so release 1.4
 is release 1.3 with the floor added as a functional ECO on the routed top.
 Release 1.3's RTL, flow scripts and testbench stay as they are, and ``make``
 still rebuilds release 1.3 and signs it off. The tile is not touched: its GDS,
-LEF and Liberty views are release 1.3's. Release 1.5 adds the reset-crossing
-fix (Resets) to the same ECO as a second RTL patch, so the ECO'd top of
-release 1.5 carries both changes on release 1.3's routed top, under the same
-goals.
+LEF and Liberty views are release 1.3's. The reset-crossing fix (Resets) is
+a second RTL patch of the same ECO, so the ECO'd top carries both changes on
+release 1.3's routed top, under the same goals; its layout is not yet signed
+off.
 
 - The RTL, model and testbench changes are patches in ``eco/``, which
   ``make`` applies to copies under ``build/eco/``. The locked testbench and its

@@ -413,7 +413,7 @@ Floor 0 against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With NORM_FLOOR at 0 the block must behave as release 1.3 in every cycle,
-but for the reset-crossing fix of release 1.5 (Reset crossings, below), which
+but for the reset-crossing fix (Reset crossings, below), which
 changes STATUS after every start-up whose fab reset ends while the core is
 still in reset. ``make eco-trace`` therefore builds the patched bench with
 Verilator twice, on release 1.3's RTL with ``eco/rtl_reset.patch`` and on the
@@ -432,8 +432,8 @@ threads, most of it in the two Verilator builds. The traces start at time 0,
 and the three random-start runs compare equal as well, although the patched
 RTL has more flops to start at random.
 
-Reset crossings (release 1.5)
------------------------------
+Reset crossings
+---------------
 
 Release 1.4 broke the rule of the specification (Resets, Core reset alone)
 that STATUS reads CORE_IN_RESET with CONFIG_BUSY clear while the core is in
@@ -488,6 +488,11 @@ the design, is seen only through STATUS, the release of the core and the
 ingest's ENABLE; the write without a wait state is placed in the first cycle
 that shows CORE_IN_RESET after a core reset, and in any cycle of a core reset
 only after a fab reset.
+They run on the RTL only: sign-off's gate-level simulation takes the twelve
+locked runs. The fix's layout, run eco-17, fails sign-off's ``equiv`` and
+``rtl`` on the load of ``u_ahb_regs.config_users[0..3]`` (closure record,
+Reset crossings in the ECO), and these runs have not been simulated on its
+netlist.
 
 Not yet run
 -----------

@@ -89,3 +89,6 @@ eco-15,rockling_qrd,the ECO stage as committed on top-32,6_final,4.7,,5.8,,0,,,,
 tile-27,qrd_tile,17e8473,6_final,6.4,,11.9,,0,4474.9,59.8,32064,"release run of release 1.4 (make signoff of 17e8473 from an empty build folder on a clean checkout); views, netlist and LEF equal to tile-26 (GDS and SPEF differ only in their dates); SIGNOFF PASS with --record and --release: 3.4755 mW on the workload (goal 3.6); clock skew 54.1 ps; port skew 27.3 ps; IR 0.15%"
 top-33,rockling_qrd,17e8473,6_final,2.9,,5.8,0,0,6454.5,72.3,45248,"release run of release 1.4 (base top: release 1.3 rebuilt with the sorted tree hook); 2_floorplan.odb to 4_cts.odb, route guides, 5_2_route.odb, 6_final.odb, DEF and netlist byte-equal to top-32 (5_1_grt.odb differs in bytes); flow: setup -14.9 ps before the routed ECO, 21 setup and 4 hold swaps, port step 6 swaps; SIGNOFF PASS with --record and --release: setup +2.88 ps at SS (under the +5 ps kept), hold +5.81 ps; 61.40 mW on the workload with every tile at 4.4066 mW (own cells 3.94); clock skew 77.0 ps; port skew 33.7 ps; clock slew 52.4 ps; IR 0.27%"
 eco-16,rockling_qrd,17e8473 (ECO stage on top-33),6_final,4.7,,5.8,,0,6530.2,72.3,45712,"release run of release 1.4 (the ECO'd top); every database from the patch to 6_final.odb byte-equal to eco-15; attempt 1: held round 1258, 179, 91, 6, 6, 0 in 5.1 min, open round 12, 12, 12, 4 (x7), 7, 1, 1, 1 in 13.3 min with 1 marker on kept net clknet_leaf_41_u_score.u_weight_gate.gated_clk, routed again; attempt 2: held round 1252, 164, 96, 11, 9, 9, 0 in 5.1 min, open round 8, 8, 8, 0 in 12.6 min; setup step 4 flops to SLVT; routed ECO 2 hold and 23 setup swaps, port step none; 612 cells added, 148 removed, 21 resized, 0 moved, 1503 nets rerouted; SIGNOFF PASS with --record and --release: setup +4.68 ps (under the +5 ps kept), hold +5.81 ps; 61.56 mW (own cells 4.10); clock skew 75.0 ps; port skew 29.9 ps; clock slew 52.4 ps; IR 0.28%; array skew 97.2 ps at SS and 55.1 at FF; every own check passes; make handoff passes"
+tile-28,qrd_tile,39c2faa,6_final,6.4,,11.9,,0,4474.9,59.8,32064,"steps of make signoff on a clean checkout from an empty build folder (runs/reports/make_signoff_steps_eco17.txt); SIGNOFF PASS with --record and --release, and --record left runs/signoff.csv unchanged, so every recorded figure equals tile-27's; power-positions: u_tile1 4.4065 mW"
+top-34,rockling_qrd,39c2faa,6_final,2.9,,5.8,0,0,6454.5,72.3,45248,"base top of the same steps; the flow printed top-33's figures (setup -14.9 ps before the routed ECO, 4 hold and 21 setup swaps, setup 2.9 ps, port step the same clock drivers); SIGNOFF PASS with --record (runs/signoff.csv unchanged) and --release"
+eco-17,rockling_qrd,b074268 (ECO stage with the reset-crossing fix on top-34; layout at 39c2faa),6_final,4.6,,5.8,,0,6529.2,72.3,45700,"patch: 258 sinks changed, 569 cells with 101 registers, 152 removed, 75 base gates reused; attempt 1: held round clean, open round 7 markers in 23.9 min (kept net clknet_leaf_41_u_score.u_weight_gate.gated_clk short against u_ahb_regs.config_floor[16], bank0_rdata[41]/[62], net _05191_), 2 kept nets routed again; attempt 2: held round clean in 5.7 min, open round clean in 17.7 min; setup step 6 flops to SLVT; routed ECO 7 hold and 18 setup swaps, port step none; SIGNOFF FAIL with --record: equiv and rtl (u_ahb_regs.config_users[0..3] next state differs from the patched RTL: the stage kept the base's cone, equal over its random patterns; equiv also 3 ingest registers merged under other names), every other check passes: setup +4.58 ps, hold +5.81 ps, 61.56 mW (own 4.10), clock skew 75.8 ps, port skew 29.6 ps, IR 0.29%, frozen 0 changes, 604 added, 152 removed, 28 resized, 0 moved, 1575 nets rerouted, coverage 100% and 99.06%, mutants 28 of 30 and 16 of 20; own checks and make handoff pass (array skew 96.6 ps at SS); --release stopped"

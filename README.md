@@ -47,6 +47,22 @@ Release 1.4 misses one bound that release 1.3 kept: setup at SS is
 that the power work keeps (release 1.3: +5.6 ps). Sign-off passes both, since
 its bar is 0 ps. The base's own detailed route decides it (Open items).
 
+**Not yet signed off: the reset-crossing fix.** Release 1.4 breaks the
+specification's reset rules (Resets, Core reset alone and Both together) in
+two cases: after a core reset that cuts a configuration transfer, STATUS
+reads 0x3 for one fab_clk cycle and a configuration write then waits a
+cycle; after a fab reset that ends inside a core reset, the fab side takes
+the core as running for two cycles (STATUS 0x1, a write waits, a request is
+raised). The fix is in the ECO's patches (`eco/rtl_reset.patch`, with its
+runs in `eco/tb_reset.patch`) and passes function sign-off and CI, but its
+layout does not: run eco-17 (the ECO with the fix on top-34, a rebuild of
+release 1.4's base that printed top-33's figures) fails sign-off's `equiv`
+and `rtl`, because the ECO stage kept the base's logic for the load of
+`u_ahb_regs.config_users[0..3]`, which the fix changes (Open items). `make
+signoff` of this commit therefore ends with that failure, and release 1.4 at
+17e8473 stays the current release; its figures below are that release
+run's.
+
 Release 1.3 remains commit 4dbae46 and release 1.2 commit 5c564b7, unchanged.
 `make` still rebuilds release 1.3's design and signs it off as the base.
 
@@ -97,9 +113,31 @@ each one moved are in `doc/release_notes.rst`.
 
 ## Open items
 
-`signoff/pending` is empty: every sign-off check of the three levels passes.
+`signoff/pending` is empty. In release 1.4's release run every sign-off check of the three levels passed; on this commit the ECO'd top (eco-17) fails `equiv` and `rtl` (below), and the tile and the base top pass (tile-28, top-34).
 
 Misses of release 1.4:
+
+- The two reset cases above: STATUS reads CONFIG_BUSY beside CORE_IN_RESET
+  for one fab_clk cycle after a core reset that cuts a configuration
+  transfer (12 of 48 reset points at seed 10), and after a fab reset that
+  ends inside a core reset the fab side takes the core as running for two
+  cycles (18 of 50 fab resets), with a configuration write waiting a cycle
+  in both. `make eco-reset-negative` (in CI) shows both on release 1.4's RTL.
+- The fix's layout, eco-17, is not signed off (`runs/closure.rst`, Reset
+  crossings in the ECO). Sign-off with `--record` failed
+  `equiv` and `rtl`: the next state of `u_ahb_regs.config_users[0..3]`
+  differs from the patched RTL. Their load enable reads CONFIG_BUSY, which
+  the fix changes, and the ECO stage kept the base's cone because the two
+  cones gave the same word over its 2^18 random patterns; the difference
+  needs a USERS write with 28 data bits at 0 while a request or acknowledge
+  is still seen with the core in reset, which no pattern reached. `equiv`
+  also failed on three ingest registers that synthesis merged under other
+  names than the base's (`rtl` passes them). Every other check of eco-17
+  passed (setup +4.58 ps, hold +5.81 ps, `frozen`, and the goals: 604 cells
+  added, 152 removed, 28 resized, 0 moved, 1,575 nets rerouted), as did the
+  own checks and `make handoff` on it. The stage needs a proof instead of
+  random patterns for each cone that it keeps, and a register pairing that
+  `equiv` accepts; neither is written yet.
 
 - Setup at SS misses the +5 ps that the power work keeps (release 1.3's
   bound): the ECO'd top reads +4.68 ps and the base top +2.88 ps in
@@ -117,6 +155,14 @@ Misses of release 1.4:
   +5.81 ps at FF at both tops.
 
 Weaknesses that pass their checks:
+
+- The ECO stage takes a cone of another structure as unchanged when its
+  word over 2^18 random patterns equals the base's. Eco-17 shows that rare
+  conditions escape it; only sign-off's `equiv` and `rtl` catch them.
+- Gate-level simulation in sign-off runs the twelve locked runs only. The
+  floor's and the reset-crossing runs are extra runs of the ECO level and run
+  on the RTL only, so eco-17's four wrong registers were not simulated
+  against them.
 
 - The ECO's detailed route needs a second attempt on this base: the first
   attempt's open round stops at one short between the kept leaf clock net
