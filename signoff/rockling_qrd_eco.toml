@@ -1,8 +1,11 @@
 include = ["signoff/rockling_qrd.limits.toml", "signoff/rockling_qrd_eco.frozen.toml"]
 design = "designs/rockling_qrd_eco.json"
 
+# The ECO's synthesized netlist, with the registers that synthesis merged under
+# another name than in the base (one name of a group of equal registers)
+# renamed to the base's name by the ECO stage.
 [files]
-synth = "build/rockling_qrd/results/asap7/rockling_qrd/eco/1_2_yosys.v"
+synth = "build/rockling_qrd/results/asap7/rockling_qrd/eco/1_2_yosys_named.v"
 odb = "build/rockling_qrd/results/asap7/rockling_qrd/eco/6_final.odb"
 gds = "build/rockling_qrd/results/asap7/rockling_qrd/eco/6_final.gds"
 

@@ -13,7 +13,8 @@ CI_OUT := $(CURDIR)/build/ci
 RELEASE_CASES := workload users corners short config
 
 test-model: eco-sources
-	$(PYTHON) -m pytest -q tests/test_model.py tests/test_stitch_spef.py tests/test_power_compare.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_stitch_spef.py tests/test_power_compare.py \
+	  tests/test_eco_prove.py
 	$(PYTHON) model/gen_cases.py --check $(addprefix --case ,$(RELEASE_CASES))
 	$(PYTHON) -m pytest -q tests/test_model_floor.py
 	$(PYTHON) $(ECO_SOURCES)/model/gen_cases.py --check

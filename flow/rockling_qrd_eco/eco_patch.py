@@ -10,6 +10,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_prove import ProofError, prove  # noqa: E402
+
 FLOP_NAME = re.compile(r"\$_[A-Z0-9_]+_$")
 FLOP_MASTER = re.compile(r"^DFF([HL])QNx([123])_(ASAP7_75t_[A-Z]+)$")
 CELL_STEM = re.compile(r"^(.*?)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7_75t_(R|L|SL)$")
@@ -208,6 +211,7 @@ class Functions:
 
     def __init__(self, platform):
         self.compiled = {}
+        self.text = {}
         for path in sorted(glob.glob(os.path.join(platform, "lib", "NLDM", "asap7sc7p5t_*_RVT_SS_*.lib*"))):
             opener = gzip.open if path.endswith(".gz") else open
             with opener(path, "rt") as library:
@@ -219,6 +223,7 @@ class Functions:
                 for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?function\s*:\s*\"([^\"]+)\"", body):
                     expression = pin.group(2).replace("!", "~").replace("*", "&").replace("+", "|")
                     self.compiled[(function_name, pin.group(1))] = compile(expression, cell.group(1), "eval")
+                    self.text[(function_name, pin.group(1))] = expression
 
     def evaluate(self, function_name, pin, values):
         code = self.compiled.get((function_name, pin))
@@ -399,6 +404,23 @@ class Graph:
             values[current] = functions.evaluate(stem(master), out_pin, {p: values[n] for p, n in inputs})
             stack.pop()
         return values[net]
+
+    def node(self, net, functions):
+        """The net for the proof (eco_prove.py): a leaf, a constant or a gate with the Liberty
+        function of its output pin. An undriven net reads 0, as in the simulation."""
+        leaf = self.leaf(net)
+        if leaf in ("C:0", "C:1"):
+            return ("const", leaf[2])
+        if leaf == "U":
+            return ("const", "0")
+        if leaf is not None:
+            return ("leaf", leaf)
+        master, inputs = self.inputs(net)
+        _, out_pin = self.driver[net]
+        expression = functions.text.get((stem(master), out_pin))
+        if expression is None:
+            fail(f"no Liberty function for {stem(master)}/{out_pin}")
+        return ("gate", expression, inputs)
 
     def sinks(self):
         """Every sink as (kind, key, net): flop data and clock pins, gate enables and clocks,
@@ -915,11 +937,14 @@ def correspond(base, eco, functions):
     return renamed, merged, {}
 
 
-def compare(base, eco, functions):
+def compare(base, eco, functions, proof_dir):
     """Sinks of the patched netlist whose cone differs from the base's. A cone of another
-    structure that gives the same exercised word is taken as unchanged (synthesis maps the
-    same logic differently when the netlist around it changes); sign-off's equivalence check
-    proves the result."""
+    structure (synthesis maps the same logic differently when the netlist around it changes)
+    is kept only where its exercised word is the base's and a SAT proof (eco_prove.py) finds
+    both cones equal, with registers, ports, macro outputs and clock gates as free inputs;
+    every other sink of another structure is changed. The registers that correspond() paired
+    or merged by their words are proved the same way, each pair's data cones with the pairs
+    as leaves, so the pairing holds by induction from equal start states."""
     base_sinks = base.sinks()
     eco_sinks = eco.sinks()
     missing = sorted(set(base.flops) - set(eco.flops) - set(base.alias))
@@ -931,7 +956,7 @@ def compare(base, eco, functions):
         if set(names[0]) != set(names[1]):
             fail(f"the {kind}s differ: {sorted(set(names[0]) ^ set(names[1]))[:5]}")
     changed = []
-    by_value = 0
+    candidates = []
     for sink, net in sorted(eco_sinks.items()):
         if sink not in base_sinks:
             changed.append(sink)
@@ -941,10 +966,64 @@ def compare(base, eco, functions):
         if sink[2] != "CLK":
             value = eco.value(net, functions)
             if exercised(value) and value == base.value(base_sinks[sink], functions):
-                by_value += 1
+                candidates.append(sink)
                 continue
         changed.append(sink)
-    return changed, by_value
+
+    def base_node(net):
+        return base.node(net, functions)
+
+    def eco_node(net):
+        return eco.node(net, functions)
+    points = [("sink", sink, (base_node, base_sinks[sink]), (eco_node, eco_sinks[sink])) for sink in candidates]
+    points += [("merged", key, (base_node, base_sinks[("flop", key, "D")]), (base_node, base_sinks[("flop", other, "D")]))
+               for key, other in sorted(base.alias.items())]
+    try:
+        proved = prove([(str(i), a, b) for i, (_, _, a, b) in enumerate(points)], proof_dir)
+    except ProofError as error:
+        fail(f"the proof of the cones kept by value did not run: {error}")
+    by_value = 0
+    unproved = []
+    for index, (kind, key, _, _) in enumerate(points):
+        if proved[str(index)]:
+            by_value += kind == "sink"
+            continue
+        if kind == "merged":
+            fail(f"register {key} of the base, merged into {base.alias[key]} by its word, is not proved equal")
+        unproved.append(key)
+        changed.append(key)
+    with open(os.path.join(proof_dir, "unproved.txt"), "w") as out:
+        out.write("".join(" ".join(sink) + "\n" for sink in unproved))
+    print(f"ECO-PATCH: {len(points)} cone pairs of equal words proved: {len(points) - len(unproved)} equal, "
+          f"{len(unproved)} not proved and changed, first {[' '.join(s) for s in unproved[:4]]}")
+    return sorted(changed), by_value
+
+
+def write_named(eco_path, out_path, pairs):
+    """The patched netlist with each register of pairs (its instance name to the base's) renamed,
+    so that the final netlist, which keeps the base's registers, names every register as this
+    netlist does. Each old name must stand exactly once as an instance name, and no new name
+    may stand at all."""
+    text = open(eco_path).read()
+    seen = {}
+
+    def rename(match):
+        name = match.group(1)
+        if name in pairs:
+            seen[name] = seen.get(name, 0) + 1
+            return "\\" + pairs[name]
+        if name in targets:
+            fail(f"register {name} of the base stands in {eco_path} already")
+        return match.group(0)
+    targets = set(pairs.values())
+    text = re.sub(r"(?<=\s)\\(\S+)(?=\s)", rename, text)
+    for old in pairs:
+        if seen.get(old) != 1:
+            fail(f"register {old} stands {seen.get(old, 0)} times in {eco_path}, not once")
+    with open(out_path, "w") as out:
+        out.write(f"// Generated by eco_patch.py from {os.path.basename(eco_path)}: {len(pairs)} registers that "
+                  "synthesis merged under another name than in the base carry the base's name.\n")
+        out.write(text)
 
 
 def main():
@@ -955,6 +1034,10 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--applied", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--proof-dir", help="folder of the cone proof (default: the patch list's name with _proof)")
+    parser.add_argument("--named-netlist",
+                        help="writes the patched netlist with the registers that synthesis merged under another "
+                             "name than in the base renamed to the base's name")
     parser.add_argument("--leaf-radius", type=float, default=10.0,
                         help="largest distance in um from a new register to its clock leaf's driver")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
@@ -972,7 +1055,11 @@ def main():
     renamed, merged, duplicated = correspond(base, eco, functions)
     print(f"ECO-PATCH: registers of equal logic: {len(renamed)} kept under another name, {len(merged)} of "
           f"the base merged into another, {len(duplicated)} new ones read as a kept one")
-    changed, by_value = compare(base, eco, functions)
+    proof_dir = arguments.proof_dir or os.path.splitext(arguments.patch)[0] + "_proof"
+    changed, by_value = compare(base, eco, functions, proof_dir)
+    if arguments.named_netlist:
+        write_named(arguments.eco_netlist, arguments.named_netlist,
+                    {eco.flops[key]: base.flops[key] for key in renamed.values()})
     print(f"ECO-PATCH: {by_value} sinks of another structure but the same logic")
     new_flops = sorted(set(eco.flops) - set(base.flops) - set(eco.alias))
     for sink in changed:

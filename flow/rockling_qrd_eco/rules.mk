@@ -27,7 +27,9 @@ rockling_qrd_eco-synth: $(ROCKLING_QRD_WORK)/floorplan.mk
 	$(ROCKLING_QRD_ECO_ORFS) synth
 
 # FUNCTIONAL PATCH
-# The patch list is written first, and the routed base is changed from that list alone.
+# The patch list is written first, and the routed base is changed from that list alone. Cones
+# kept by value are proved with Yosys (5_0_eco_patch_proof). 1_2_yosys_named.v is the ECO's
+# netlist with merged registers under the base's names, which sign-off compares with.
 rockling_qrd_eco-patch:
 	mkdir -p $(ROCKLING_QRD_ECO_RESULTS) $(ROCKLING_QRD_ECO_LOGS)
 	cp $(ROCKLING_QRD_RESULTS)/6_final.sdc $(ROCKLING_QRD_ECO_RESULTS)/5_0_eco_patch.sdc
@@ -38,6 +40,7 @@ rockling_qrd_eco-patch:
 	  --patch $(ROCKLING_QRD_ECO_RESULTS)/5_0_eco_patch.json \
 	  --applied $(ROCKLING_QRD_ECO_RESULTS)/5_0_eco_applied.json \
 	  --out $(ROCKLING_QRD_ECO_RESULTS)/5_0_eco_patch.odb \
+	  --named-netlist $(ROCKLING_QRD_ECO_RESULTS)/1_2_yosys_named.v \
 	  > $(ROCKLING_QRD_ECO_LOGS)/5_0_eco_patch.log 2>&1 || { tail -20 $(ROCKLING_QRD_ECO_LOGS)/5_0_eco_patch.log; exit 1; }
 	grep "^ECO-PATCH" $(ROCKLING_QRD_ECO_LOGS)/5_0_eco_patch.log
 
