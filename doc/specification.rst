@@ -915,9 +915,12 @@ off.
 
 No tool computes a functional patch, so the stage computes it from the two
 synthesized netlists. Synthesis maps the flat top afresh, and about 2,400
-sinks whose logic did not change come out with a different structure, so a
-sink counts as changed only if random simulation of its cone (2^18 patterns)
-differs. For a changed sink the patched netlist's cone is copied into the
+sinks whose logic did not change come out with a different structure. Such
+a sink is kept only where random simulation of both cones (2^18 patterns)
+gives the same word and a SAT proof of the two cones, with registers, ports
+and macro outputs as free inputs, finds them equal; every other sink counts
+as changed. The registers that synthesis merged under other names are paired
+by the same simulation and proof. For a changed sink the patched netlist's cone is copied into the
 database, gates of the base that compute the same function are reused, and
 gates that then drive nothing are removed. Sign-off's ``equiv`` then proves the
 patched database register by register against the patched RTL's synthesis.
@@ -930,7 +933,11 @@ The goals come from the norm-floor patch applied to release 1.3's routed top
 (eco-2 and eco-5); the stage as it stands gave the eco-11 column's figures
 in sign-off of run eco-11 (on a copy of release 1.3's top) and the eco-16
 column's in release 1.4's release run (commit 17e8473, on that run's base
-top-33):
+top-33). The ECO now also carries the reset-crossing fix, and the stage
+proves the cones it keeps, so the patch changes the USERS load as well. Its
+patch list removes 171 base cells on top-34 (run eco-18), over the floor's
+goal, so the goal on removed cells is derived again from that list with the
+same 25%:
 
 .. list-table::
    :header-rows: 1
@@ -953,8 +960,9 @@ top-33):
      - 127
      - 148
      - 148
-     - at most 160
+     - at most 215 (160 for the floor alone)
      - the base gates of the changed cones that nothing else reads, with 25%
+       (171 with the reset-crossing fix)
    * - ``cells_resized``
      - 0 before the final steps, 15 after (eco-5)
      - 20

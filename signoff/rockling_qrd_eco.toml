@@ -42,7 +42,7 @@ max = 700
 
 [[goal]]
 figure = "cells_removed"
-max = 160
+max = 215
 
 [[goal]]
 figure = "cells_resized"
