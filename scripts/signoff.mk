@@ -42,7 +42,8 @@ endef
 
 .PHONY: signoff signoff-layouts signoff-after-layouts signoff-tile-runs signoff-base-record \
   signoff-base-release signoff-eco-layout signoff-eco-record signoff-eco-release signoff-eco-own \
-  signoff-base-top signoff-eco-synth check-slvt check-slvt-negative check-four-state-eco
+  signoff-base-top signoff-eco-synth check-slvt check-slvt-negative check-four-state-eco \
+  signoff-eco-gatesim check-gatesim-eco
 
 signoff:
 	mkdir -p $(SIGNOFF_BUILD)
@@ -77,7 +78,7 @@ signoff-tile-runs:
 	$(call signoff_run,qrd_tile,--release,-release)
 	$(call signoff_step,power-positions,$(MAKE) --no-print-directory -j 2 power-positions)
 
-signoff-after-layouts: signoff-base-release signoff-eco-release signoff-eco-own
+signoff-after-layouts: signoff-base-release signoff-eco-release signoff-eco-own signoff-eco-gatesim
 
 # The top's 'levels' check reads the tile's whole run under build/signoff. The
 # power report splits both runs' instance tables by unit.
@@ -102,6 +103,16 @@ signoff-eco-record: signoff-eco-layout signoff-base-record
 
 signoff-eco-release: signoff-eco-record
 	$(call signoff_run,rockling_qrd_eco,--release,-release)
+
+# Sign-off's gatesim runs the locked runs only. The ECO's own runs go through
+# the benches that it compiled for the synthesized and final netlists.
+signoff-eco-gatesim: signoff-eco-record
+	$(call signoff_step,check-gatesim-eco,$(MAKE) --no-print-directory -j 1 check-gatesim-eco)
+
+check-gatesim-eco:
+	$(CHECKS_PYTHON) scripts/gatesim_extra.py --config signoff/rockling_qrd_eco.toml \
+	  --design designs/rockling_qrd_eco.json --gatesim $(SIGNOFF_BUILD)/rockling_qrd_eco/gatesim \
+	  --out $(CHECKS_BUILD)/gatesim_eco
 
 signoff-eco-own: signoff-eco-layout
 	for check in $(SIGNOFF_OWN_CHECKS); do \
