@@ -217,7 +217,11 @@ to E5. No requirement was eased.
        ``--record`` and ``--release`` passed, ``frozen`` included, with 612
        cells added, 148 removed, 21 resized, 0 moved and 1,503 nets rerouted;
        setup +4.68 ps, under the +5 ps kept (closure record, Release run of
-       17e8473).
+       17e8473). Release 1.5's release run (eco-19 on top-35, with the
+       reset-crossing fix as a second patch) passed the same, with 612
+       cells added, 171 removed, 33 resized, 0 moved and 1,599 nets
+       rerouted, setup +4.60 ps (closure record, Release run of release
+       1.5).
    * - E2
      - Norm floor: a register at 0x24 breaks the locked testbench, which
        writes 0xFFFF_FFFF there as an unmapped address and then expects
@@ -256,5 +260,8 @@ to E5. No requirement was eased.
        the base's sign-off passed with ``--record`` and ``--release``, the
        ECO's ``[frozen]`` check against it passed, and ``check-clock-top`` on
        the ECO'd top read 97.2 ps at SS (closure record, Release run of
-       17e8473).
+       17e8473). In release 1.5's release run every database of tile-29,
+       top-35 and eco-19 came out byte-equal to tile-28's, top-34's and
+       eco-18's (but the base's ``5_1_grt.odb``), and the same checks passed
+       (closure record, Release run of release 1.5).
 

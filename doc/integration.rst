@@ -5,8 +5,8 @@ The SoC carries two instances of ``rockling_qrd``, one per carrier. Each is a
 hard block with its own core_clk and fab_clk pins, its own resets, one AHB-Lite
 slave port, one ingest stream from the channel estimator and one result stream
 to the precoder-weight unit. The figures below come from the routed ECO'd
-top of the release run of release 1.4 (``make signoff`` of commit 17e8473
-from an empty build folder, runs tile-27, top-33 and eco-16) and the hand-off
+top of the release run of release 1.5 (``make signoff`` of commit bcc3618
+from an empty build folder, runs tile-29, top-35 and eco-19) and the hand-off
 views that its ``make handoff`` wrote from that top. Figures that pass through a
 bank rest on the typical-only Liberty of ``fakeregfile_128x64``, derated by
 10%, and are estimates.
@@ -122,33 +122,33 @@ nominal, without the clock port's driver).
      - sign-off's reference
    * - core_clk
      - SS
-     - 352.5
-     - 443.6
-     - 404.9
-     - 429.0
+     - 352.4
+     - 444.5
+     - 405.1
+     - 429.1
    * - core_clk
      - FF
      - 223.8
-     - 275.4
+     - 276.6
      - 253.9
-     - 264.1
+     - 264.2
    * - fab_clk
      - SS
      - 77.0
-     - 92.2
-     - 85.1
-     - 110.0
+     - 92.0
+     - 85.2
+     - 110.1
    * - fab_clk
      - FF
      - 46.0
      - 54.9
-     - 50.9
+     - 51.0
      - 61.3
 
 Sign-off's reference is the mean arrival as sign-off computes it for the port
 budgets, with the ``BUFx8_ASAP7_75t_R`` clock driver and the 5% OCV derate;
 the other columns are the Liberty view's nominal figures. The tiles' flops
-are clocked 375.1 to 459.9 ps after the core_clk pin at SS (tile pin plus the
+are clocked 375.2 to 459.9 ps after the core_clk pin at SS (tile pin plus the
 tile's own insertion), and the banks 379.1 to 408.5 ps. The whole array lies
 within 97.2 ps at SS and 55.1 ps at FF (``check-clock-top``, flat, with the
 clock driver and derates). The top's own registers include the norm floor's
@@ -200,7 +200,7 @@ registers lie within 5% of the period of the mean clock arrival.
      - the chains' first and last flops
 
 Sign-off met every port budget in func and shift mode at SS, TT and FF, with
-a port skew of 29.9 ps at SS against its limit of 44.4 ps (5% of the period).
+a port skew of 30.0 ps at SS against its limit of 44.4 ps (5% of the period).
 The routed ECO moves the clocks of port registers that come out more than
 36.4 ps ahead of the mean arrival later by a slower Vt on their clock buffers,
 so the SoC sees them within that band. The

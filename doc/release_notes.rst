@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the reset-crossing fix, made in the same ECO
+on release 1.3's routed top. It is commit bcc3618, built by one ``make
+signoff`` from an empty build folder on a clean checkout (runs tile-29,
+top-35 and eco-19, 5 hours 28 minutes on this machine), SIGNOFF PASS for all
+three levels with ``--record`` and with ``--release``. Every own check on
+the ECO'd top and its negative run passed, and ``make handoff`` and its
+check passed (``runs/reports/make_signoff_steps_1_5.txt``). ``make
+check-gatesim-eco``, a step of ``make signoff`` from commit d05c02a on, ran
+on the same build after the run and passed 48 of 48 runs
+(``runs/reports/gatesim_eco_eco19.txt``). Every database of the three
+levels is byte-equal to the layout runs tile-28, top-34 and eco-18 that
+preceded it (``runs/closure.rst``, Release run of release 1.5).
+
+- After a core reset that cuts a configuration transfer, STATUS reads
+  CORE_IN_RESET with CONFIG_BUSY clear from the first read that shows the
+  reset, and a write to CONTROL, USERS or NORM_FLOOR then completes without
+  a wait state (release 1.4: 0x3 for one fab_clk cycle and a wait state).
+- After a fab reset that ends inside a core reset, the fab side sees the
+  core in reset from the first served access and raises no configuration
+  request until the core leaves reset (release 1.4: two cycles with the core
+  taken as running). The core side's copy of the fab level has the same
+  fix.
+- The ECO stage proves each cone that it keeps from the base with Yosys and
+  patches every cone that it cannot prove; its first run with the fix
+  (eco-17) kept the base's load of ``u_ahb_regs.config_users[0..3]`` on
+  random patterns alone and failed ``equiv`` and ``rtl``. The ECO's
+  ``files.synth`` carries the base's names for the registers that synthesis
+  merged under other names.
+- The ECO added 612 cells, removed 171, resized 33, moved none and routed
+  1,599 nets again. The goal on removed cells is 215, derived again for the
+  two patches (specification, ECO size goals).
+- Setup at SS is +4.60 ps in the ECO'd top and +2.88 ps in the base, still
+  under the +5 ps kept by the power work. The other figures of the ECO'd top
+  are release 1.4's within rounding: 61.56 mW (own cells 4.10), hold
+  +5.81 ps, clock skew 76.3 ps, port skew 30.0 ps, clock slew 52.4 ps, IR
+  0.28%, array skew 97.2 ps at SS and 55.1 ps at FF, SLVT 9.7%, 45,689 cells
+  placed. The tile and the base top are release 1.4's.
+
 Release 1.4
 -----------
 

@@ -887,9 +887,8 @@ is release 1.3 with the floor added as a functional ECO on the routed top.
 Release 1.3's RTL, flow scripts and testbench stay as they are, and ``make``
 still rebuilds release 1.3 and signs it off. The tile is not touched: its GDS,
 LEF and Liberty views are release 1.3's. The reset-crossing fix (Resets) is
-a second RTL patch of the same ECO, so the ECO'd top carries both changes on
-release 1.3's routed top, under the same goals; its layout is not yet signed
-off.
+a second RTL patch of the same ECO, so the ECO'd top of release 1.5 carries
+both changes on release 1.3's routed top.
 
 - The RTL, model and testbench changes are patches in ``eco/``, which
   ``make`` applies to copies under ``build/eco/``. The locked testbench and its
@@ -937,7 +936,8 @@ top-33). The ECO now also carries the reset-crossing fix, and the stage
 proves the cones it keeps, so the patch changes the USERS load as well. Its
 patch list removes 171 base cells on top-34 (run eco-18), over the floor's
 goal, so the goal on removed cells is derived again from that list with the
-same 25%:
+same 25%. The eco-19 column is release 1.5's release run (commit bcc3618,
+on that run's base top-35):
 
 .. list-table::
    :header-rows: 1
@@ -946,11 +946,13 @@ same 25%:
      - eco-2 and eco-5
      - eco-11
      - eco-16
+     - eco-19
      - goal
      - derivation
    * - ``cells_added``
      - 575 (548 of the patch, 27 of repair)
      - 612 (585 of the patch; 4 port buffers, 11 repair and 12 hold buffers)
+     - 612
      - 612
      - at most 700
      - 101 flops, the 36-bit compare, the AHB read and decode logic and the
@@ -960,6 +962,7 @@ same 25%:
      - 127
      - 148
      - 148
+     - 171
      - at most 215 (160 for the floor alone)
      - the base gates of the changed cones that nothing else reads, with 25%
        (171 with the reset-crossing fix)
@@ -967,6 +970,7 @@ same 25%:
      - 0 before the final steps, 15 after (eco-5)
      - 20
      - 21
+     - 33
      - at most 100
      - Vt swaps of the final setup, hold and port-register steps (release
        1.3's base needed 30) on the new paths as well
@@ -975,11 +979,13 @@ same 25%:
      - 0
      - 0
      - 0
+     - 0
      - legalization moves only new cells
    * - ``nets_rerouted``
      - 459 before the detailed route; 1,268 after it (eco-5)
      - 1,499
      - 1,503
+     - 1,599
      - at most 2,000
      - the nets whose pins changed, and up to as many kept nets whose wires
        lie over new cells (421 in eco-11)

@@ -398,6 +398,9 @@ In release 1.4's release run (commit 17e8473) sign-off of the ECO'd top with
 ``--record`` gave the same figures: lines 100% and branches 99.1% (99.1% and
 97.8% by the twelve runs), mutants 28 of 30 and 16 of 20 (27 and 16 by the
 twelve runs), with the six survivors named above.
+In release 1.5's release run (commit bcc3618, with the reset-crossing runs
+as well) it gave lines 100% and branches 99.06%, mutants 28 of 30 and 16 of
+20, with the same six survivors.
 
 The floor runs were also tried once on twelve faults planted in a copy of the
 patched RTL. Each was caught by at least one run: equality stops, user 0
@@ -488,11 +491,19 @@ the design, is seen only through STATUS, the release of the core and the
 ingest's ENABLE; the write without a wait state is placed in the first cycle
 that shows CORE_IN_RESET after a core reset, and in any cycle of a core reset
 only after a fab reset.
-They run on the RTL only: sign-off's gate-level simulation takes the twelve
-locked runs. The fix's layout, run eco-17, fails sign-off's ``equiv`` and
-``rtl`` on the load of ``u_ahb_regs.config_users[0..3]`` (closure record,
-Reset crossings in the ECO), and these runs have not been simulated on its
-netlist.
+Sign-off's gate-level simulation takes the twelve locked runs, so
+``make check-gatesim-eco`` (a step of ``make signoff`` after the ECO's
+record) runs the six extra runs of the ECO's configuration, the floor's and
+these two, on the benches that sign-off compiled for the ECO's synthesized
+and final netlists, from three random starts and from all ones, as sign-off
+runs the locked ones. A run passes with exactly one ``BENCH PASS`` line and
+no ``BENCH FAIL``. On the netlists of run eco-17, whose ECO kept the base's
+load of ``u_ahb_regs.config_users[0..3]`` (closure record, Reset crossings
+in the ECO), ``status_core_reset`` failed on the final netlist from all four
+starts (a USERS read of 2 where 7 was written, after a core reset 0.889 ns
+after the write) and the other 44 runs passed. With the ECO stage's proof
+(commit bd292a8) all 48 passed on run eco-18 and on release 1.5's run eco-19
+(``runs/reports/gatesim_eco_eco19.txt``).
 
 Not yet run
 -----------

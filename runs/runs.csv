@@ -92,3 +92,7 @@ eco-16,rockling_qrd,17e8473 (ECO stage on top-33),6_final,4.7,,5.8,,0,6530.2,72.
 tile-28,qrd_tile,39c2faa,6_final,6.4,,11.9,,0,4474.9,59.8,32064,"steps of make signoff on a clean checkout from an empty build folder (runs/reports/make_signoff_steps_eco17.txt); SIGNOFF PASS with --record and --release, and --record left runs/signoff.csv unchanged, so every recorded figure equals tile-27's; power-positions: u_tile1 4.4065 mW"
 top-34,rockling_qrd,39c2faa,6_final,2.9,,5.8,0,0,6454.5,72.3,45248,"base top of the same steps; the flow printed top-33's figures (setup -14.9 ps before the routed ECO, 4 hold and 21 setup swaps, setup 2.9 ps, port step the same clock drivers); SIGNOFF PASS with --record (runs/signoff.csv unchanged) and --release"
 eco-17,rockling_qrd,b074268 (ECO stage with the reset-crossing fix on top-34; layout at 39c2faa),6_final,4.6,,5.8,,0,6529.2,72.3,45700,"patch: 258 sinks changed, 569 cells with 101 registers, 152 removed, 75 base gates reused; attempt 1: held round clean, open round 7 markers in 23.9 min (kept net clknet_leaf_41_u_score.u_weight_gate.gated_clk short against u_ahb_regs.config_floor[16], bank0_rdata[41]/[62], net _05191_), 2 kept nets routed again; attempt 2: held round clean in 5.7 min, open round clean in 17.7 min; setup step 6 flops to SLVT; routed ECO 7 hold and 18 setup swaps, port step none; SIGNOFF FAIL with --record: equiv and rtl (u_ahb_regs.config_users[0..3] next state differs from the patched RTL: the stage kept the base's cone, equal over its random patterns; equiv also 3 ingest registers merged under other names), every other check passes: setup +4.58 ps, hold +5.81 ps, 61.56 mW (own 4.10), clock skew 75.8 ps, port skew 29.6 ps, IR 0.29%, frozen 0 changes, 604 added, 152 removed, 28 resized, 0 moved, 1575 nets rerouted, coverage 100% and 99.06%, mutants 28 of 30 and 16 of 20; own checks and make handoff pass (array skew 96.6 ps at SS); --release stopped"
+eco-18,rockling_qrd,bd292a8 (ECO stage with the cone proof on top-34; sign-off at d05c02a),6_final,4.6,,5.8,,0,6528.1,72.3,45689,"patch: 2471 cone pairs proved, 4 not proved and changed (load of u_ahb_regs.config_users[0..3]), 262 sinks changed, 578 cells with 101 registers, 171 removed, 75 base gates reused, 86 merged registers written under the base's names (1_2_yosys_named.v); attempt 1: open round 10 markers with 3 kept nets, routed again; attempt 2 clean (held round 6.2 min, open rounds 21.9 and 19.6 min); setup step 5 flops to SLVT; routed ECO 7 hold and 27 setup swaps, port step none; SIGNOFF PASS with --record (30 checks; equiv 6933 of 6933 in 580 s, rtl 7759 of 7759): setup +4.60 ps (under the +5 ps kept), hold +5.81 ps; 61.56 mW (own cells 4.10); clock skew 76.3 ps; port skew 30.0 ps; IR 0.28%; 612 added, 171 removed, 33 resized, 0 moved, 1599 nets rerouted; check-gatesim-eco 48 of 48; own checks and make handoff pass (array skew 97.2 ps at SS, 55.1 at FF; SLVT 9.7%)"
+tile-29,qrd_tile,bcc3618,6_final,6.4,,11.9,,0,4474.9,59.8,32064,"release run of release 1.5 (make signoff of bcc3618 from an empty build folder on a clean checkout); every database from 1_synth.odb to 6_final.odb byte-equal to tile-28; SIGNOFF PASS with --record (runs/signoff.csv rows unchanged) and --release: setup +6.39 ps (output return_out_data[28]), hold +11.93 ps, 3.4755 mW; clock skew 54.1 ps; port skew 27.3 ps; IR 0.15%"
+top-35,rockling_qrd,bcc3618,6_final,2.9,,5.8,0,0,6454.5,72.3,45248,"base top of the release run of release 1.5; every database byte-equal to top-34 but 5_1_grt.odb (differs in bytes); SIGNOFF PASS with --record (runs/signoff.csv rows unchanged) and --release: setup +2.88 ps, hold +5.81 ps, 61.40 mW (own cells 3.94), clock skew 77.0 ps, port skew 33.7 ps, IR 0.27%"
+eco-19,rockling_qrd,bcc3618 (ECO stage on top-35),6_final,4.6,,5.8,,0,6528.1,72.3,45689,"ECO'd top of the release run of release 1.5; every database from the patch to 6_final.odb byte-equal to eco-18; SIGNOFF PASS with --record (30 checks) and --release (31): setup +4.60 ps, hold +5.81 ps, 61.558 mW (own cells 4.098), clock skew 76.3 ps, port skew 30.0 ps, clock slew 52.4 ps, IR 0.28%; 612 added, 171 removed, 33 resized, 0 moved, 1599 nets rerouted; lines 100%, branches 99.06%, mutants 28 of 30 and 16 of 20; own checks and make handoff pass (flat timing 65472 endpoints within 10 ps); check-gatesim-eco (script of d05c02a, run after make signoff) 48 of 48"

@@ -30,7 +30,7 @@ rockling_qrd,synth_cells,39874
 rockling_qrd,timed_endpoints,32428
 rockling_qrd,wire_length_um,440091
 rockling_qrd_eco,bench_selection_cycles,10831
-rockling_qrd_eco,cell_area_um2,6530.21
+rockling_qrd_eco,cell_area_um2,6528.14
 rockling_qrd_eco,core_area_um2,99952.1
 rockling_qrd_eco,die_area_um2,103817
 rockling_qrd_eco,excepted_endpoints,548
@@ -38,10 +38,10 @@ rockling_qrd_eco,exceptions,11
 rockling_qrd_eco,hold_slack_ns,0.005809
 rockling_qrd_eco,max_delays_ns,0.8888
 rockling_qrd_eco,multicycles,3
-rockling_qrd_eco,own_power_mw,4.09793
+rockling_qrd_eco,own_power_mw,4.09785
 rockling_qrd_eco,period_ns,0.8888
-rockling_qrd_eco,power_mw,61.5587
-rockling_qrd_eco,setup_slack_ns,0.004683
-rockling_qrd_eco,synth_cells,40491
+rockling_qrd_eco,power_mw,61.5579
+rockling_qrd_eco,setup_slack_ns,0.0046
+rockling_qrd_eco,synth_cells,40814
 rockling_qrd_eco,timed_endpoints,32840
-rockling_qrd_eco,wire_length_um,448156
+rockling_qrd_eco,wire_length_um,448045

@@ -10,93 +10,83 @@ rotation tiles (`qrd_tile`, 89.424 x 88.56 um) in one row over a strip of
 eight 128x64 register-file banks, under the top `rockling_qrd`
 (762.9 x 136.1 um).
 
-![Routed rockling_qrd with the norm floor ECO, run eco-16](doc/images/rockling_qrd_eco.png)
+![Routed rockling_qrd with the ECO of release 1.5, run eco-19](doc/images/rockling_qrd_eco.png)
 
-The routed top of release 1.4 (run eco-16, the norm-floor ECO on the base
-top of the same release run): eight tiles in a row over the strip of banks,
-the top's own cells in the strip's west and middle. `make pictures` draws
-it, the base top (`doc/images/rockling_qrd.png`, run top-33) and the tile
-(`doc/images/qrd_tile.png`, run tile-27) from the release run's final
+The routed top of release 1.5 (run eco-19, the ECO on the base top of the
+same release run): eight tiles in a row over the strip of banks, the top's
+own cells in the strip's west and middle. `make pictures` draws it, the base
+top (`doc/images/rockling_qrd.png`, run top-35) and the tile
+(`doc/images/qrd_tile.png`, run tile-29) from the release run's final
 databases.
 
-**Status (release 1.4 is the current release, commit 17e8473).** Release 1.4
-is release 1.3 with the norm floor: NORM_FLOOR at 0x28 ends a selection once
-the best remaining candidate's residual norm falls below it, made as a
-functional ECO on release 1.3's routed top. It is built by one `make
-signoff` of 17e8473 from an empty build folder on a clean checkout (runs
-tile-27, top-33 and eco-16, 3 hours 49 minutes), which rebuilds release 1.3 (the tile
-and the base top), applies the ECO to the base's routed database and signs
-off all three: SIGNOFF PASS for `qrd_tile`, `rockling_qrd` and
+**Status (release 1.5 is the current release, commit bcc3618).** Release 1.5
+is release 1.4 with the reset-crossing fix. After a core reset that cut a
+configuration transfer, release 1.4's STATUS read CONFIG_BUSY beside
+CORE_IN_RESET for one fab_clk cycle, and after a fab reset that ended inside
+a core reset its fab side took the core as running for two cycles; in both a
+configuration write waited a cycle, against the specification (Resets, Core
+reset alone and Both together). The fix is a second RTL patch of the same ECO
+on release 1.3's routed top (`eco/rtl_reset.patch`, with its runs in
+`eco/tb_reset.patch`), and the ECO stage now proves with Yosys every cone
+that it keeps from the base (`flow/rockling_qrd_eco/README.rst`). Release 1.5
+is built by one `make signoff` of bcc3618 from an empty build folder on a
+clean checkout (runs tile-29, top-35 and eco-19), which rebuilds release 1.3
+(the tile and the base top), applies the ECO to the base's routed database
+and signs off all three: SIGNOFF PASS for `qrd_tile`, `rockling_qrd` and
 `rockling_qrd_eco`, each with `--record` and with `--release`; every own
 check on the ECO'd top and its negative run passed, and `make handoff` and
-its check passed (`runs/reports/make_signoff_steps_1_4.txt`). The hand-off
-views are the ECO'd top's.
+its check passed (`runs/reports/make_signoff_steps_1_5.txt`). The gate-level
+runs of the ECO's own runs (`make check-gatesim-eco`, a step of `make
+signoff` from commit d05c02a on) ran on the same build after the run and
+passed 48 of 48. The hand-off views are the ECO'd top's.
 
-Release 1.4's base is release 1.3's RTL and flow, rebuilt by the same `make
-signoff` with one flow change made for repeatability: the top's tree hook
-takes the stream port registers' clock pins in name order (release 1.3's run
-numbered four late clock buffers by memory address). The rebuild now repeats:
-top-33's routed and final databases are byte-equal to those of top-32, an
-earlier rebuild from the same flow (`runs/closure.rst`, Release run of
-17e8473). Against release 1.3's top-31 the base has the same netlist and
-every cell's place, 12 cells of another Vt and other wires. The tile is
-release 1.3's: tile-27's views, netlist and LEF equal tile-26's.
+Release 1.5's base and tile are release 1.4's: the same flow rebuilt
+release 1.3's design, and every database of tile-29, top-35 and eco-19 from
+synthesis to the final one is byte-equal to tile-28's, top-34's and eco-18's
+(but the base's `5_1_grt.odb`, which differs in bytes as in earlier
+rebuilds); tile-28 and top-34 printed tile-27's and top-33's figures
+(`runs/closure.rst`, Release run of release 1.5).
 
-Release 1.4 misses one bound that release 1.3 kept: setup at SS is
-+4.68 ps in the ECO'd top and +2.88 ps in the base, against the +5 ps
-that the power work keeps (release 1.3: +5.6 ps). Sign-off passes both, since
-its bar is 0 ps. The base's own detailed route decides it (Open items).
+Release 1.5 misses one bound that release 1.3 kept: setup at SS is
++4.60 ps in the ECO'd top and +2.88 ps in the base, against the +5 ps that
+the power work keeps (release 1.3: +5.6 ps). Sign-off passes both, since its
+bar is 0 ps. The base's own detailed route decides it (Open items).
 
-**Not yet signed off: the reset-crossing fix.** Release 1.4 breaks the
-specification's reset rules (Resets, Core reset alone and Both together) in
-two cases: after a core reset that cuts a configuration transfer, STATUS
-reads 0x3 for one fab_clk cycle and a configuration write then waits a
-cycle; after a fab reset that ends inside a core reset, the fab side takes
-the core as running for two cycles (STATUS 0x1, a write waits, a request is
-raised). The fix is in the ECO's patches (`eco/rtl_reset.patch`, with its
-runs in `eco/tb_reset.patch`) and passes function sign-off and CI, but its
-layout does not: run eco-17 (the ECO with the fix on top-34, a rebuild of
-release 1.4's base that printed top-33's figures) fails sign-off's `equiv`
-and `rtl`, because the ECO stage kept the base's logic for the load of
-`u_ahb_regs.config_users[0..3]`, which the fix changes (Open items). `make
-signoff` of this commit therefore ends with that failure, and release 1.4 at
-17e8473 stays the current release; its figures below are that release
-run's.
-
-Release 1.3 remains commit 4dbae46 and release 1.2 commit 5c564b7, unchanged.
-`make` still rebuilds release 1.3's design and signs it off as the base.
+Release 1.4 remains commit 17e8473, release 1.3 commit 4dbae46 and release
+1.2 commit 5c564b7, unchanged. `make` still rebuilds release 1.3's design and
+signs it off as the base.
 
 Release notes: `doc/release_notes.rst`; integration notes:
 `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure comes from the release run of commit 17e8473 by `make signoff`
-from an empty build folder on a clean checkout: the tile of run tile-27, the
-ECO'd top of run eco-16, and where a row says so the base top of run
-top-33. "sign-off" is the `signoff` command on that run's build folder;
+Every figure comes from the release run of commit bcc3618 by `make signoff`
+from an empty build folder on a clean checkout: the tile of run tile-29, the
+ECO'd top of run eco-19, and where a row says so the base top of run
+top-35. "sign-off" is the `signoff` command on that run's build folder;
 report excerpts are in `runs/reports/`, and the figures that its `--record`
-runs wrote are in `runs/signoff.csv`. Release 1.3's figures and the reasons
-each one moved are in `doc/release_notes.rst`.
+runs wrote are in `runs/signoff.csv`. Earlier releases' figures and the
+reasons each one moved are in `doc/release_notes.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | one 8-of-32 selection, load included | at most 18,000 cycles | 10,831 cycles | sign-off, bench run `test=workload` |
-| result bit-exact to the model | every beat | twelve locked bench runs pass at all three levels; the four norm-floor runs pass in the ECO'd top's coverage and mutant runs | sign-off, bench, coverage, mutants |
+| result bit-exact to the model | every beat | twelve locked bench runs pass at all three levels; the ECO's six own runs (norm floor, reset crossings) pass in the ECO'd top's coverage and mutant runs and at gate level | sign-off, bench, coverage, mutants; `check-gatesim-eco` |
 | mutants caught | 26 of 30, 14 of 20 control | ECO'd top 28 and 16, base top 28 and 16, tile 26 and 19 | sign-off |
 | coverage | 90% of lines and branches | ECO'd top 100% and 99.1%, base top 100% and 99.0%, tile 100% and 100% | sign-off |
 | tile timing at SS, TT, FF, func and shift, OCV and uncertainty | setup and hold met | setup +6.4 ps (SS), hold +11.9 ps (FF) | sign-off |
-| top timing, the same | setup and hold met | ECO'd top: setup +4.68 ps (SS), hold +5.81 ps (FF); base top: +2.88 and +5.81 ps. Both under the +5 ps that the power work keeps (Open items) | sign-off |
+| top timing, the same | setup and hold met | ECO'd top: setup +4.60 ps (SS), hold +5.81 ps (FF); base top: +2.88 and +5.81 ps. Both under the +5 ps that the power work keeps (Open items) | sign-off |
 | equivalence, RTL comparison, gatesim, crossings, LVS | pass | pass at all three levels; the ECO'd top against the patched RTL | sign-off |
-| frozen base (ECO'd top against top-33) | ports, pins, pin order, outline, placement and clock tree kept but for the ECO's own cells | pass | sign-off, `frozen` |
-| ECO size | at most 700 added, 160 removed, 100 resized, 0 moved, 2,000 nets rerouted | 612, 148, 21, 0 and 1,503 | sign-off, `goals` |
+| frozen base (ECO'd top against top-35) | ports, pins, pin order, outline, placement and clock tree kept but for the ECO's own cells | pass | sign-off, `frozen` |
+| ECO size | at most 700 added, 215 removed (160 for the floor alone), 100 resized, 0 moved, 2,000 nets rerouted | 612, 171, 33, 0 and 1,599 | sign-off, `goals` |
 | routing and DRC | clean | 0 router markers, 0 deck markers at all three levels | sign-off |
-| clock skew, port skew, clock slew | 100 ps; 44.4 ps; 60 ps | tile 54.1, 27.3, 17.9 ps; ECO'd top 75.0, 29.9, 52.4 ps | sign-off |
+| clock skew, port skew, clock slew | 100 ps; 44.4 ps; 60 ps | tile 54.1, 27.3, 17.9 ps; ECO'd top 76.3, 30.0, 52.4 ps | sign-off |
 | slew and capacitance at every pin | 320 ps; 23.04 fF | 0 pins over at all three levels (ECO'd top worst 299.2 ps at SS) | sign-off |
 | static IR drop | 1.0% a level (2% a rail) | tile 0.15%, ECO'd top 0.28% | sign-off |
 | tile power on the workload (release 1.3 goal) | at most 3.6 mW | 3.48 mW at `u_tile0`, the position that the goal names; 4.37 to 4.41 mW at `u_tile1` to `u_tile7` | sign-off; `make power-positions` |
 | top power on the workload (release 1.3 goal) | at most 100 mW | 61.56 mW (own cells 4.10; tiles 35.25, each at the busiest position's 4.4066 mW; banks 22.21, of which 6.21 from their typical-only model and 16.0 the specification's 2.0 mW a bank, an estimate) | sign-off |
-| top's own cells on the workload (release 1.3 goal) | at most 9.5 mW | 4.10 mW (clock trees 2.26, free flops 0.67, gated flops 0.32, logic and gates 0.85; the base top 3.94) | sign-off; `scripts/power_breakdown.py` on the ECO'd top |
+| top's own cells on the workload (release 1.3 goal) | at most 9.5 mW | 4.10 mW (clock trees 2.26, free flops 0.66, gated flops 0.32, logic and gates 0.85; the base top 3.94) | sign-off; `scripts/power_breakdown.py` on the ECO'd top |
 | tile outline | at most 7,942 um2 (locked goal) | 7,919.4 um2 | sign-off |
 | tile utilization | 60% | 59.8% | `check-channels` |
 | plain channels between tiles | 10 um | 4.32 um | `check-channels` |
@@ -107,40 +97,19 @@ each one moved are in `doc/release_notes.rst`.
 | SLVT share | at most 32% | tile 19.2%, ECO'd top 9.7% | `check-slvt` |
 | scan shift through every chain | every chain | 2 tile chains and 4 top chains shift (3,795 and 6,917 flops) | `check-scan-tile`, `check-scan-top` |
 | no control output unknown after reset | none | none, on the patched RTL | `check-four-state-eco` |
-| flat timing against the tile models | within 10 ps | 0 of 65,476 endpoints over 10 ps (func and shift, SS setup and FF hold; largest differences: registers 4.5 ps, ports 5.4 ps, tile pins 4.1 ps), with the nets across the tiles' edges read whole | `check-flat-timing` |
-| global-route overflow before detailed routing | none | 0 in top-33; the ECO's incremental global route prints no overflow figure, and its detailed route ended clean | top-33 `5_1_grt.log` |
-| size | tile about 24,000, top about 18,000 own cells | tile 30,186 synthesized and 32,064 placed; ECO'd top 45,712 placed (base 45,248) | sign-off |
+| flat timing against the tile models | within 10 ps | 0 of 65,472 endpoints over 10 ps (func and shift, SS setup and FF hold), with the nets across the tiles' edges read whole | `check-flat-timing` |
+| global-route overflow before detailed routing | none | 0 in top-35; the ECO's incremental global route prints no overflow figure, and its detailed route ended clean | top-35 `5_1_grt.log` |
+| size | tile about 24,000, top about 18,000 own cells | tile 30,186 synthesized and 32,064 placed; ECO'd top 45,689 placed (base 45,248) | sign-off |
 
 ## Open items
 
-`signoff/pending` is empty. In release 1.4's release run every sign-off check of the three levels passed; on this commit the ECO'd top (eco-17) fails `equiv` and `rtl` (below), and the tile and the base top pass (tile-28, top-34).
+`signoff/pending` is empty. In release 1.5's release run every sign-off
+check of the three levels passed.
 
-Misses of release 1.4:
-
-- The two reset cases above: STATUS reads CONFIG_BUSY beside CORE_IN_RESET
-  for one fab_clk cycle after a core reset that cuts a configuration
-  transfer (12 of 48 reset points at seed 10), and after a fab reset that
-  ends inside a core reset the fab side takes the core as running for two
-  cycles (18 of 50 fab resets), with a configuration write waiting a cycle
-  in both. `make eco-reset-negative` (in CI) shows both on release 1.4's RTL.
-- The fix's layout, eco-17, is not signed off (`runs/closure.rst`, Reset
-  crossings in the ECO). Sign-off with `--record` failed
-  `equiv` and `rtl`: the next state of `u_ahb_regs.config_users[0..3]`
-  differs from the patched RTL. Their load enable reads CONFIG_BUSY, which
-  the fix changes, and the ECO stage kept the base's cone because the two
-  cones gave the same word over its 2^18 random patterns; the difference
-  needs a USERS write with 28 data bits at 0 while a request or acknowledge
-  is still seen with the core in reset, which no pattern reached. `equiv`
-  also failed on three ingest registers that synthesis merged under other
-  names than the base's (`rtl` passes them). Every other check of eco-17
-  passed (setup +4.58 ps, hold +5.81 ps, `frozen`, and the goals: 604 cells
-  added, 152 removed, 28 resized, 0 moved, 1,575 nets rerouted), as did the
-  own checks and `make handoff` on it. The stage needs a proof instead of
-  random patterns for each cone that it keeps, and a register pairing that
-  `equiv` accepts; neither is written yet.
+Misses of release 1.5:
 
 - Setup at SS misses the +5 ps that the power work keeps (release 1.3's
-  bound): the ECO'd top reads +4.68 ps and the base top +2.88 ps in
+  bound): the ECO'd top reads +4.60 ps and the base top +2.88 ps in
   sign-off (release 1.3's top-31: +5.6 ps). Sign-off's bar is 0 ps and both
   pass it. The worst path, `u_score.quad[19]` to `u_score.score[51]`, has
   every data cell at SLVT already. The base's figure comes from its own
@@ -156,19 +125,39 @@ Misses of release 1.4:
 
 Weaknesses that pass their checks:
 
-- The ECO stage takes a cone of another structure as unchanged when its
-  word over 2^18 random patterns equals the base's. Eco-17 shows that rare
-  conditions escape it; only sign-off's `equiv` and `rtl` catch them.
-- Gate-level simulation in sign-off runs the twelve locked runs only. The
-  floor's and the reset-crossing runs are extra runs of the ECO level and run
-  on the RTL only, so eco-17's four wrong registers were not simulated
-  against them.
+- Sign-off's `rtl` check of the tile proves 3,770 of its 3,831 registers
+  against the RTL. 61 compare points, the first stage's registers of
+  `u_rotation_cell.u_rotator_a` (`hold_q`, `x_q[0]`, `y_q[0]`) and of
+  `u_vector_cell.u_givens` and `u_vector_cell.u_phase` (`hold_q`, and
+  `x_q[0]`, `y_q[0]` of the phase unit), are left undecided by its SAT
+  step and rest on 20,000 random cycles (sign-off's note; the same 61 in every
+  tile excerpt in `runs/reports`, `qrd_tile_signoff_bcc3618.txt` the
+  latest).
+  `equiv` proves the final tile netlist against the synthesized one in full.
+
+- The ECO stage proves each cone that it keeps from the base with Yosys's
+  `equiv_simple`, a SAT proof of the combinational cone with registers as
+  free inputs. It proves no sequential equivalence: registers that
+  synthesis merged differently are paired by their words and the pairing
+  is proved by induction from equal start states, and sign-off's `equiv`
+  and `rtl` judge the result. A cone that Yosys leaves unproved is patched,
+  which is always correct but adds cells.
+- The ECO's `files.synth` is the patched netlist with 86 merged ingest
+  registers renamed by the ECO stage to the base's names of the same merged
+  groups (`1_2_yosys_named.v`). Sign-off's `equiv` compares the final
+  netlist with that file; against the netlist as synthesized it found no
+  partner for three of them in run eco-17. `rtl` compares with the RTL and
+  needs no renaming.
+- Gate-level simulation in sign-off runs the twelve locked runs only; the
+  ECO's six own runs go through sign-off's compiled benches in `make
+  check-gatesim-eco`, which reads sign-off's build folder and so runs only
+  after the ECO's `--record` run.
 
 - The ECO's detailed route needs a second attempt on this base: the first
-  attempt's open round stops at one short between the kept leaf clock net
-  `clknet_leaf_41_u_score.u_weight_gate.gated_clk` and the new flop
-  `u_ahb_regs.config_floor[19]`, and the stage routes that net again
-  (four attempts are allowed). The held round does not see a new cell's own
+  attempt's open round ends with markers on kept nets (10 markers and 3 kept
+  nets in eco-18, among them a short of the kept leaf clock net
+  `clknet_leaf_41_u_score.u_weight_gate.gated_clk` against a new flop), and
+  the stage routes those nets again (four attempts are allowed). The held round does not see a new cell's own
   shapes against a kept wire.
 - The stage's setup repair before routing runs on the placement's estimate
   and puts back every base cell it resizes; in eco-11 the new compare into
@@ -176,16 +165,16 @@ Weaknesses that pass their checks:
   ECO's Vt swaps mended it.
 - The routed ECO of the final steps is release 1.3's, whose trunk balance
   and port-register step may swap clock buffers. In the ECO'd top such a
-  swap would fail the frozen clock tree; none was made in eco-11, eco-15 or
-  eco-16.
+  swap would fail the frozen clock tree; none was made in eco-11 to
+  eco-19.
 - The bench check runs at most twelve runs, which release 1.3's locked runs
-  fill, so the four floor runs are `[[extra_bench]]` runs of the ECO's
+  fill, so the ECO's six own runs are `[[extra_bench]]` runs of its
   configuration. Coverage and mutants run them and need them to pass, but the
   bench check and its record do not list them.
 - The `[frozen]` table's exceptions name the base cells that the patch
   removes (`signoff/rockling_qrd_eco.frozen.toml`, written by
   `flow/rockling_qrd_eco/frozen_table.py`). `check-eco-frozen-table` fails if
-  a rebuilt base gives other names; it passed on top-32 and top-33.
+  a rebuilt base gives other names; it passed on top-32 to top-35.
 - `eco_setup.tcl` applies its swap list with the same lines as release 1.3's
   `eco_hold.tcl`, which stays as it is (duplicates D1).
 - Each tile counts at the busiest position's 4.4066 mW (`u_tile1`, measured
@@ -197,7 +186,10 @@ Weaknesses that pass their checks:
 - Release 1.3's commit does not have the sorted tree hook, so a rebuild of
   4dbae46 can still come out a few ps apart from top-31. With the hook, top-32
   and top-33 came out byte-equal from placement to the final database, and
-  eco-15 and eco-16 likewise (`runs/closure.rst`, Release run of 17e8473).
+  eco-15 and eco-16 likewise (`runs/closure.rst`, Release run of 17e8473);
+  top-34 and top-35 came out byte-equal to each other but for
+  `5_1_grt.odb`, and eco-18 and eco-19 likewise in every database
+  (`runs/closure.rst`, Release run of release 1.5).
 - The routed ECO's trunk balance and port-register step read each register's
   clock arrival through the clock-arrival procedures of the `signoff`
   command's SDC helper (`/opt/signoff/sdc.tcl`), beyond the two that its
@@ -206,13 +198,13 @@ Weaknesses that pass their checks:
   takes the functional mode's port registers and judges them at SS and FF;
   TT and the shift mode are left to sign-off, which passes them.
 
-Margins that release 1.4's release run leaves thin:
+Margins that release 1.5's release run leaves thin:
 
 - Array skew 97.2 ps at SS against 100 ps, between the result unit's
   earliest clock pin and `u_tile4`'s flops.
 - Clock slew 52.4 ps at the top against 60 ps, at `u_ingest.round_valid`'s
   clock pin.
-- Port skew 29.9 ps at SS against 44.4 ps; in the base top 33.7 ps after the
+- Port skew 30.0 ps at SS against 44.4 ps; in the base top 33.7 ps after the
   routed ECO's six clock drivers to a slower Vt (`u_result.spare_valid`
   46.4 ps ahead of the mean clock arrival before them). In the ECO'd top the
   port-register step made no swap.
@@ -234,7 +226,7 @@ Earlier records:
   swaps, and the tile pins end at most 219.4 ps (eco-16) against 245 ps.
 - The global-route overflow over bank 1 (96 gcells in top-19 and top-20, three
   attempts recorded in `runs/closure.rst`) came out at zero from top-21 on,
-  top-33 included, after the tile's views changed the top's placement. No
+  top-35 included, after the tile's views changed the top's placement. No
   change was aimed at it, so the margin is not known.
 - The tile's overall mutant score, 26 of 30, sits exactly on its bar. The
   eleven survivors at both levels change no port under the pass schedule or
@@ -276,7 +268,9 @@ The test command is `bash .ci/run`, which installs pytest and runs `make ci`:
 
 - the model's tests and a check that the committed cases match the model,
   and the unit tests of `scripts/stitch_spef.py` (parasitics of the nets
-  across the tiles' edges for flat timing) and `scripts/power_compare.py`;
+  across the tiles' edges for flat timing), `scripts/power_compare.py` and
+  the ECO stage's cone proof (`tests/test_eco_prove.py`, with a cone that
+  differs only on one rare input pattern);
 - the tile and top unit tests;
 - `signoff run --only lock,design,bench,coverage,mutants` at both levels and
   on the ECO's patched design (`signoff/rockling_qrd_eco.toml`, with the
@@ -296,11 +290,12 @@ The flow is run with `make tile-final`, `make tile-views` and
 `make rockling_qrd-final`. The tile's flow is pinned at 6 threads and the
 top's at 8, because results repeat only at a fixed thread count: the top's
 databases after global routing differ in their bytes, but its routed and
-final databases repeat exactly (top-32 and top-33). The
+final databases repeat exactly (top-32 and top-33, top-34 and top-35). The
 project's own checks are the `check-*` targets of `scripts/checks.mk`.
 
 `make signoff` (scripts/signoff.mk) rebuilds release 1.3 (tile and base
-top) to GDS and applies the norm-floor ECO to the base top's routed database.
+top) to GDS and applies the ECO (norm floor and reset-crossing fix) to the
+base top's routed database.
 The `signoff` command runs on the tile, the base top and the ECO'd top, each
 with `--record` (which writes runs/signoff.csv) and then with `--release`
 (the release bar against that record, into build/signoff_release). Runs that
@@ -311,9 +306,10 @@ checks on the ECO'd top with their negative runs (four-state on the patched
 RTL, scan shift at both levels, pin offsets, clock insertion and skew at both
 levels, channels and tile utilization, SLVT share, flat timing and its report,
 hold buffers, the tiles' counted power, the frozen table) and `make handoff`
-from the ECO'd top. Each step is a make of its own at `-j 1`, and each
-step's exit status lands in build/signoff/steps.txt. The release run of
-17e8473 (release 1.4) took 3 hours 49 minutes from an empty build folder on this
-machine, every step exiting 0 (`runs/reports/make_signoff_steps_1_4.txt`;
-release 1.3's run of 4dbae46 took 4 hours 23 minutes,
-`runs/reports/make_signoff_steps_1_3.txt`). It is not part of CI.
+from the ECO'd top. After the ECO'd top's `--record` run, `make
+check-gatesim-eco` runs the ECO's own runs on the netlist benches that it
+compiled. Each step is a make of its own at `-j 1`, and each step's exit
+status lands in build/signoff/steps.txt. The release run of bcc3618
+(release 1.5) took 5 hours 28 minutes from an empty build folder on this machine,
+every step exiting 0 (`runs/reports/make_signoff_steps_1_5.txt`; release
+1.4's run of 17e8473 took 3 hours 49 minutes). It is not part of CI.
