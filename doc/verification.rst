@@ -438,16 +438,15 @@ RTL has more flops to start at random.
 Reset crossings
 ---------------
 
-Release 1.4 broke the rule of the specification (Resets, Core reset alone)
-that STATUS reads CORE_IN_RESET with CONFIG_BUSY clear while the core is in
-reset and that a configuration write then has no wait state, in two cases.
-After a core reset that cuts a configuration transfer, STATUS read 0x3 for one
-fab_clk cycle, because the request and the synchronized acknowledge were not
-qualified with the core's level. After a fab reset that ends inside a core
-reset, the fab side took the core as running for two cycles, because its copy
-of the core's level was reset to "running", and raised a request. The fix,
-``eco/rtl_reset.patch``, gives neither domain's copy of the other's level a
-reset of its own and qualifies CONFIG_BUSY with the core running.
+The specification (Resets, Core reset alone and Both together) requires
+STATUS to read CORE_IN_RESET with CONFIG_BUSY clear while the core is in
+reset, and a configuration write then to complete without a wait state. Two
+places can break it: a core reset that cuts a configuration transfer, while
+the request and the synchronized acknowledge are still outstanding, and a
+fab reset that ends inside a core reset, when the fab side's copy of the
+core's level restarts. In the design (``eco/rtl_reset.patch``) neither
+domain's copy of the other's level has a reset of its own, and CONFIG_BUSY is
+qualified with the core running.
 
 The two runs of the fix use ``build/eco/tb`` with ``eco/tb_reset.patch`` and
 check ports only, since sign-off's design check bars a bench that reaches into
@@ -497,12 +496,9 @@ record) runs the six extra runs of the ECO's configuration, the floor's and
 these two, on the benches that sign-off compiled for the ECO's synthesized
 and final netlists, from three random starts and from all ones, as sign-off
 runs the locked ones. A run passes with exactly one ``BENCH PASS`` line and
-no ``BENCH FAIL``. On the netlists of run eco-17, whose ECO kept the base's
-load of ``u_ahb_regs.config_users[0..3]`` (closure record, Reset crossings
-in the ECO), ``status_core_reset`` failed on the final netlist from all four
-starts (a USERS read of 2 where 7 was written, after a core reset 0.889 ns
-after the write) and the other 44 runs passed. With the ECO stage's proof
-(commit bd292a8) all 48 passed on run eco-18 and on release 1.5's run eco-19
+no ``BENCH FAIL``. It was seen to fail on the final netlist of run eco-17,
+whose ECO kept a cone that differed from the patched RTL (closure record,
+Proved cones in the ECO). On release 1.5's run eco-19 all 48 runs pass
 (``runs/reports/gatesim_eco_eco19.txt``).
 
 Not yet run

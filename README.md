@@ -20,11 +20,8 @@ top (`doc/images/rockling_qrd.png`, run top-35) and the tile
 databases.
 
 **Status (release 1.5 is the current release, commit bcc3618).** Release 1.5
-is release 1.4 with the reset-crossing fix. After a core reset that cut a
-configuration transfer, release 1.4's STATUS read CONFIG_BUSY beside
-CORE_IN_RESET for one fab_clk cycle, and after a fab reset that ended inside
-a core reset its fab side took the core as running for two cycles; in both a
-configuration write waited a cycle, against the specification (Resets, Core
+is release 1.4 with the reset-crossing fix: around core resets STATUS and
+the configuration wait states now follow the specification (Resets, Core
 reset alone and Both together). The fix is a second RTL patch of the same ECO
 on release 1.3's routed top (`eco/rtl_reset.patch`, with its runs in
 `eco/tb_reset.patch`), and the ECO stage now proves with Yosys every cone
